@@ -1,0 +1,1013 @@
+============================
+Stralsund-HPCD specification
+============================
+
+Stralsund-HPCD is the half-product-code decoder of one lane of an eight-lane
+short-reach optical link. It takes one 256-bit word per cycle from the
+line-side DSP, 128 words to a frame, decodes each frame iteratively in a window
+of fixed length, and returns each word to the host-side framer 270 cycles
+after it arrived, together with a flag for frames that are still
+uncorrectable. One frame enters and one leaves every 128 cycles. The block is
+built in ASAP7 for a core clock ``clk`` of 1.0625 GHz (period 0.941 ns) as a
+top level with five hardened partitions: four identical slices
+(``hpcd_slice``) and a fold crossbar (``hpcd_xbar``). Iteration limits and
+error counters are reached through a register ring on its own clock
+``ring_clk`` (250 MHz).
+
+The ports and the ring registers are specified in the interface document.
+Sizes in the floorplan sections are estimates until the first synthesis.
+
+
+Code
+====
+
+Arithmetic is in GF(2^9) with the primitive polynomial x^9 + x^4 + 1. The
+element alpha is a root of it, and bit b of a field element is the coefficient
+of alpha^b.
+
+The code is a symmetric 256 x 256 array with a zero diagonal, so only the
+upper triangle of 32,640 bits is sent. Component c (0 to 255) is row c joined
+to column c. Bit k of component c is the array element {c, k}, and bit c, on
+the diagonal, is zero and is not sent. Each component is a binary BCH code of
+designed distance 5 shortened to positions 0 to 255, so it corrects two errors.
+
+The syndrome of a component is 18 bits wide.
+
+======  =====  ==================================================
+bits    field  value
+======  =====  ==================================================
+8:0     S1     XOR of alpha^k over the set bits k of the component
+17:9    S3     XOR of alpha^(3k) over the same bits
+======  =====  ==================================================
+
+H(x) = {alpha^(3x), alpha^x} is the syndrome of a single bit at position x.
+An element {a, b} therefore adds H(b) to S_a and H(a) to S_b, and each
+syndrome update in the design is an XOR of one such term.
+
+
+Frame layout
+============
+
+A frame is 128 words. Word w (0 to 127) carries the rows of components w and
+255 - w. Bit p of the data bus is position p. Position p of word w holds the
+element {r, p}, which is bit p of the row component r and bit r of the column
+component p. With v = min(p, 255 - p) the row component is chosen as follows.
+
+====================  =========================================
+position p            row component r
+====================  =========================================
+p = w                 255 - w
+p = 255 - w           none, the position is a pad bit
+v > w                 w if p < 128, else 255 - w
+v < w                 255 - w if p < 128, else w
+====================  =========================================
+
+Each element of the triangle appears once, and the 128 positions p = 255 - w
+are pad bits. A pad bit is stored and returned unchanged and belongs to no
+component.
+
+The inverse takes an element {a, b} to its word and position, with
+f(x) = min(x, 255 - x).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 32 24
+
+   * - case
+     - position p
+     - word w
+   * - f(a) = f(b), that is b = 255 - a
+     - f(a)
+     - f(a)
+   * - a and b in the same half (both below 128 or both above 127)
+     - the one with the larger f
+     - min(f(a), f(b))
+   * - a and b in different halves
+     - the one with the smaller f
+     - max(f(a), f(b))
+
+The element is stored in bank p / 64 at SRAM address w, data bit p mod 64.
+Banks 0 and 1 hold 8,192 elements each, and banks 2 and 3 hold 8,128
+elements and 64 pad bits each. The rows of words 0 to 63 belong to slices 0
+and 3, and those of words 64 to 127 to slices 1 and 2.
+
+
+Units and partitions
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - unit
+     - level
+     - function
+   * - ingress
+     - top
+     - Registers ``in_*``, tracks the frame slots and broadcasts each word,
+       its slot offset and the frame events to the four slices and the
+       crossbar.
+   * - slice
+     - ``hpcd_slice``
+     - Owns components and positions 64s to 64s+63. Stores its 64 positions
+       of each word in the loading bank and folds each set bit into the
+       column syndrome S_p and, where it owns the row, into S_r. Holds the
+       loading and decoding syndrome sets (64 x 18 bits each), the decoders
+       and their schedule, the correction lanes, the flip unit and the unload
+       path.
+   * - fold crossbar
+     - ``hpcd_xbar``
+     - Takes the corrections of the twelve lanes, finds the bank of its
+       bit, decides at most one correction per bank per cycle, drops
+       duplicates and stale corrections, and sends each accepted correction
+       as a flip to its bank and as folds into both of its components.
+   * - frame scheduler
+     - top
+     - Runs the 128-cycle frame slots, rotates the banks and issues each
+       frame event at its fixed offset from the slot start.
+   * - egress
+     - top
+     - Collects the four 64-bit returns and drives ``out_*`` with the slot's
+       flag.
+   * - ring node
+     - top, ``ring_clk``
+     - Register ring node, configuration and counter copies, and the
+       crossings to ``clk``.
+
+``hpcd_pkg`` sets the sizes: ``DECODERS`` = 3 decoders per slice,
+``FOLD_PORTS`` = 2 fold ports per slice, ``CREDITS`` = 4 credits per lane and
+``HISTORY`` = 32 history entries per bank. No instance overrides them.
+
+
+Cycle conventions
+=================
+
+Cycle n is the clock period that begins with rising edge n. A register holds X
+in cycle n when it captured X at edge n. The cycles of a frame are counted
+from T0, the cycle in which the top's input register ``in_reg`` holds the word
+at slot offset 0, so the word at offset k is there in cycle k. An event at a
+partition is given as the cycle in which it is in that partition's input
+register. Window cycle W is the cycle number minus 134.
+
+
+Frame timeline
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - cycle
+     - where
+     - event
+   * - k
+     - top
+     - ``in_reg`` holds word k (sampled from ``in_*`` at edge k)
+   * - k+1 to k+3
+     - top
+     - ingress station registers
+   * - 4+k
+     - slice
+     - ``ing_valid``, ``ing_data``, ``ing_addr`` = k, ``ing_bank``, and
+       ``ing_restart`` with k = 0
+   * - 5+k
+     - slice
+     - fold stage register (column terms and row partial sums of word k)
+   * - 6+k
+     - slice
+     - loading set includes word k, or holds the fold of word 0 alone after
+       ``ing_restart``
+   * - 7+k
+     - slice
+     - SRAM write of word k presented to the loading bank
+   * - 133
+     - slice, crossbar
+     - ``ing_swap`` with ``ing_decode``, ``ing_pass_limit`` and
+       ``ing_swap_bank``
+   * - 134
+     - slice, crossbar
+     - decoding set holds the frame, window cycle 0 in both
+   * - 134 to 248
+     - slice
+     - decoder reads (115 cycles) when ``ing_decode`` was set
+   * - 248
+     - slice
+     - ``ing_stop``, last read cycle
+   * - 255
+     - slice
+     - ``ing_discard``, decoder stages and ``cor_`` registers cleared at
+       edge 256
+   * - 257
+     - crossbar
+     - ``ing_flush``, lanes, lane input registers and winner registers
+       cleared at edge 258
+   * - 258
+     - crossbar
+     - last accept register
+   * - 261
+     - slice
+     - last fold visible, ``ing_capture``
+   * - 262
+     - slice
+     - decoding set takes the next frame, last flip stored at edge 262
+   * - 263
+     - slice
+     - ``stat_nonzero``, ``stat_passes`` and ``stat_holds`` updated
+   * - 263+k
+     - slice
+     - ``ing_read`` with ``ing_read_addr`` = k, SRAM read presented
+   * - 264+k
+     - slice
+     - SRAM read data
+   * - 265+k
+     - slice
+     - ``egr_data`` register
+   * - 266+k to 268+k
+     - top
+     - egress station registers
+   * - 269+k
+     - top
+     - out register, sampled by the framer at edge 270+k
+
+Ingress takes 4 cycles to each slice and to the crossbar. The slice registers
+the fold terms of word k in 5+k, so its loading set includes word k in 6+k and
+is complete in 133 = 6 + 127. The SRAM write of word k is delayed to 7+k, three
+cycles behind the word's arrival, to make re-phasing possible (see Frame slots
+and banks). With ``ing_swap`` in 133 the decoding set takes the complete frame
+at edge 134. At the same edge the loading set takes the fold of the next
+slot's word 0 alone, whose ``ing_restart`` was in the slice in 132.
+
+The window covers cycles 134 to 261, which are window cycles 0 to 127. The
+flag is taken in 261, so all folds of the frame must be visible by then. A
+read in cycle t puts its second correction into the ``cor_`` register in t+7.
+Uncontended it is decided in t+9 and its folds are visible in t+13. The last
+read is therefore in 261 - 13 = 248, and the window has 115 read cycles.
+
+Everything that can no longer land by 261 is cleared at fixed cycles, whatever
+the load. ``ing_discard`` in 255 clears the decoder stages and the ``cor_``
+registers at edge 256. The ``cor_`` register of cycle 255, which can hold the
+second correction of read 248, is still taken by the crossbar. ``ing_flush``
+in 257 clears the lanes and winner registers at edge 258, so the last decision
+is made in 257, its accept register holds it in 258, its folds are visible in
+261 and its flip is stored at edge 262. A cleared correction was never
+accepted, so clearing it leaves the syndromes consistent with the bank, and
+the frame leaves with the errors that the window had no time for.
+
+The capture in 261 takes the flag as the OR of all decoding syndromes. The next
+swap is in 261 = 128 + 133, so the decoding set takes the next frame at edge
+262. The unload presents the read of word k in 263+k, one cycle after the last
+flip is stored. Read data (clock to output 218 ps) is there in 264+k, the
+slice's ``egr_data`` register holds it in 265+k, three top stations follow,
+and the out register holds it in 269+k. The framer samples word k at edge
+270+k, so each word leaves 270 cycles after the edge that sampled it, which
+is the specification's limit with no cycle to spare. Egress takes 4 cycles
+from each slice's ``egr_data`` register to the out register.
+
+
+Decoders
+========
+
+A decoder reads one syndrome from the decoding set in cycle t, passes it
+through five pipeline stages (t+1 to t+5) and puts its first correction into
+its ``cor_`` register in t+6, so the depth from read to issue is 6. When the
+result has two corrections, the second goes out in t+7, and stage 5 holds for
+one cycle, so the decoder skips its read in cycle t+5. A decoder whose lane
+has no credit for a waiting correction holds all its stages and skips its read
+in that cycle. A correction (i, j, time) carries the global component index
+i, the position j of the error bit in component i and the window cycle of the
+read.
+
+Given S1 and S3 of component i, the component decoder gives one of these
+outcomes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - syndrome
+     - outcome
+   * - S1 = 0, S3 = 0
+     - nothing to correct
+   * - S1 != 0, S3 = S1^3
+     - one error at j = log(S1)
+   * - S1 != 0, S3 != S1^3
+     - with c = (S3 + S1^3) / S1^3, a failure if Tr(c) = 1. Otherwise
+       z^2 + z = c is solved, X1 = S1 z and X2 = X1 + S1, and the errors
+       are at log(X1) and log(X2).
+   * - S1 = 0, S3 != 0
+     - failure
+   * - any position >= 256 or equal to i
+     - failure
+
+A failure sends no correction.
+
+With D decoders per slice, decoder d visits the local components d, d + D, d +
+2D and so on below 64, one read per cycle while it is not held, and starts its
+list again when it reaches the end, which begins a new pass. No component is in
+two decoders. A decoder stops reading after its read in the cycle of
+``ing_stop``, from the cycle after ``ing_quiet``, or when it has completed as
+many passes as a nonzero pass limit. ``stat_passes`` counts the passes that
+decoder 0 started. The 115 read cycles give the following passes when no
+decoder holds.
+
+=========  ================  ===================  ==================
+decoders   list lengths      passes of decoder 0  ``stat_passes``
+=========  ================  ===================  ==================
+2          32, 32            115 / 32 = 3.59      4
+3          22, 21, 21        115 / 22 = 5.23      6
+4          16 each           115 / 16 = 7.19      8
+=========  ================  ===================  ==================
+
+A pass limit of 6 or 7 has no effect at 3 decoders. Each
+two-correction result and each cycle held for credit costs its decoder one
+read, so a busy window holds fewer passes.
+
+
+Correction protocol
+===================
+
+Lanes and credits
+-----------------
+
+Each decoder has one lane into the crossbar, a FIFO of ``CREDITS`` = 4
+entries that include the lane input register. A slice starts each window
+with four credits per lane, spends one for each correction it puts into a
+``cor_`` register and gets one back for each ``cor_credit`` pulse. The
+crossbar returns the credit when it picks the correction from the lane head.
+A correction in the ``cor_`` register in cycle I is in the lane input register
+in I+1 and can be picked in that cycle. The credit pulse is then in the
+crossbar's output register in I+2 and in the slice's input register in I+3,
+and the credit is spent again on a correction in the ``cor_`` register in
+I+4. The round trip is 4 cycles, so four credits carry one correction per
+cycle.
+
+Crossbar pipeline
+-----------------
+
+For the first correction of a read in cycle t the stages are as follows. The
+second correction of the same read runs one cycle later.
+
+==========  ===========  ================================================
+cycle       where        stage
+==========  ===========  ================================================
+t+6         slice        ``cor_`` output register
+t+7         crossbar     lane input register, head can be picked
+t+8         crossbar     winner register of the bank, decision made
+t+9         crossbar     accept register
+t+10        crossbar     ``fold_`` and ``flip_`` output registers
+t+11        slice        fold and flip input registers, bank read presented
+t+12        slice        fold visible in the decoding set, bank write
+                         presented (stored at edge t+13)
+==========  ===========  ================================================
+
+A correction issued in cycle I is therefore in both syndromes in I+6 and in
+its bank at edge I+7, within the 8 cycles that the component schedule
+assumes.
+
+Arbiters
+--------
+
+The bank of a correction (i, j) is the bank of element {i, j}. Each of the
+four banks has a round-robin arbiter over the lane heads that target it,
+in lane order 3s + d (slice s, decoder d). After a pick the lane that follows
+the picked one has the highest priority. Picking pops the lane head into the
+bank's winner register and returns the lane's credit. The winner register
+holds its correction until the correction is accepted or dropped, and a bank
+picks again in the cycle in which its winner is decided, so each bank decides
+at most one correction per cycle and can decide one in each cycle.
+
+History and drop rule
+---------------------
+
+Each bank keeps a history of ``HISTORY`` = 32 entries that shifts each cycle.
+Entry k holds the decision made k+1 cycles ago. It is valid when that
+decision was an acceptance and then holds the 13-bit bit id {word, data bit}
+of the accepted element. The history needs no clearing between windows (see
+Window cycle and timestamps).
+
+A winner (x, y, time) decided in cycle n, at window cycle W, has the age
+(W - time) mod 128. It is dropped when
+
+- its age is 30 or more, or
+- an entry k with k <= age + 2 holds the same bit id.
+
+Otherwise it asks for fold slots. A dropped correction changes nothing.
+
+The rule follows from the fixed fold latency. Entry k was accepted in cycle
+n - k - 1, so its folds became visible in n + 3 - k. The winner's read was in
+n - age, and it missed those folds when n + 3 - k > n - age, that is when
+k <= age + 2. Such a winner would flip the bit back, so it is dropped. An
+earlier acceptance whose folds the read did see is not a duplicate, and a
+later decode that saw the first flip can flip the bit again. The history
+reaches k = 31, so it covers all acceptances that a read can have missed
+only while age + 2 <= 31. A winner of age 30 or more may have missed an
+acceptance that has already left the history, so it is dropped as stale. This
+also catches all late duplicates. Its original left the history after 32
+cycles and its own read came before the original's folds, so its age is at
+least 30. No duplicate is accepted, and each accepted correction of a bit
+was computed from a read that saw the folds of all earlier accepted
+corrections of the same bit.
+
+Uncontended, the first correction of a read is decided at age 8 and the second
+at age 9. The 32 entries leave 21 cycles of contention before a correction
+goes stale. A stale correction only costs a pass, because its component is
+read again.
+
+Window cycle and timestamps
+---------------------------
+
+The slices and the crossbar each count window cycles in a 7-bit counter that
+restarts from ``ing_swap``. The counter is 0 in cycle 134 and counts each
+cycle, wrapping at 128. ``ing_swap`` reaches the four slices and the crossbar
+in the same cycle through ingress paths of equal depth, so in any cycle all
+five counters hold the same value, and the read time that a slice writes into
+a correction is directly comparable with the crossbar's count. Ages of up to
+123 occur (a read in window cycle 0 decided in 123). Seven bits keep them
+unambiguous, where a 5-bit stamp would make a correction that waited 32 cycles
+look fresh.
+
+At window cycle W of a new window, an entry from the previous window is at
+least W + 4 deep (the last decision was in 257 and window cycle 0 is in 262),
+while a correction of the new window compares entries up to age + 2 <= W + 2.
+Old entries therefore cannot match.
+
+Fold slots
+----------
+
+Each slice has ``FOLD_PORTS`` = 2 fold inputs. A winner that is not dropped
+needs one slot at the owner of component x (fold H(y) into x) and one at the
+owner of y (fold H(x) into y), or two at one slice when it owns both. Slots are
+granted greedily in a bank priority that rotates by one bank each cycle,
+starting with bank W mod 4. A bank whose winner cannot get both slots does not
+block the banks after it. A winner with its slots is accepted. A winner without
+them stays in the winner register, the bank picks no new head, and the winner
+is judged again in the next cycle with its new age.
+
+The slots are allocated at acceptance instead of queueing folds in the slices.
+Each accepted correction then has fixed latencies, with its folds visible in n
++ 4 and its flip stored at edge n + 5 for a decision in cycle n. The history's
+timing is exact because of this, and no correction is ever lost for lack of a
+fold port, because a winner without slots waits where it is.
+
+Acceptance
+----------
+
+An accepted correction always completes through a fixed pipeline without
+queues: one flip to the bank of its bit, H(y) folded into S_x and H(x) folded
+into S_y. Syndrome updates are XORs, so in any interleaving S_c equals
+the syndrome of the bits stored for component c once the folds in flight have
+landed. ``stat_accepted`` reports the number of acceptances of each cycle to
+the top.
+
+
+Flip unit
+=========
+
+The flip unit of a slice takes one flip per cycle into the decoding bank as a
+masked read-modify-write. The flip input register presents the bank read in
+t+11, and in t+12 the unit presents a write of that word with the one data bit
+inverted and only that bit in the write mask. A flip to the word whose write
+is presented in the same cycle is merged into that write without a read of
+its own, so the write inverts both bits and has both in its mask. Two flips of
+one bit merged this way cancel. A word is thus never read and written in one
+cycle. A flip that arrives two or more cycles after another to the same word
+reads the word after the first write is stored.
+
+The banks have disjoint roles. The loading bank uses only its write port, the
+decoding bank both ports for flips and the unloading bank only its read port,
+so unload reads and flips do not meet.
+
+
+Correction radius
+=================
+
+A component with at most two errors decodes exactly. As long as no
+component has more than two errors, each accepted correction therefore removes
+a real error. The decode finds errors that are present in the bits its read
+saw, and a correction whose bit has been corrected since the read is dropped
+by the history. The error set only shrinks, and no component ever gets a
+third error.
+
+Any pattern of at most two errors, and any pattern of three errors that do not
+all lie in one component, is therefore corrected in the first pass. Each
+component is read once in the first pass and finds all of its errors. There
+are at most six corrections, so none waits more than a few cycles at an
+arbiter or for fold slots and none goes stale, and the last fold lands a few
+cycles after the last read of the pass. Larger patterns in which no component
+has more than two errors are not miscorrected either. They can only leave
+with errors that the window had no time for, and they are flagged.
+
+Three errors in one component c, at {c, x}, {c, y} and {c, z}, are not covered
+by this argument. Components x, y and z then hold one error each and decode
+exactly, but c holds three and can miscorrect. A miscorrection of three errors
+always names two positions j1 and j2 outside {x, y, z}, because three errors
+and the found positions must make up a word of weight at least 5. The two wrong
+bits {c, j1} and {c, j2} sit in components with one error each, which find them
+again in a later pass. Once the miscorrection has landed, the five wrong bits
+of c form a codeword and S_c is zero. On a later read of c that sees one or two
+of the five fixed while the fixes of the others are still in flight, c decodes
+the visible fixes as if they were errors and flips them back. The exchange ends
+at the first read of c that sees at most two of the wrong bits, which depends
+on the phase of c's reads against those of its partners. At 3 decoders such a
+case can need a fourth pass (for example the errors {16, 4}, {16, 23} and {16,
+51} in an otherwise clean frame), so a pass limit of 3 or less does not protect
+it. At 4 decoders all lists are 16 long, the phases repeat every pass, and the
+exchange can last the whole window. Three errors in one component are therefore
+outside the guaranteed radius, and the radius run includes such cases and
+reports the passes they take.
+
+
+Decoder holds
+=============
+
+A lane holds only when its decoder has a correction to send and all four
+credits are out. A credit is out from the cycle its correction enters the
+``cor_`` register until three cycles after the crossbar picks it. A decoder
+puts at most one correction per cycle into its lane, so if each correction is
+picked in the cycle it reaches the crossbar, each credit is back in time for
+the correction four cycles later and the lane does not hold. A correction is
+picked on arrival unless another lane head targets the same bank in that cycle,
+or the bank's winner is still waiting for fold slots. No decoder therefore
+holds in a window in which no two corrections reach one bank in the same cycle
+and no cycle's decisions need more than two folds into one slice.
+
+In terms of errors, a frame with at most two errors holds no decoder at 3
+decoders. Its window issues at most four corrections, each error once by each
+of its two components, because each fold lands well before its component is
+read again 21 or 22 cycles later, and each lane has four credits.
+
+
+Frame slots and banks
+=====================
+
+Frame slots are 128-cycle periods that run free. No slot runs until the
+first valid word after reset, which starts slot 0. From then on the slots
+follow each other without gaps, whether they carry words or not. Slot 0 takes
+bank 0, and each slot start selects the next bank in the order 0, 1, 2, 0. A
+valid word is stored at its offset in the current slot.
+
+A slot is well-formed when offset 0 holds a valid word with ``in_sof``, all
+128 offsets hold valid words and no other ``in_sof`` falls in it. A slot that
+carries no valid word is idle. Any other slot is broken. In particular, a slot
+that starts without ``in_sof`` at offset 0 (at a free-running boundary or at
+the first valid word after reset) is broken if it carries any word, and
+``in_sof`` is ignored on a cycle without ``in_valid``. Idle and broken slots
+are not decoded. A broken slot returns its words as received with the flag
+set, and an idle slot returns nothing.
+
+An ``in_sof`` at a nonzero offset d breaks the running slot. It starts a new
+slot at that word (a re-phase) when the bank that the new slot takes, last
+used by the slot three starts earlier, began that slot at least 257 cycles
+before. Otherwise the word stays in the running slot, which ends at its
+boundary, and the slot that follows starts without ``in_sof`` and is broken
+too.
+
+The limit of 257 comes from the bank's reuse. With old and new the starts of
+the bank's previous and next slot, the old frame's word k is read in old + 263
++ k and the new slot writes word k in new + 7 + k. The write must come at least
+one cycle after the read, so new - old >= 263 + 1 - 7 = 257. With regular slots
+the slot three starts back began 256 cycles before the running slot, so any
+offset d >= 1 gives 256 + d >= 257 and a frame that slips by one to three
+cycles re-phases at once. The write delay to 7+k exists for this. With writes
+at 4+k the limit would be 260, and a slip of one to three cycles would leave
+all later frames broken.
+
+A slot that starts at a boundary needs no check. Two consecutive slot lengths
+always add up to at least 129. A boundary slot is 128 long, and a re-phase at
+offset d after slots of lengths a and b needs a + b + d >= 257 with a <= 128,
+so b + d >= 129. A boundary start is therefore at least 128 + 129 = 257 cycles
+after the start three slots before.
+
+After reset, banks 1 and 2 count as if they had begun slots 256 and 128
+cycles before slot 0, as they would after regular slots. Counting them as
+free would break the sum above. With ``in_sof`` on the first three valid
+words after reset, slots 1 and 2 would both re-phase, slot 3 would start at
+the boundary of slot 2, 130 cycles after slot 0, and would write its word 0 to
+bank 0 in 137, before slot 0's word 0 is read in 263. With the rule, slot 1
+re-phases, and slot 2 re-phases only when slots 0 and 1 last 129 cycles or
+more together.
+
+Each slot start, at a boundary or by re-phase, restarts the loading set
+(``ing_restart``), rotates the bank and schedules its frame events at the
+offsets of the frame timeline: swap, stop, discard, flush, capture and unload.
+A re-phase cancels the swap, stop, discard, flush and capture still pending
+for the slot it breaks, which is not decoded, so that they cannot fall into
+the new slot's window. The broken slot's unload still runs for its offsets 0
+to d - 1, and the new slot's unload replaces it from the broken slot's
+T0 + d + 263 on.
+
+In steady state a bank is written in T0 + 7 to T0 + 134, read and written by
+flips in T0 + 145 to T0 + 261, read by the unload in T0 + 263 to T0 + 390,
+and written again by the next frame from T0 + 391.
+
+The flag of a slot is set when the slot is broken or when any slice's
+``stat_nonzero`` of its capture is set, which is when some component syndrome
+of the frame as it leaves is nonzero. ``out_uncorrectable`` carries the flag
+with every valid word of the slot. A well-formed slot whose window runs with
+decode disabled returns its words as received, flagged when any of their
+syndromes is nonzero.
+
+
+Configuration and early stop
+============================
+
+The ring registers CONTROL and PASS_LIMIT hold the configuration: decode
+enable, early stop enable and the pass limit (0 for none). The core latches its
+copy of the configuration at each slot start (in cycle T0), and each swap
+uses the configuration latched at the most recent slot start before it. In
+regular operation the swap of a frame comes 5 cycles after the next slot's
+start, so a change takes effect at the next slot start, for the window that
+opens 5 cycles later, and never in the middle of a window. ``ing_decode`` is
+the latched decode enable of a well-formed slot, and ``ing_pass_limit`` the
+latched pass limit.
+
+Early stop ends the reads of a window once nothing can change any more. A
+slice asserts ``stat_zero`` in each cycle in which all 64 decoding syndromes
+are zero, no decoder stage holds a read of a nonzero syndrome, no ``cor_``
+register is valid, all credits of its lanes are home and no fold or flip
+input is valid. The crossbar asserts ``stat_busy`` while any lane entry,
+winner, accept or output register is valid. With early stop enabled, when all
+four ``stat_zero`` are set and ``stat_busy`` is clear for 8 consecutive cycles
+of status produced in the window (window cycle 0 or later), the top sends
+``ing_quiet`` and the slices read no more in that window. A decoder stage
+holding a read of a zero syndrome does not block ``stat_zero``, because such a
+read issues nothing. The quiet state cannot be left, since any read then
+finds a zero syndrome, so early stop changes no output bit and no flag. It
+saves power and shows in ``stat_passes``. The 8 cycles cover any difference in
+the depth at which the five partitions report their status.
+
+
+Counters
+========
+
+The core keeps five counters, and the ring node holds a copy of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - counter
+     - width
+     - rule
+   * - FRAMES
+     - 16, wrapping
+     - slots that carried at least one valid word, counted in T0 + 265 of
+       the slot
+   * - UNCORRECTABLE
+     - 16, wrapping
+     - the same slots whose flag is set, counted in the same cycle
+   * - CORRECTED
+     - 16, wrapping
+     - accepted corrections, the sum of ``stat_accepted`` over all cycles
+   * - LAST_PASSES
+     - 8
+     - ``stat_passes`` of slice 0 at the capture of the last decoded window,
+       taken in T0 + 265
+   * - LAST_HOLDS
+     - 8, saturating
+     - sum of the four ``stat_holds`` at the same capture
+
+The core copies the five counters to the ring domain in the first cycle after
+its reset and in T0 + 266 of every slot whose capture is not cancelled. Two
+such captures are at least 128 cycles apart, because a slot keeps its capture
+only when it runs to its boundary. Slots that were broken by a re-phase are
+counted in their own T0 + 265 and reach the ring with the next copy.
+
+
+Register ring
+=============
+
+The ring carries bytes on ``ring_*_data`` with ``ring_*_valid``. A packet is
+three consecutive valid bytes followed by at least one idle cycle.
+
+====  ============  ==========================================
+byte  bits          content
+====  ============  ==========================================
+0     7             1 for a write, 0 for a read
+0     6:0           hop count
+1     7:0           register address
+2     7:0           write data, or the read data on return
+====  ============  ==========================================
+
+The node forwards each byte after two ``ring_clk`` cycles (its input and
+output registers) and decrements the hop count of the first byte of each run
+by one, modulo 128. It executes a run of exactly three bytes whose hop count
+arrives as 0. For a read it replaces the data byte with the register's value
+as the byte passes. It does this before the length of the run is known, so a
+longer run can leave with a replaced third byte, which the ring master
+discards. A write takes effect two edges after the data byte is sampled, once
+the idle cycle has confirmed the length. A run of any other length is
+forwarded but never executed, and the node starts counting again after the
+next idle cycle. A ring reset counts as an idle cycle, so a packet cut by a
+reset is a short run downstream and costs only that packet.
+
+The register map is in the interface document.
+
+
+Clock domains and crossings
+===========================
+
+``clk`` and ``ring_clk`` are asynchronous. Each signal that crosses between
+them is held data behind a toggle that passes through ``hpcd_sync`` (two
+plain flops) in the receiving domain.
+
+The ring registers are the master copy of the configuration. The ring node
+sends the configuration (loads the held data and flips its toggle) after
+each write to CONTROL or PASS_LIMIT, after its own reset and on a resend
+request from the core. It sends at most once in any two ring cycles and holds
+the data for at least two ring cycles (8 ns), longer than the three ``clk``
+cycles that the core needs to take it. The core flips its request toggle in
+the first cycle after its reset and ignores transfers while it is in reset.
+Neither reset alone can therefore leave the two copies apart, or make the
+result depend on how many writes came before. The resend completes within
+about five ring cycles and four ``clk`` cycles (about 25 ns). The first
+window decoded after a core reset uses a configuration latched at least 128
+cycles after the first slot start, so it always has the resent values.
+
+Counters cross the other way, held data behind a toggle, once per slot as
+described under Counters. A copy every 128 ``clk`` cycles (120 ns) leaves far
+more than the three ring cycles (12 ns) that the ring node needs to take it,
+so a ring read does not wait on ``clk``.
+
+
+Resets
+======
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
+synchronously. Each passes through ``hpcd_reset_sync`` (two flops with
+asynchronous clear, the only flops without scan) and then ``hpcd_sync`` in its
+own clock domain before it drives any logic, so that reset assertion also
+reaches the synchronously reset logic as a timed signal. All other logic
+resets synchronously. In ``test_mode`` the port drives the reset directly.
+
+The top's logic is in reset from the third ``clk`` edge after ``rst_n`` falls
+to the fourth edge after it rises, and samples ``in_*`` from the fifth (one
+edge later when the first synchronizer stage resolves late). The partitions
+receive the core reset through two registers, one in the top and the
+partition's own input register, so they enter and leave reset two edges after
+the top. A word sampled in the first cycle after reset reaches the slices four
+cycles later, when they have been out of reset for two. The ring node follows
+the same sequence on ``ring_clk``.
+
+A reset of one domain clears only that domain and drops its traffic in flight.
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - Clears the top's ``clk`` logic and all five partitions. Words and
+       corrections in flight are lost and their words do not leave.
+       ``out_*`` are 0 until the first word sampled after the reset leaves.
+       Counters restart from 0 and are copied to the ring domain in the
+       first cycle after the reset. The core's configuration copy takes the
+       reset values of CONTROL and PASS_LIMIT until the resend replaces them
+       with the ring's values. No slot runs until the first valid word.
+   * - ``ring_rst_n`` alone
+     - Clears the ring node. CONTROL and PASS_LIMIT return to their reset
+       values and are sent to the core, which uses them from its next slot
+       start. The counter copies read 0 until the next copy from the core
+       brings the core's totals. Bytes in the node's two registers are lost.
+       Frames are not disturbed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 38
+
+   * - register
+     - restored by
+     - value
+   * - CONTROL, PASS_LIMIT (ring)
+     - ``ring_rst_n``
+     - 0x03, 0x00
+   * - core configuration copy
+     - ``rst_n``
+     - 0x03, 0x00 until the resend
+   * - FRAMES, UNCORRECTABLE, CORRECTED, LAST_PASSES, LAST_HOLDS (core)
+     - ``rst_n``
+     - 0
+   * - counter copies and high-byte snapshots (ring)
+     - ``ring_rst_n``
+     - 0 until the next copy
+   * - partition state, slots, delay line
+     - ``rst_n``
+     - cleared
+   * - SRAM contents
+     - none
+     - not needed, since each word is written before it is read
+
+
+Scan and clock gating
+=====================
+
+Full scan uses SDFH flops, which have no asynchronous reset. In shift mode
+``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. Clock gates
+are ``hpcd_clock_gate`` instances whose test enable is ``scan_en``. They gate
+register groups that load on a condition, such as the decoding syndrome rows,
+the decoder stages and the ingress and egress word registers.
+
+Chains never mix clocks, and a chain never ends on the first stage of a
+synchronizer, whose captured value is unpredictable.
+
+==========  ======  ============  ======================================
+level       chains  clock         top-level ports
+==========  ======  ============  ======================================
+slice       4       ``clk``       ``scan_in[4s+c]`` for slice s, chain c
+crossbar    4       ``clk``       ``scan_in[19:16]``
+top         4       ``clk``       ``scan_in[23:20]``
+top         1       ``ring_clk``  ``scan_in[24]``
+==========  ======  ============  ======================================
+
+The chain lengths are stated after stitching.
+
+
+Floorplan
+=========
+
+The top outline is a 2:1 rectangle with its long edge to the south, about 330 x
+165 um before the first synthesis. The DSP abuts the south edge and the
+framer faces it across a channel, so all wide interfaces sit there. A strip
+along the south edge holds the top's logic: the ring node at the west end,
+ingress across the western half and egress across the eastern half, with the
+scheduler near the centre. The partitions stand above the strip.
+
+.. code::
+
+   north +--------------------------------------------------------------+
+         | S1 slice 130x62 R0 |ch| xbar   |ch| S2 slice 130x62 MY      |
+         |--------------------|  | 34x136 |  |-------------------------|
+         | S0 slice 130x62 R0 |  |        |  | S3 slice 130x62 MY      |
+   west  +--------------------------------------------------------------+
+   clk   | ring node, ingress (western half)   sched | egress (eastern)  |
+   ring  +--------------------------------------------------------------+
+   south     in_data 0 to 255 west to east     out_data in framer order
+
+=================  ===========  ===========  ============  ===========
+partition          size (um)    origin (um)  orientation   utilization
+=================  ===========  ===========  ============  ===========
+S0                 130 x 62     6, 27        R0            52%
+S1                 130 x 62     6, 101       R0            52%
+crossbar           34 x 136     148, 27      R0            50%
+S2                 130 x 62     194, 101     MY            52%
+S3                 130 x 62     194, 27      MY            52%
+=================  ===========  ===========  ============  ===========
+
+The width is 2 x 130 + 34 + 2 x 12 + 2 x 6 = 330 um, with 12 um channels on
+both sides of the crossbar and 6 um at the die edges. The height is 27 um of
+strip, 2 x 62 + 12 = 136 um of partitions and 2 um at the north edge, 165 um
+in all. At about 0.13 um^2 per cell (an estimate for this mix of flops and
+XOR logic), a slice of 24,000 cells needs about 3,100 um^2 of cells, which at
+52% and with its three SRAMs and their channels (about 1,300 um^2) fits the
+8,060 um^2 outline with about 10% to spare. The crossbar's 18,000 cells need
+about 2,300 um^2, which is 50% of its 4,624 um^2. The crossbar's outline is
+taken from its first synthesis, since its history and lanes set its size.
+
+The west column is R0 and the east column MY, so each slice faces the
+crossbar with its own east edge and the strip with its south edge. Slice
+pins for ``ing_``, ``egr_``, ``stat_``, clock, reset and scan are on the
+south edge, and ``cor_``, ``fold_`` and ``flip_`` pins on the east edge. The
+crossbar takes slice 0 on the lower half of its west edge, slice 1 on the
+upper half, slice 2 on the upper half of its east edge and slice 3 on the
+lower half, and its control and status on its south edge.
+
+Each slice's three ``fakeregfile_128x64`` (8.36 x 33.6 um, pins on the west
+edge on M4) sit in a row along its south edge, one in each third of the edge,
+MY so that their pins face east toward the logic, with a halo of about 1 um
+and a pin channel of about 4 um beside each pin edge kept free of logic. M5
+and M6 cross them.
+
+Partitions route on M1 to M6 and bring their supplies out as M6 straps. The
+top routes on M1 to M7. M7 is the only layer over a partition, and M8 and M9
+carry power.
+
+
+Clock trees
+===========
+
+``clk`` enters on the west edge inside the south strip and runs east along the
+strip to the die centre, where it branches to the five partitions' clock pins
+and to the top's register groups. The branches to S1 and S2 run up the
+channels beside the crossbar. Each partition builds its own tree from its
+pin, and the top's branches are matched to the partitions' insertion delays,
+so that the skew between port registers on the slice to crossbar and top to
+slice paths stays small. Flat timing measures it. ``ring_clk`` enters on the
+west edge next to the ring node and clocks only the ring node.
+
+
+Buses
+=====
+
+Each bus is registered at stations in the top. The number of stations is set
+by fan-out and by the register that a partition boundary needs on both
+sides, not by wire delay. A cycle leaves about 0.8 ns after clock to output,
+setup and the 28 ps uncertainty. The platform's M7 has 12.5 ohm/um and
+0.147 fF/um, so 200 um of unrepeated M7 has an Elmore delay of about
+0.5 x 12.5 x 0.147 x 200^2 fs = 37 ps, well under 0.1 ns with its driver
+(estimate). The longest route, about 430 um from the west end of ``in_data``
+to the far end of S2's pin edge, would fit in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 40 16 14
+
+   * - bus
+     - width
+     - route and layer
+     - registers
+     - cycles (limit)
+   * - ingress broadcast
+     - 288 to each slice (256 data, 32 control), 2 to the crossbar
+     - ``in_reg`` along the south edge under the pins, station 1 in the
+       western strip, station 2 one copy per column (below S0 and below S3),
+       station 3 one copy per partition, for S1 and S2 in the channel above
+       S0 and S3 after an M7 flyover across them
+     - ``in_reg`` k, stations k+1 to k+3, ``ing_`` register k+4
+     - 4 (5)
+   * - egress returns
+     - 4 x 64
+     - S1 and S2 fly over S0 and S3 on M7 to the strip, then east along the
+       strip to the ``out_data`` pins
+     - ``egr_data`` 265+k, stations 266+k to 268+k, out register 269+k
+     - 4, 5 to the framer's edge (6)
+   * - corrections
+     - 72 per slice out, 3 credits back
+     - across the 12 um channel into the crossbar
+     - see Crossbar pipeline
+     - 6 to the syndromes, 7 to the bank (8)
+   * - folds and flips
+     - 30 and 14 per slice
+     - crossbar to slice across the channel
+     - part of the correction path
+     -
+   * - status
+     - 14 per slice, 4 from the crossbar
+     - partition south edges to the scheduler in the strip
+     - partition output register, top input register
+     - 1
+
+Ingress needs at least ``in_reg`` (the 0.376 ns input delay leaves 0.537 ns,
+so it sits at the pins), the top's boundary register and the slice's input
+register. The two stations between them split the broadcast by column and
+then by partition, so each hop carries a fan-out of two over at most about
+200 um. The fifth cycle that the specification allows stays in reserve. All
+partitions get the same four cycles, so the frame events reach the four
+slices and the crossbar together.
+
+Vertical buses reach S1 and S2 by flying over S0 and S3 on M7 rather than by
+feedthroughs. The four slices are identical hardened copies, and a
+feedthrough would make S0 and S3 differ from S1 and S2 and take pins and M1 to
+M6 tracks in their densest logic. A slice is 130 um wide, which gives about
+2,030 M7 tracks at the 0.064 um pitch. The flyover needs 288 + 64 = 352 of
+them per column, about 17%, and must leave the via sites from the M8 mesh to
+the slices' M6 straps free.
+
+
+Power
+=====
+
+The top's grid is a mesh of M8 and M9 straps, fed on M9 from the chip grid
+above, with via stacks through M7 down to the partitions' M6 straps. M5 and
+M6 straps cover the strip. Inside a partition, M6 straps feed the standard
+cell rails and cross the SRAMs, whose supply pins are on M4.
+
+Static IR drop is at most 3% per rail. The drops of the two levels add,
+because the current of each cell passes first through the top's mesh and
+then through its partition's grid, so the limit is split between them, 2.25%
+for the top and 0.75% for each partition. The top takes the larger share
+because its mesh carries the current of all five partitions across the
+outline, while a partition's grid carries only its own current over a short
+distance to the nearest M6 strap. Each SRAM is taken at 4 mW in the
+analysis.
+
+
+Port budgets
+============
+
+All partition ports except ``clk``, ``scan_en``, ``scan_in``, ``scan_out``
+and the static ``slice_id`` come straight from a register or go straight
+into one. Each is constrained at its partition with an input delay and an
+output delay of 0.45 ns of the 0.941 ns period, counted from the mean clock
+arrival at the registers. ``rst_n`` is included. With the 28 ps setup
+uncertainty each side keeps 0.941 - 0.45 - 0.028 = 0.463 ns between its port
+register and its pin. A register at its pin needs about 0.1 ns of this
+(clock to output or setup, and a pin buffer, estimate).
+
+Note that the two sides' budgets add up to 0.926 ns, 13 ps more than the
+0.913 ns that a cycle leaves after uncertainty, so the budgets alone cannot
+close a path between two partitions. Each boundary path is also closed in
+flat timing with extracted parasitics across both levels, where the two
+sides use about 0.2 ns together and the top's wire between the pins
+(at most about 50 um across a channel, or one station hop) has the rest.
+
+===========================  ============  ============  ===============
+ports                        clock         delay (ns)    period (ns)
+===========================  ============  ============  ===============
+partition ports              ``clk``       0.45 in, out  0.941
+``in_*``                     ``clk``       0.376 in      0.941
+``out_*``                    ``clk``       0.424 out     0.941
+``ring_*``                   ``ring_clk``  1.8 in, out   4.0
+all ports, shift mode        both          2.5 in, out   10.0
+===========================  ============  ============  ===============
