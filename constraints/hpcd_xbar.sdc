@@ -1,0 +1,73 @@
+if {[info exists ::SIGNOFF_MODE]} {
+  set sdc_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set sdc_mode $::env(SIGNOFF_MODE)
+} else {
+  set sdc_mode func
+}
+
+# core clock
+if {$sdc_mode eq "shift"} {
+  create_clock -name clk -period 10000 [get_ports clk]
+} else {
+  create_clock -name clk -period 941 [get_ports clk]
+}
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# scan enable
+if {$sdc_mode eq "shift"} {
+  # shift mode holds scan_en high, as the tester does while it shifts the chains
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  # functional mode holds scan_en low, so the flops take their data inputs
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+if {$sdc_mode eq "shift"} {
+  set input_budget 2500
+  set output_budget 2500
+} else {
+  set input_budget 450
+  set output_budget 450
+}
+
+# reset and window events
+set_input_delay {*}$outside -max $input_budget [get_ports {rst_n ing_swap ing_flush}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n ing_swap ing_flush}]
+
+# correction lanes from the slices
+set_input_delay {*}$outside -max $input_budget [get_ports {s*_cor_valid* s*_cor_component* s*_cor_position* s*_cor_time*}]
+set_input_delay {*}$outside -min 0 [get_ports {s*_cor_valid* s*_cor_component* s*_cor_position* s*_cor_time*}]
+set_output_delay {*}$outside -max $output_budget [get_ports s*_cor_credit*]
+set_output_delay {*}$outside -min 0 [get_ports s*_cor_credit*]
+
+# folds and flips to the slices
+set_output_delay {*}$outside -max $output_budget [get_ports {s*_fold_* s*_flip_*}]
+set_output_delay {*}$outside -min 0 [get_ports {s*_fold_* s*_flip_*}]
+
+# status
+set_output_delay {*}$outside -max $output_budget [get_ports stat_*]
+set_output_delay {*}$outside -min 0 [get_ports stat_*]
+
+# scan chains
+set_input_delay {*}$outside -max $input_budget [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $output_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,32 @@
+set PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7
+set LIB_DIR $PLATFORM_DIR/lib/NLDM
+
+# views
+set TECH_LEF $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
+set SC_LEF {}
+foreach flavor {L R SL} {
+  lappend SC_LEF $PLATFORM_DIR/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+
+# slow corner, every threshold voltage
+set LIB_FILES {}
+foreach vt {LVT RVT SLVT} {
+  lappend LIB_FILES \
+    $LIB_DIR/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $LIB_DIR/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $LIB_DIR/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $LIB_DIR/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $LIB_DIR/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+
+# the SRAM has a typical view only
+set SRAM_LEF $PLATFORM_DIR/lef/fakeregfile_128x64.lef
+set SRAM_LIB $LIB_DIR/fakeregfile_128x64.lib
+
+# rows and cells
+set PLACE_SITE asap7sc7p5t
+set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
+set MAKE_TRACKS $PLATFORM_DIR/openRoad/make_tracks.tcl
+set SET_RC_TCL $PLATFORM_DIR/setRC.tcl
+set IO_PLACER_H M4
+set IO_PLACER_V M5

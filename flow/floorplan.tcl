@@ -1,0 +1,149 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_views
+read_verilog $results/synth.v
+link_design $design
+read_constraints $::env(SDC_FILE)
+source $SET_RC_TCL
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# outline
+# The area counts every plain flop at the size of its scan twin, which replaces it after the floorplan.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set twin [scan_twin $master]
+  if {$twin ne ""} {
+    set master $twin
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area + $macro_area) * 100.0 / $CORE_UTILIZATION}]
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $PLACE_SITE]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set core_width [expr {sqrt($core_area / $CORE_ASPECT_RATIO)}]
+set rows [expr {int(ceil($core_width * $CORE_ASPECT_RATIO / $row_height))}]
+set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %d rows of %d sites" \
+  $cell_area $macro_area $rows $sites]
+set margin_x [expr {round($CORE_MARGIN / $site_width) * $site_width}]
+set margin_y [expr {round($CORE_MARGIN / $row_height) * $row_height}]
+set core_right [expr {$margin_x + $sites * $site_width}]
+set core_top [expr {$margin_y + $rows * $row_height}]
+initialize_floorplan -site $PLACE_SITE \
+  -die_area [list 0 0 [expr {$core_right + $margin_x}] [expr {$core_top + $margin_y}]] \
+  -core_area [list $margin_x $margin_y $core_right $core_top]
+source $MAKE_TRACKS
+
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+
+# macros
+# Each SRAM takes an equal share of the south edge. Its pins face east after MY, and a
+# channel beside them is kept free of logic. The channel is a soft blockage, so the buffers
+# that repair adds later for hold at the SRAM inputs can still go there.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getName]
+  }
+}
+set macros [lsort -dictionary $macros]
+set pin_exclusions {}
+set tap_halo {}
+if {[llength $macros]} {
+  set share [expr {($core_right - $core_left) / [llength $macros]}]
+  set halo [expr {round($MACRO_PLACE_HALO * $dbu)}]
+  set tap_halo [list -halo_width_x $MACRO_PLACE_HALO -halo_width_y $MACRO_PLACE_HALO]
+}
+set index 0
+foreach name $macros {
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  set width [expr {double([$master getWidth]) / $dbu}]
+  set height [expr {double([$master getHeight]) / $dbu}]
+  set footprint [expr {$width + $MACRO_PLACE_HALO + $MACRO_PIN_CHANNEL}]
+  set x [expr {$core_left + $index * $share + ($share - $footprint) / 2}]
+  set x [expr {round($x / $site_width) * $site_width}]
+  place_macro -macro_name $name -location [list $x $core_bottom] -orientation $MACRO_ORIENTATION
+  odb::dbBox_create $inst $halo $halo $halo $halo
+
+  set box [$inst getBBox]
+  set right [expr {double([$box xMax]) / $dbu}]
+  set top [expr {double([$box yMax]) / $dbu}]
+  set channel_left [expr {$right + $MACRO_PLACE_HALO}]
+  set channel_right [expr {$channel_left + $MACRO_PIN_CHANNEL}]
+  create_blockage -region [list $channel_left $core_bottom $channel_right $top] -soft
+  lappend pin_exclusions -exclude [format "bottom:%.3f-%.3f" \
+    [expr {$x - $MACRO_PLACE_HALO}] $channel_right]
+  incr index
+}
+
+# a macro must lie in the core, on the site grid, clear of the others
+foreach name $macros {
+  set box [[$block findInst $name] getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro $name lies outside the core"
+  }
+  if {([$box xMin] - [$core xMin]) % [$site getWidth] != 0} {
+    error "macro $name is off the site grid"
+  }
+  foreach other $macros {
+    set neighbour [[$block findInst $other] getBBox]
+    if {$other ne $name && [$box xMin] < [$neighbour xMax] && [$neighbour xMin] < [$box xMax]
+        && [$box yMin] < [$neighbour yMax] && [$neighbour yMin] < [$box yMax]} {
+      error "macros $name and $other overlap"
+    }
+  }
+}
+
+# pins
+foreach group $PIN_GROUPS {
+  lassign $group edge from to order patterns
+  set names {}
+  foreach pattern $patterns {
+    set matches {}
+    foreach port [get_ports $pattern] {
+      lappend matches [get_full_name $port]
+    }
+    lappend names {*}[lsort -dictionary $matches]
+  }
+  if {$edge in {bottom top}} {
+    set length $die_width
+  } else {
+    set length $die_height
+  }
+  set region [format "%s:%.3f-%.3f" $edge [expr {$from * $length}] [expr {$to * $length}]]
+  set_io_pin_constraint -pin_names $names -region $region
+  if {$order eq "ordered"} {
+    set_io_pin_constraint -pin_names $names -group -order
+  }
+}
+place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V {*}$pin_exclusions
+
+# taps
+tapcell -distance $TAP_DISTANCE -tapcell_master $TAP_CELL_NAME -endcap_master $TAP_CELL_NAME {*}$tap_halo
+
+report_design_area
+write_db $results/floorplan.odb

@@ -1,0 +1,365 @@
+#!/usr/bin/env python3
+"""Usage: check_floorplan.py LEVEL PLACED_DEF"""
+
+import fnmatch
+import os
+import re
+import subprocess
+import sys
+from collections import defaultdict
+
+# targets of the requirements, by level
+TARGETS = {
+    "hpcd_slice": {"utilization": 52.0, "max_layer": "M6", "macros": 3, "scan_ports": [0, 1, 2, 3]},
+    "hpcd_xbar": {"utilization": 50.0, "max_layer": "M6", "macros": 0, "scan_ports": [0, 1, 2, 3]},
+    "hpcd_top": {"utilization": None, "max_layer": "M7", "macros": 5, "scan_ports": [20, 21, 22, 23, 24]},
+}
+UTILIZATION_TOLERANCE = 0.5
+EDGE_TOLERANCE_UM = 0.5
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
+DEF_ORIENTATION = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
+                   "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
+
+
+def settings(level):
+    script = f"""
+source flow/asap7.tcl
+source flow/{level}.cfg
+foreach name {{CORE_UTILIZATION MAX_ROUTING_LAYER MACRO_ORIENTATION MACRO_PLACE_HALO MACRO_PIN_CHANNEL}} {{
+  if {{[info exists $name]}} {{ puts "$name\\t[set $name]" }}
+}}
+puts "LEF\\t[join [concat $TECH_LEF $SC_LEF $MACRO_LEF_FILES] ,]"
+foreach group $PIN_GROUPS {{
+  lassign $group edge from to order patterns
+  puts "PIN_GROUP\\t$edge\\t$from\\t$to\\t$order\\t[join $patterns ,]"
+}}
+dict for {{clock ports}} $SCAN_CHAINS {{ puts "SCAN_CHAIN\\t$clock\\t[join $ports ,]" }}
+puts "SCAN_SYNC_FIRST\\t[join $SCAN_SYNC_FIRST ,]"
+"""
+    text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
+    found = {"PIN_GROUP": [], "SCAN_CHAIN": {}}
+    for line in text.splitlines():
+        name, *values = line.split("\t")
+        if name == "PIN_GROUP":
+            edge, start, end, order, patterns = values
+            found[name].append((edge, float(start), float(end), order, patterns.split(",")))
+        elif name == "SCAN_CHAIN":
+            found[name][values[0]] = [int(port) for port in values[1].split(",")]
+        elif name in ("LEF", "SCAN_SYNC_FIRST"):
+            found[name] = [value for value in values[0].split(",") if value]
+        else:
+            found[name] = values[0]
+    return found
+
+
+def read_lef(paths):
+    masters = {}
+    layers = []
+    for path in paths:
+        master = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "LAYER" and len(words) == 2 and master is None and pin is None:
+                layers.append(words[1])
+            elif words[0] == "MACRO":
+                master = {"size": (0.0, 0.0), "class": "", "outputs": set()}
+                masters[words[1]] = master
+            elif master is not None and words[0] == "SIZE":
+                master["size"] = (float(words[1]), float(words[3]))
+            elif master is not None and words[0] == "CLASS" and not master["class"]:
+                master["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif master is not None and words[0] == "PIN":
+                pin = words[1]
+            elif pin is not None and words[0] == "DIRECTION" and words[1] == "OUTPUT":
+                master["outputs"].add(pin)
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    routing = [layer for layer in dict.fromkeys(layers) if re.fullmatch(r"M\d+", layer)]
+    return masters, routing
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "blockages": [], "rows": [], "nets": {}, "special_layers": set()}
+    section = None
+    statement = []
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if section is None:
+            if words[0] == "UNITS":
+                design["dbu"] = float(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [float(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                design["die"] = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+            elif words[0] == "ROW":
+                x, y, count, step = float(words[3]), float(words[4]), int(words[7]), float(words[11])
+                design["rows"].append((x, y, x + count * step))
+            elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS", "SPECIALNETS"):
+                section = words[0]
+            continue
+        if words[0] == "END" and len(words) > 1 and words[1] == section:
+            section = None
+            continue
+        statement.extend(words)
+        if statement[-1] != ";":
+            continue
+        text = " ".join(statement)
+        statement = []
+        if section == "COMPONENTS":
+            match = re.match(r"- (\S+) (\S+)", text)
+            place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text)
+            halo = re.search(r"\+ HALO (\d+) (\d+) (\d+) (\d+)", text)
+            design["components"][unescape(match.group(1))] = {
+                "master": match.group(2),
+                "place": (float(place.group(2)), float(place.group(3)), place.group(4)) if place else None,
+                "halo": tuple(float(value) for value in halo.groups()) if halo else None,
+            }
+        elif section == "PINS":
+            match = re.match(r"- (\S+) \+ NET (\S+)", text)
+            layer = re.search(r"\+ LAYER (\S+)", text)
+            place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text)
+            design["pins"][unescape(match.group(1))] = {
+                "net": unescape(match.group(2)),
+                "layer": layer.group(1) if layer else None,
+                "place": (float(place.group(2)), float(place.group(3))) if place else None,
+                "special": "+ SPECIAL" in text,
+            }
+        elif section == "BLOCKAGES":
+            rect = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+            if text.startswith("- PLACEMENT") and rect:
+                design["blockages"].append(tuple(float(value) for value in rect.groups()))
+        elif section == "NETS":
+            match = re.match(r"- (\S+)", text)
+            pins = re.findall(r"\( (\S+) (\S+) \)", text.split("+")[0])
+            design["nets"][unescape(match.group(1))] = [(unescape(inst), pin) for inst, pin in pins]
+        elif section == "SPECIALNETS":
+            design["special_layers"].update(re.findall(r"(?:\+ ROUTED|NEW) (M\d+)", text))
+    return design
+
+
+def core_box(design):
+    rows = design["rows"]
+    heights = sorted({row[1] for row in rows})
+    height = min(upper - lower for lower, upper in zip(heights, heights[1:]))
+    return (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[2] for row in rows), max(row[1] for row in rows) + height)
+
+
+def area_um2(design, masters, include):
+    total = 0.0
+    for component in design["components"].values():
+        master = masters[component["master"]]
+        if include(master):
+            total += master["size"][0] * master["size"][1]
+    return total
+
+
+def is_cell(master):
+    return master["class"].startswith("CORE") and "WELLTAP" not in master["class"] and "SPACER" not in master["class"]
+
+
+def is_macro(master):
+    return master["class"].startswith("BLOCK")
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit(__doc__)
+    level, placed_path = sys.argv[1], sys.argv[2]
+    target = TARGETS[level]
+    flow = settings(level)
+    masters, routing_layers = read_lef(flow["LEF"])
+    placed = read_def(placed_path)
+    floorplan = read_def(os.path.join(os.path.dirname(placed_path), "floorplan.def"))
+    dbu = placed["dbu"]
+    misses = []
+
+    def check(condition, text):
+        print(("ok    " if condition else "MISS  ") + text)
+        if not condition:
+            misses.append(text)
+
+    # utilization
+    core = core_box(placed)
+    core_um2 = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
+    start = 100 * (area_um2(floorplan, masters, is_cell) + area_um2(floorplan, masters, is_macro)) / core_um2
+    now = 100 * (area_um2(placed, masters, is_cell) + area_um2(placed, masters, is_macro)) / core_um2
+    if target["utilization"] is not None:
+        check(float(flow["CORE_UTILIZATION"]) == target["utilization"],
+              f"utilization setting {flow['CORE_UTILIZATION']}% against the target {target['utilization']}%")
+        check(abs(start - target["utilization"]) <= UTILIZATION_TOLERANCE,
+              f"starting utilization {start:.2f}% of a {core_um2:.0f} um2 core")
+    print(f"      placed utilization {now:.2f}% with the placer's buffers")
+
+    # macros
+    macros = {name: component for name, component in placed["components"].items() if is_macro(masters[component["master"]])}
+    check(len(macros) == target["macros"], f"{len(macros)} macros, {target['macros']} planned")
+    if macros and level != "hpcd_top":
+        halo = float(flow["MACRO_PLACE_HALO"]) * dbu
+        channel = float(flow["MACRO_PIN_CHANNEL"]) * dbu
+        bottoms = set()
+        for name, macro in sorted(macros.items()):
+            x, y, orientation = macro["place"]
+            width, height_um = masters[macro["master"]]["size"]
+            right = x + width * dbu
+            top = y + height_um * dbu
+            bottoms.add(y)
+            check(DEF_ORIENTATION[orientation] == flow["MACRO_ORIENTATION"],
+                  f"{name} orientation {DEF_ORIENTATION[orientation]}, planned {flow['MACRO_ORIENTATION']}")
+            check(macro["halo"] is not None and min(macro["halo"]) >= halo - 1,
+                  f"{name} halo {macro['halo']} of at least {halo:.0f}")
+            check(core[0] <= x and right <= core[2] and core[1] <= y and y - core[1] < 1 * dbu,
+                  f"{name} inside the core on its south edge")
+            check(any(block[0] >= right and block[0] - right <= halo + 1 and block[2] - block[0] >= channel - 1
+                      and block[1] <= y and block[3] >= top - 1 for block in placed["blockages"]),
+                  f"{name} pin channel east of its pins")
+            keepout = (x - halo, y - halo, right + halo, top + halo)
+            intruders = [other for other, component in placed["components"].items()
+                         if other != name and component["place"] and is_cell(masters[component["master"]])
+                         and keepout[0] < component["place"][0] < keepout[2]
+                         and keepout[1] < component["place"][1] < keepout[3]]
+            check(not intruders, f"{name} keep-out free of cells ({len(intruders)} inside)")
+        check(len(bottoms) == 1, "macros in one row")
+
+    # pins
+    die = placed["die"]
+    tolerance = EDGE_TOLERANCE_UM * dbu
+
+    def edge_of(point):
+        x, y = point
+        for edge, distance in (("left", x - die[0]), ("right", die[2] - x), ("bottom", y - die[1]), ("top", die[3] - y)):
+            if distance <= tolerance:
+                return edge
+        return None
+
+    signal_pins = {name: pin for name, pin in placed["pins"].items() if not pin["special"]}
+    claimed = set()
+    for edge, start_share, end_share, order, patterns in flow["PIN_GROUP"]:
+        names = [name for pattern in patterns for name in sorted(signal_pins) if fnmatch.fnmatchcase(name, pattern)]
+        names = [name for name in names if name not in claimed]
+        claimed.update(names)
+        along = 0 if edge in ("bottom", "top") else 1
+        low = die[along] + start_share * (die[along + 2] - die[along]) - tolerance
+        high = die[along] + end_share * (die[along + 2] - die[along]) + tolerance
+        wrong = [name for name in names if signal_pins[name]["place"] is None
+                 or edge_of(signal_pins[name]["place"]) != edge
+                 or not low <= signal_pins[name]["place"][along] <= high]
+        check(names and not wrong, f"{len(names)} pins {','.join(patterns)} on the {edge} edge"
+              + (f" ({len(wrong)} elsewhere, first {wrong[0]})" if wrong else ""))
+        if order == "ordered":
+            ordered = sorted(names, key=lambda name: [int(part) if part.isdigit() else part
+                                                      for part in re.split(r"(\d+)", name)])
+            ordered.sort(key=lambda name: next(index for index, pattern in enumerate(patterns)
+                                               if fnmatch.fnmatchcase(name, pattern)))
+            positions = [signal_pins[name]["place"][along] for name in ordered]
+            check(positions == sorted(positions), f"pins {','.join(patterns)} ascend along the {edge} edge")
+    check(claimed == set(signal_pins), f"every pin has a planned side ({len(set(signal_pins) - claimed)} without)")
+    for name, macro in macros.items():
+        if level == "hpcd_top":
+            break
+        x = macro["place"][0]
+        width = masters[macro["master"]]["size"][0] * dbu
+        under = [pin for pin, value in signal_pins.items() if edge_of(value["place"]) == "bottom"
+                 and x <= value["place"][0] <= x + width]
+        check(not under, f"no pin under {name}")
+
+    # routing layers
+    maximum = target["max_layer"]
+    check(flow["MAX_ROUTING_LAYER"] == maximum, f"routing up to {flow['MAX_ROUTING_LAYER']}, planned {maximum}")
+    allowed = routing_layers[:routing_layers.index(maximum) + 1]
+    check(all(pin["layer"] in allowed for pin in placed["pins"].values() if pin["layer"]),
+          f"pins on {'..'.join([allowed[0], allowed[-1]])}")
+    if level != "hpcd_top":
+        check(placed["special_layers"] and placed["special_layers"] <= set(allowed),
+              f"supply straps on {','.join(sorted(placed['special_layers']))}")
+
+    # scan chains
+    by_pin = defaultdict(list)
+    for net, pins in placed["nets"].items():
+        for instance, pin in pins:
+            by_pin[net].append((instance, pin))
+    net_of = {}
+    for net, pins in placed["nets"].items():
+        for instance, pin in pins:
+            net_of[(instance, pin)] = net
+
+    def driver(net):
+        for instance, pin in by_pin[net]:
+            if instance == "PIN":
+                if placed["pins"].get(pin, {}).get("net") == net and not pin.startswith("scan_out"):
+                    return ("PIN", pin)
+            elif pin in masters[placed["components"][instance]["master"]]["outputs"]:
+                return (instance, pin)
+        return None
+
+    def source_port(net):
+        for _ in range(64):
+            if net is None:
+                return None
+            source = driver(net)
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return source[1]
+            upstream = source[0]
+            net = net_of.get((upstream, "CLK" if (upstream, "CLK") in net_of else "A"))
+        return None
+
+    def is_repeater(instance):
+        return re.match(r"(BUF|INV|HB)", placed["components"][instance]["master"]) is not None
+
+    def next_in_chain(net, end_net, seen):
+        reach = [net]
+        for net in reach:
+            if net == end_net:
+                return "end"
+            for instance, pin in by_pin[net]:
+                if pin == "SI" and instance in scan_flops and instance not in seen:
+                    return instance
+                if pin == "A" and instance != "PIN" and is_repeater(instance) and (instance, "Y") in net_of:
+                    reach.append(net_of[(instance, "Y")])
+        return None
+
+    scan_flops = {name for name, component in placed["components"].items() if component["master"].startswith("SDFH")}
+    stitched = set()
+    chain_ports = sorted(port for ports in flow["SCAN_CHAIN"].values() for port in ports)
+    check(chain_ports == target["scan_ports"], f"chains on scan ports {chain_ports}")
+    for clock, ports in flow["SCAN_CHAIN"].items():
+        for port in ports:
+            net = placed["pins"].get(f"scan_in[{port}]", {}).get("net")
+            end_net = placed["pins"].get(f"scan_out[{port}]", {}).get("net")
+            chain = []
+            seen = set()
+            step = next_in_chain(net, end_net, seen) if net else None
+            while step not in (None, "end"):
+                chain.append(step)
+                seen.add(step)
+                step = next_in_chain(net_of.get((step, "QN")), end_net, seen)
+            clocks = {source_port(net_of.get((instance, "CLK"))) for instance in chain}
+            enables = {source_port(net_of.get((instance, "SE"))) for instance in chain}
+            last = chain[-1] if chain else ""
+            check(step == "end" and chain,
+                  f"chain {port} runs from scan_in[{port}] to scan_out[{port}] through {len(chain)} flops")
+            check(clocks == {clock}, f"chain {port} clocked by {clock} alone ({','.join(sorted(str(c) for c in clocks))})")
+            check(enables == {"scan_en"}, f"chain {port} shifts on scan_en")
+            check(not any(fnmatch.fnmatchcase(last, pattern) for pattern in flow["SCAN_SYNC_FIRST"]),
+                  f"chain {port} ends on no synchronizer first stage")
+            stitched.update(chain)
+    check(stitched == scan_flops, f"{len(stitched)} of {len(scan_flops)} scan flops in chains")
+
+    if misses:
+        print(f"{level}: {len(misses)} misses")
+        sys.exit(1)
+    print(f"{level}: floorplan and scan targets met")
+
+
+if __name__ == "__main__":
+    main()
