@@ -257,7 +257,7 @@ module hpcd_slice #(
       .swap(swap),
       .discard(discard),
       .credit(credit[d]),
-      .read(read[d]),
+      .read_nonzero(read[d] && (read_syndrome[d*18 +: 18] != 18'd0)),
       .result_valid(result_valid),
       .result_component(result_component),
       .result_time(result_time),

@@ -6,7 +6,7 @@ module hpcd_slice_lane #(
   input  logic       swap,
   input  logic       discard,
   input  logic       credit,
-  input  logic       read,
+  input  logic       read_nonzero,
   input  logic       result_valid,
   input  logic [7:0] result_component,
   input  logic [6:0] result_time,
@@ -70,14 +70,15 @@ module hpcd_slice_lane #(
     end
   end
 
-  // copy of the decoder's stage valid bits, for the idle flag
+  // reads of nonzero syndromes still in the decoder, for the idle flag
   always_ff @(posedge clk) begin
     if (!rst_n || discard)
       stages <= '0;
     else if (advance)
-      stages <= {stages[2:0], read};
+      stages <= {stages[2:0], read_nonzero};
   end
 
-  assign busy = (|stages) || result_valid || cor_valid || credit || (credits != CREDIT_BITS'(CREDITS));
+  // a read of a zero syndrome gives no correction, so it keeps the lane idle
+  assign busy = (|stages) || pending || cor_valid || credit || (credits != CREDIT_BITS'(CREDITS));
 
 endmodule
