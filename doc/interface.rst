@@ -43,9 +43,9 @@ resets and scan on its west edge.
      - in
      - 1
      - async
-     - Active low. The top's logic is in reset from the third ``clk`` edge
-       after it falls to the fourth edge after it rises, and ``in_*`` is
-       first sampled at the fifth.
+     - Active low. The top's logic is in reset from the fourth ``clk`` edge
+       after it falls, and ``in_*`` is first sampled at the sixth edge after
+       it rises.
      -
    * - ``in_valid``
      - in
@@ -104,7 +104,9 @@ resets and scan on its west edge.
      - in
      - 1
      - async
-     - Active low, with the same sequence as ``rst_n`` on ``ring_clk``.
+     - Active low. The ring node is in reset from the third ``ring_clk``
+       edge after it falls, and ``ring_in_*`` is first sampled at the fifth
+       edge after it rises.
      -
    * - ``ring_in_valid``
      - in

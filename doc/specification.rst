@@ -740,14 +740,16 @@ own clock domain before it drives any logic, so that reset assertion also
 reaches the synchronously reset logic as a timed signal. All other logic
 resets synchronously. In ``test_mode`` the port drives the reset directly.
 
-The top's logic is in reset from the third ``clk`` edge after ``rst_n`` falls
-to the fourth edge after it rises, and samples ``in_*`` from the fifth (one
-edge later when the first synchronizer stage resolves late). The partitions
-receive the core reset through two registers, one in the top and the
-partition's own input register, so they enter and leave reset two edges after
-the top. A word sampled in the first cycle after reset reaches the slices four
-cycles later, when they have been out of reset for two. The ring node follows
-the same sequence on ``ring_clk``.
+The core reset passes the synchronizer, ``hpcd_sync`` and one distribution
+register in front of every unit of the top and every partition. Each partition
+registers it once more at its input, so the five partitions enter and leave
+reset together, one cycle after the top's units. A word accepted in the first
+cycle after reset reaches the slices four cycles later. The top's logic is in reset from
+the fourth ``clk`` edge after ``rst_n`` falls, and ``in_*`` is first sampled
+at the sixth edge after it rises (one edge later when the first synchronizer
+stage resolves late). The ring node has no distribution register: it is in
+reset from the third ``ring_clk`` edge after ``ring_rst_n`` falls and samples
+``ring_in_*`` from the fifth edge after it rises.
 
 A reset of one domain clears only that domain and drops its traffic in flight.
 No port accepts a transfer while the logic behind it is in reset.

@@ -1,0 +1,1900 @@
+module hpcd_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import hpcd_check_pkg::*;
+
+  localparam int LATENCY = 270;
+  localparam int SLOT = 128;
+  localparam int REPHASE_LIMIT = 257;
+  localparam int SWAP_OFFSET = 133;
+  localparam int CAPTURE_OFFSET = 261;
+  localparam int READ_CYCLES = 115;
+  localparam int DECODERS = hpcd_pkg::DECODERS;
+  localparam int LIST_LENGTH = (64 + DECODERS - 1) / DECODERS;
+  localparam int FULL_PASSES = (READ_CYCLES + LIST_LENGTH - 1) / LIST_LENGTH;
+  localparam int SCAN_CHAINS = hpcd_pkg::TOP_SCAN_CHAINS;
+  localparam real RING_PERIOD_NS = 4.0;
+
+  // reset release: the reset rises after edge e, the port first samples at edge e + ..._ACCEPT
+  localparam int CORE_RESET_ACCEPT = 6;
+  localparam int RING_RESET_ACCEPT = 5;
+
+  // reset assertion after edge e: outputs up to edge e + ..._LOSS may still carry old words
+  localparam int CORE_RESET_LOSS = 4;
+  localparam int RING_RESET_LOSS = 3;
+
+  // ring node: a byte sampled at ring edge r is sampled back at edge r + RING_DELAY
+  localparam int RING_DELAY = 2;
+
+  // core config follows a ring write within this many clk cycles
+  localparam int CONFIG_SETTLE = 48;
+
+  localparam int ADDRESS_CONTROL = 0;
+  localparam int ADDRESS_PASS_LIMIT = 1;
+  localparam int ADDRESS_FRAMES = 2;
+  localparam int ADDRESS_UNCORRECTABLE = 4;
+  localparam int ADDRESS_CORRECTED = 6;
+  localparam int ADDRESS_LAST_PASSES = 8;
+  localparam int ADDRESS_LAST_HOLDS = 9;
+
+  localparam int MISS_LIMIT = 25;
+
+  // passes started on a clean frame with early stop
+  localparam int EARLY_CLEAN_PASSES = 1;
+
+  // what a decoded frame must return: anything, no bit changed outside the errors,
+  // the codeword, or the codeword of a frame without errors
+  localparam int EXPECT_NONE = 0;
+  localparam int EXPECT_SUBSET = 1;
+  localparam int EXPECT_RADIUS = 2;
+  localparam int EXPECT_EXACT = 3;
+
+  // ports
+  logic clk;
+  logic rst_n;
+  logic in_valid;
+  logic in_sof;
+  logic [255:0] in_data;
+  logic out_valid;
+  logic out_sof;
+  logic out_uncorrectable;
+  logic [255:0] out_data;
+  logic ring_clk;
+  logic ring_rst_n;
+  logic ring_in_valid;
+  logic [7:0] ring_in_data;
+  logic ring_out_valid;
+  logic [7:0] ring_out_data;
+  logic scan_en;
+  logic test_mode;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  hpcd_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(in_valid),
+    .in_sof(in_sof),
+    .in_data(in_data),
+    .out_valid(out_valid),
+    .out_sof(out_sof),
+    .out_uncorrectable(out_uncorrectable),
+    .out_data(out_data),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clocks
+  int clk_high_ps;
+  int clk_low_ps;
+
+  initial begin
+    real period_ns;
+    int period_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    clk_high_ps = period_ps / 2;
+    clk_low_ps = period_ps - clk_high_ps;
+    clk = 1'b0;
+    forever begin
+      #(clk_low_ps / 1000.0);
+      clk = 1'b1;
+      #(clk_high_ps / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #1.3;
+    forever begin
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = 1'b1;
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = 1'b0;
+    end
+  end
+
+  // run state
+  string test_name;
+  int misses;
+  int unsigned seed;
+  logic [63:0] random_state;
+  longint edge_count;
+  longint ring_edge;
+  longint watchdog_edges;
+  bit output_checks;
+  bit verbose;
+
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % limit);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  function automatic word_t random_data();
+    word_t value;
+    for (int k = 0; k < 8; k++)
+      value[32*k +: 32] = random_word();
+    return value;
+  endfunction
+
+  function automatic void miss(string text);
+    misses++;
+    if (misses <= MISS_LIMIT)
+      $display("MISS at edge %0d (%0.3f ns): %s", edge_count, $realtime, text);
+  endfunction
+
+  // reference codewords
+  word_t codeword_lines [1024];
+  int codeword_total;
+
+  task automatic load_codewords();
+    int handle;
+    word_t frame [128];
+    handle = $fopen("tests/cases/codewords.hex", "r");
+    if (handle == 0) begin
+      miss("tests/cases/codewords.hex cannot be opened");
+      codeword_total = 0;
+      return;
+    end
+    $fclose(handle);
+    for (int k = 0; k < 1024; k++)
+      codeword_lines[k] = '1;
+    $readmemh("tests/cases/codewords.hex", codeword_lines);
+    codeword_total = 8;
+    for (int c = 0; c < 8; c++) begin
+      int nonzero;
+      for (int w = 0; w < 128; w++)
+        frame[w] = codeword_lines[128 * c + w];
+      nonzero = nonzero_components(frame);
+      if (nonzero != 0)
+        miss($sformatf("codeword %0d of the file has %0d nonzero component syndromes", c, nonzero));
+      if (popcount(frame[0]) == 0 && popcount(frame[64]) == 0 && popcount(frame[127]) == 0)
+        miss($sformatf("codeword %0d of the file looks empty", c));
+    end
+  endtask
+
+  // ring registers, and the core's decode enable that each slot start latches
+  logic [1:0] reg_control;
+  logic [2:0] reg_pass_limit;
+  bit core_decode;
+  bit config_pending;
+  longint config_settle_edge;
+  bit config_settle_scheduled;
+
+  function automatic void config_changed();
+    config_pending = 1'b1;
+    config_settle_scheduled = 1'b1;
+    config_settle_edge = edge_count + CONFIG_SETTLE;
+  endfunction
+
+  function automatic void config_follow();
+    if (config_pending && config_settle_scheduled && edge_count >= config_settle_edge) begin
+      core_decode = reg_control[0];
+      config_pending = 1'b0;
+      config_settle_scheduled = 1'b0;
+    end
+  endfunction
+
+  // frame slots as the scheduler must see them
+  typedef struct {
+    longint start;
+    int bank;
+    int words;
+    bit sof_first;
+    bit broken;
+    bit config_known;
+    bit decode;
+  } slot_t;
+
+  typedef struct {
+    longint sampled;
+    bit sof;
+    word_t data;
+    word_t clean;
+    int expect_level;
+    int slot;
+    int offset;
+    bit optional;
+  } word_record_t;
+
+  slot_t slots [$];
+  word_record_t pending [$];
+  bit slot_running;
+  int current_slot;
+  bit break_next;
+  longint bank_start [3];
+
+  // core reset bookkeeping
+  bit core_accepting;
+  bit core_release_scheduled;
+  longint core_accept_edge;
+
+  // stimulus side values that travel with each word
+  word_t drive_clean;
+  int drive_expect;
+
+  // output side results
+  int out_frame_slot;
+  int out_frame_words;
+  bit out_frame_flag;
+  bit out_frame_matches;
+  word_t out_frame [128];
+  longint last_out_sof_edge;
+  longint interval_min;
+  longint interval_max;
+  bit interval_tracking;
+  longint latency_max;
+
+  // expected counters
+  int frames_returned;
+  int frames_flagged;
+  longint flips_total;
+
+  // frame statistics
+  int frames_decoded;
+  int frames_broken;
+  int frames_clean_seen;
+  int frames_miscorrected;
+  int frames_unchecked_config;
+  int frames_checked_undecoded;
+  int frames_checked_codeword;
+  int frames_checked_subset;
+  int words_checked;
+
+  // outcome of each decoded frame, by slot start
+  bit outcome_flag [longint];
+  bit outcome_clean [longint];
+  logic [63:0] outcome_digest [longint];
+
+  function automatic bit slot_well_formed(int index);
+    return slots[index].sof_first && slots[index].words == SLOT && !slots[index].broken;
+  endfunction
+
+  function automatic void start_slot(longint at_edge);
+    slot_t slot;
+    int bank;
+    bank = slot_running ? (slots[current_slot].bank + 1) % 3 : 0;
+
+    // slot 0 after reset: banks 1 and 2 count as used 256 and 128 cycles before
+    if (!slot_running) begin
+      bank_start[1] = at_edge - 2 * SLOT;
+      bank_start[2] = at_edge - SLOT;
+    end
+    slot.start = at_edge;
+    slot.bank = bank;
+    slot.words = 0;
+    slot.sof_first = 1'b0;
+    slot.broken = break_next;
+    slot.config_known = !config_pending;
+    slot.decode = core_decode;
+    break_next = 1'b0;
+    bank_start[bank] = at_edge;
+    slots.push_back(slot);
+    current_slot = slots.size() - 1;
+    slot_running = 1'b1;
+  endfunction
+
+  function automatic void track_input();
+    longint offset;
+    word_record_t record;
+    int next_bank;
+    if (!core_accepting)
+      return;
+    if (slot_running && edge_count - slots[current_slot].start == SLOT)
+      start_slot(edge_count);
+    if (!slot_running) begin
+      if (in_valid !== 1'b1)
+        return;
+      start_slot(edge_count);
+    end
+    offset = edge_count - slots[current_slot].start;
+    if (in_valid === 1'b1 && in_sof === 1'b1 && offset != 0) begin
+      next_bank = (slots[current_slot].bank + 1) % 3;
+      slots[current_slot].broken = 1'b1;
+      if (edge_count - bank_start[next_bank] >= REPHASE_LIMIT) begin
+        start_slot(edge_count);
+        offset = 0;
+      end else begin
+        break_next = 1'b1;
+      end
+    end
+    if (in_valid !== 1'b1)
+      return;
+    slots[current_slot].words++;
+    if (offset == 0 && in_sof === 1'b1)
+      slots[current_slot].sof_first = 1'b1;
+    record.sampled = edge_count;
+    record.sof = in_sof;
+    record.data = in_data;
+    record.clean = drive_clean;
+    record.expect_level = drive_expect;
+    record.slot = current_slot;
+    record.offset = int'(offset);
+    record.optional = 1'b0;
+    pending.push_back(record);
+  endfunction
+
+  // latest slot start before the swap of a slot's frame: its latched config governs the window
+  function automatic int window_slot(int index);
+    longint swap;
+    int found;
+    swap = slots[index].start + SWAP_OFFSET;
+    found = index;
+    for (int k = index + 1; k < slots.size(); k++) begin
+      if (slots[k].start < swap)
+        found = k;
+      else
+        break;
+    end
+    return found;
+  endfunction
+
+  function automatic void finish_out_frame();
+    int nonzero;
+    if (out_frame_slot < 0)
+      return;
+    if (out_frame_words == SLOT && slot_well_formed(out_frame_slot)) begin
+      nonzero = nonzero_components(out_frame);
+      if ((nonzero != 0) != out_frame_flag)
+        miss($sformatf("slot starting at edge %0d: flag %0b but %0d components of the output frame have a nonzero syndrome",
+                       slots[out_frame_slot].start, out_frame_flag, nonzero));
+      outcome_flag[slots[out_frame_slot].start] = out_frame_flag;
+      outcome_clean[slots[out_frame_slot].start] = out_frame_matches;
+      outcome_digest[slots[out_frame_slot].start] = frame_digest(out_frame);
+      if (!out_frame_flag && out_frame_matches)
+        frames_clean_seen++;
+      if (!out_frame_flag && !out_frame_matches)
+        frames_miscorrected++;
+    end
+    out_frame_slot = -1;
+  endfunction
+
+  function automatic void check_word(word_record_t record);
+    int window;
+    bit well_formed;
+    word_t difference;
+    slot_t slot;
+    slot = slots[record.slot];
+    well_formed = slot_well_formed(record.slot);
+    words_checked++;
+
+    // frame bookkeeping
+    if (record.slot != out_frame_slot) begin
+      finish_out_frame();
+      out_frame_slot = record.slot;
+      out_frame_words = 0;
+      out_frame_flag = out_uncorrectable;
+      out_frame_matches = 1'b1;
+      frames_returned++;
+      if (out_uncorrectable === 1'b1)
+        frames_flagged++;
+      if (verbose)
+        $display("slot at edge %0d: %0d words, sof at offset 0 %0b, broken %0b, leaves with flag %b",
+                 slot.start, slot.words, slot.sof_first, slot.broken, out_uncorrectable);
+      if (well_formed)
+        frames_decoded++;
+      else
+        frames_broken++;
+    end
+    if (out_uncorrectable !== out_frame_flag)
+      miss($sformatf("flag changes within the slot starting at edge %0d (word %0d)", slot.start, record.offset));
+
+    // sof and flips
+    if (out_sof !== record.sof)
+      miss($sformatf("out_sof %0b for word sampled at edge %0d with in_sof %0b", out_sof, record.sampled, record.sof));
+    difference = out_data ^ record.data;
+    flips_total += popcount(difference);
+    if (out_data !== record.clean)
+      out_frame_matches = 1'b0;
+
+    if (!well_formed) begin
+      if (out_data !== record.data)
+        miss($sformatf("word %0d of a broken slot (start %0d) differs from what was received in %0d bits",
+                       record.offset, slot.start, popcount(difference)));
+      if (out_uncorrectable !== 1'b1)
+        miss($sformatf("word %0d of a broken slot (start %0d) leaves without the flag", record.offset, slot.start));
+      return;
+    end
+
+    // decoded frame
+    if ((difference & pad_mask(record.offset)) != '0)
+      miss($sformatf("pad bit of word %0d changed (slot start %0d)", record.offset, slot.start));
+    window = window_slot(record.slot);
+    if (!slots[window].config_known) begin
+      if (record.offset == 0)
+        frames_unchecked_config++;
+    end else if (!slots[window].decode) begin
+      if (out_data !== record.data)
+        miss($sformatf("word %0d of an undecoded window (slot start %0d) differs from what was received",
+                       record.offset, slot.start));
+      if (record.offset == 0)
+        frames_checked_undecoded++;
+    end else if (record.expect_level >= EXPECT_RADIUS) begin
+      if (out_data !== record.clean)
+        miss($sformatf("word %0d (slot start %0d) differs from the sent codeword in %0d bits",
+                       record.offset, slot.start, popcount(out_data ^ record.clean)));
+      if (record.offset == 0)
+        frames_checked_codeword++;
+    end else if (record.expect_level == EXPECT_SUBSET) begin
+      if (((out_data ^ record.clean) & ~(record.data ^ record.clean)) != '0)
+        miss($sformatf("word %0d (slot start %0d) has %0d bits changed that carried no error",
+                       record.offset, slot.start, popcount((out_data ^ record.clean) & ~(record.data ^ record.clean))));
+      if (record.offset == 0)
+        frames_checked_subset++;
+    end
+    out_frame[record.offset] = out_data;
+    out_frame_words++;
+    if (record.offset == SLOT - 1)
+      finish_out_frame();
+  endfunction
+
+  // every valid word leaves exactly LATENCY edges after it was sampled
+  function automatic void check_output();
+    word_record_t record;
+    longint latency;
+    if (!output_checks)
+      return;
+    if (out_valid === 1'b1) begin
+      if (out_sof === 1'b1) begin
+        if (interval_tracking && last_out_sof_edge >= 0) begin
+          if (edge_count - last_out_sof_edge < interval_min)
+            interval_min = edge_count - last_out_sof_edge;
+          if (edge_count - last_out_sof_edge > interval_max)
+            interval_max = edge_count - last_out_sof_edge;
+        end
+        last_out_sof_edge = edge_count;
+      end
+      if (pending.size() == 0) begin
+        miss("out_valid without a word in flight");
+      end else begin
+        latency = edge_count - pending[0].sampled;
+        if (latency == LATENCY) begin
+          record = pending.pop_front();
+          if (latency > latency_max)
+            latency_max = latency;
+          check_word(record);
+        end else if (latency > LATENCY) begin
+          miss($sformatf("word sampled at edge %0d leaves after %0d cycles", pending[0].sampled, latency));
+          if (latency > latency_max)
+            latency_max = latency;
+          void'(pending.pop_front());
+        end else begin
+          miss($sformatf("out_valid at edge %0d, but the next word in flight is due at edge %0d",
+                         edge_count, pending[0].sampled + LATENCY));
+        end
+      end
+    end else begin
+      if (out_valid !== 1'b0 || out_sof !== 1'b0 || out_uncorrectable !== 1'b0 || out_data !== '0)
+        miss($sformatf("out_valid %b but out_sof %b, out_uncorrectable %b, out_data nonzero %0d",
+                       out_valid, out_sof, out_uncorrectable, out_data !== '0));
+    end
+    while (pending.size() > 0 && pending[0].sampled + LATENCY <= edge_count) begin
+      if (!pending[0].optional)
+        miss($sformatf("word sampled at edge %0d (slot offset %0d) did not leave at edge %0d",
+                       pending[0].sampled, pending[0].offset, pending[0].sampled + LATENCY));
+      void'(pending.pop_front());
+    end
+  endfunction
+
+  function automatic void core_reset_asserted(longint last_edge);
+    word_record_t kept [$];
+    foreach (pending[k]) begin
+      if (pending[k].sampled + LATENCY <= last_edge + CORE_RESET_LOSS) begin
+        kept.push_back(pending[k]);
+        kept[kept.size() - 1].optional = 1'b1;
+      end
+    end
+    pending = kept;
+    core_accepting = 1'b0;
+    core_release_scheduled = 1'b0;
+    slot_running = 1'b0;
+    break_next = 1'b0;
+    config_pending = 1'b1;
+    config_settle_scheduled = 1'b0;
+  endfunction
+
+  function automatic void core_release_check();
+    if (!core_accepting && core_release_scheduled && edge_count >= core_accept_edge) begin
+      core_accepting = 1'b1;
+      core_release_scheduled = 1'b0;
+      frames_returned = 0;
+      frames_flagged = 0;
+      flips_total = 0;
+      config_changed();
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    edge_count++;
+    core_release_check();
+    config_follow();
+    check_output();
+    track_input();
+    if (edge_count > watchdog_edges) begin
+      $display("MISS watchdog: run %s still going at edge %0d", test_name, edge_count);
+      $display("BENCH FAIL");
+      $error("watchdog");
+      $finish;
+    end
+    if (misses > MISS_LIMIT) begin
+      $display("BENCH FAIL");
+      $error("%0d misses in run %s", misses, test_name);
+      $finish;
+    end
+  end
+
+  // ring node model, sampled on ring_clk
+  typedef struct {
+    bit valid;
+    logic [7:0] data;
+    bit check;
+    bit check_data;
+  } ring_expect_t;
+
+  ring_expect_t ring_expect [$];
+  bit ring_accepting;
+  bit ring_release_scheduled;
+  longint ring_accept_edge;
+  bit ring_stale;
+  longint ring_stale_until;
+  int run_length;
+  logic [7:0] run_header;
+  logic [7:0] run_address;
+  logic [7:0] run_data;
+  bit ring_out_log_valid [256];
+  logic [7:0] ring_out_log_data [256];
+
+  function automatic logic [7:0] ring_register(logic [7:0] address, output bit known);
+    known = 1'b1;
+    case (address)
+      ADDRESS_CONTROL: return {6'b0, reg_control};
+      ADDRESS_PASS_LIMIT: return {5'b0, reg_pass_limit};
+      default: begin
+        if (address >= ADDRESS_FRAMES && address <= ADDRESS_LAST_HOLDS)
+          known = 1'b0;
+        return 8'h00;
+      end
+    endcase
+  endfunction
+
+  function automatic void ring_defaults();
+    reg_control = 2'b11;
+    reg_pass_limit = 3'd0;
+  endfunction
+
+  function automatic ring_expect_t ring_step(bit valid, logic [7:0] data);
+    ring_expect_t expect_byte;
+    bit known;
+    expect_byte.valid = 1'b0;
+    expect_byte.data = 8'h00;
+    expect_byte.check = 1'b1;
+    expect_byte.check_data = 1'b1;
+    if (!ring_accepting) begin
+      run_length = 0;
+      expect_byte.check = ring_stale ? 1'b0 : 1'b1;
+      return expect_byte;
+    end
+    if (!valid) begin
+      if (run_length == 3 && run_header[6:0] == 7'd0 && run_header[7]) begin
+        if (run_address == ADDRESS_CONTROL) begin
+          reg_control = run_data[1:0];
+          config_changed();
+        end else if (run_address == ADDRESS_PASS_LIMIT) begin
+          reg_pass_limit = run_data[2:0];
+          config_changed();
+        end
+      end
+      run_length = 0;
+      return expect_byte;
+    end
+    expect_byte.valid = 1'b1;
+    expect_byte.data = data;
+    if (run_length == 0) begin
+      run_header = data;
+      expect_byte.data = {data[7], data[6:0] - 7'd1};
+    end else if (run_length == 1) begin
+      run_address = data;
+    end else if (run_length == 2) begin
+      run_data = data;
+      if (run_header[6:0] == 7'd0 && !run_header[7]) begin
+        expect_byte.data = ring_register(run_address, known);
+        expect_byte.check_data = known;
+      end
+    end
+    run_length++;
+    return expect_byte;
+  endfunction
+
+  always @(posedge ring_clk) begin
+    ring_expect_t expect_byte;
+    ring_edge++;
+    if (!ring_accepting && ring_release_scheduled && ring_edge >= ring_accept_edge) begin
+      ring_accepting = 1'b1;
+      ring_release_scheduled = 1'b0;
+      ring_stale = 1'b0;
+      run_length = 0;
+      config_changed();
+    end
+    if (ring_stale && ring_edge > ring_stale_until)
+      ring_stale = 1'b0;
+
+    // output against the model
+    ring_out_log_valid[ring_edge % 256] = (ring_out_valid === 1'b1);
+    ring_out_log_data[ring_edge % 256] = ring_out_data;
+    if (ring_expect.size() >= RING_DELAY) begin
+      expect_byte = ring_expect.pop_front();
+      if (!ring_stale && ring_out_valid !== 1'b1 && ring_out_data !== 8'h00)
+        miss($sformatf("ring_out_data %h while ring_out_valid is %b", ring_out_data, ring_out_valid));
+      if (expect_byte.check) begin
+        if (ring_out_valid !== expect_byte.valid)
+          miss($sformatf("ring edge %0d: ring_out_valid %b, expected %b", ring_edge, ring_out_valid, expect_byte.valid));
+        else if (expect_byte.valid && expect_byte.check_data && ring_out_data !== expect_byte.data)
+          miss($sformatf("ring edge %0d: ring_out_data %h, expected %h", ring_edge, ring_out_data, expect_byte.data));
+      end
+    end
+
+    // input into the model
+    expect_byte = ring_step(ring_in_valid === 1'b1, ring_in_data);
+    ring_expect.push_back(expect_byte);
+  end
+
+  // ring driver
+  longint ring_last_data_edge;
+
+  task automatic ring_idle(int cycles);
+    repeat (cycles) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b0;
+      ring_in_data = 8'(random_word());
+    end
+  endtask
+
+  task automatic ring_byte(logic [7:0] value);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = value;
+  endtask
+
+  // three bytes and one idle cycle, noting the edge that samples the data byte
+  task automatic ring_packet(bit write, int hop, int address, int data);
+    ring_byte({write, 7'(hop)});
+    ring_byte(8'(address));
+    ring_byte(8'(data));
+    ring_last_data_edge = ring_edge + 1;
+    ring_idle(1);
+  endtask
+
+  function automatic int ring_returned(longint data_edge);
+    longint back;
+    back = data_edge + RING_DELAY;
+    if (!ring_out_log_valid[back % 256]) begin
+      miss($sformatf("no byte came back at ring edge %0d", back));
+      return -1;
+    end
+    return ring_out_log_data[back % 256];
+  endfunction
+
+  task automatic ring_read(int address, output int value);
+    longint data_edge;
+    ring_packet(1'b0, 0, address, random_below(256));
+    data_edge = ring_last_data_edge;
+    while (ring_edge < data_edge + RING_DELAY)
+      @(negedge ring_clk);
+    value = ring_returned(data_edge);
+  endtask
+
+  task automatic ring_write(int address, int data);
+    ring_packet(1'b1, 0, address, data);
+    ring_idle(2);
+  endtask
+
+  task automatic ring_read16(int address, output int value);
+    int low;
+    int high;
+    ring_read(address, low);
+    ring_read(address + 1, high);
+    value = (high << 8) | low;
+  endtask
+
+  task automatic expect_register(int address, int expected, string what);
+    int value;
+    ring_read(address, value);
+    if (value != expected)
+      miss($sformatf("%s: register %0h reads %0h, expected %0h", what, address, value, expected));
+  endtask
+
+  // frame building
+  word_t frame_clean [128];
+  word_t frame_sent [128];
+  int frame_errors;
+  bit element_used [int];
+  int error_count_of [256];
+
+  function automatic void new_frame(bit zero_codeword);
+    int mask;
+    element_used.delete();
+    frame_errors = 0;
+    for (int c = 0; c < 256; c++)
+      error_count_of[c] = 0;
+    mask = zero_codeword ? 0 : random_range(1, 255);
+    for (int w = 0; w < 128; w++) begin
+      frame_clean[w] = '0;
+      for (int c = 0; c < codeword_total; c++) begin
+        if (mask[c])
+          frame_clean[w] = frame_clean[w] ^ codeword_lines[128 * c + w];
+      end
+      frame_clean[w][255 - w] = 1'(random_word());
+      frame_sent[w] = frame_clean[w];
+    end
+  endfunction
+
+  // flips element {a, b} in the sent frame
+  function automatic void add_error(int a, int b);
+    int key;
+    if (a == b) begin
+      miss($sformatf("bench asked for the diagonal element {%0d, %0d}", a, b));
+      return;
+    end
+    key = (a < b) ? a * 256 + b : b * 256 + a;
+    if (element_used.exists(key)) begin
+      miss($sformatf("bench asked for element {%0d, %0d} twice", a, b));
+      return;
+    end
+    element_used[key] = 1'b1;
+    frame_sent[word_of[a][b]][position_of[a][b]] ^= 1'b1;
+    frame_errors++;
+    error_count_of[a]++;
+    error_count_of[b]++;
+  endfunction
+
+  function automatic void add_random_errors(int count);
+    int a;
+    int b;
+    int key;
+    int placed;
+    placed = 0;
+    while (placed < count) begin
+      a = random_below(256);
+      b = random_below(256);
+      if (a == b)
+        continue;
+      key = (a < b) ? a * 256 + b : b * 256 + a;
+      if (element_used.exists(key))
+        continue;
+      add_error(a, b);
+      placed++;
+    end
+  endfunction
+
+  // word drivers: values change on the falling edge, the dut samples on the next rising edge
+  task automatic drive_word(bit sof, word_t data, word_t clean, int expect_level);
+    @(negedge clk);
+    in_valid = 1'b1;
+    in_sof = sof;
+    in_data = data;
+    drive_clean = clean;
+    drive_expect = expect_level;
+  endtask
+
+  task automatic drive_idle(int cycles);
+    repeat (cycles) begin
+      @(negedge clk);
+      in_valid = 1'b0;
+      in_sof = random_below(8) == 0;
+      in_data = random_data();
+      drive_clean = '0;
+      drive_expect = EXPECT_NONE;
+    end
+  endtask
+
+  // sends words first .. last of the built frame, in_sof on word 0
+  // what the checker may expect of the built frame
+  // at most two errors, or three that do not all lie in one component
+  function automatic bit within_radius();
+    if (frame_errors > 3)
+      return 1'b0;
+    return two_per_component();
+  endfunction
+
+  function automatic bit two_per_component();
+    for (int c = 0; c < 256; c++) begin
+      if (error_count_of[c] > 2)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int frame_expectation();
+    if (frame_errors == 0)
+      return EXPECT_EXACT;
+    if (within_radius())
+      return EXPECT_RADIUS;
+    if (two_per_component())
+      return EXPECT_SUBSET;
+    return EXPECT_NONE;
+  endfunction
+
+  task automatic send_words(int first, int last);
+    int level;
+    level = frame_expectation();
+    for (int w = first; w <= last; w++)
+      drive_word(w == 0, frame_sent[w], frame_clean[w], level);
+  endtask
+
+  task automatic send_frame();
+    send_words(0, 127);
+  endtask
+
+  // edge that samples the next word driven from a falling edge of clk
+  function automatic longint next_edge();
+    return edge_count + 2;
+  endfunction
+
+  // drives filler words until the next word driven is sampled at the given edge
+  task automatic fill_until(longint sample_edge, bit valid);
+    while (edge_count < sample_edge - 2) begin
+      if (valid)
+        drive_word(1'b0, random_data(), '0, EXPECT_NONE);
+      else
+        drive_idle(1);
+    end
+    if (edge_count != sample_edge - 2)
+      miss($sformatf("bench missed its own sample edge %0d", sample_edge));
+  endtask
+
+  // resets
+  task automatic pulse_core_reset(int cycles_low);
+    longint last_edge;
+    @(negedge clk);
+    last_edge = edge_count;
+    rst_n = 1'b0;
+    core_reset_asserted(last_edge);
+    repeat (cycles_low) @(negedge clk);
+    rst_n = 1'b1;
+    core_accept_edge = edge_count + CORE_RESET_ACCEPT;
+    core_release_scheduled = 1'b1;
+    $display("rst_n low after edge %0d, high after edge %0d, first sample at edge %0d", last_edge, edge_count,
+             core_accept_edge);
+  endtask
+
+  // asserts ring_rst_n at once, on a falling edge of ring_clk
+  function automatic void ring_reset_now();
+    ring_rst_n = 1'b0;
+    ring_accepting = 1'b0;
+    ring_release_scheduled = 1'b0;
+    ring_stale = 1'b1;
+    ring_stale_until = ring_edge + RING_RESET_LOSS;
+    foreach (ring_expect[k])
+      ring_expect[k].check = 1'b0;
+    ring_defaults();
+    config_pending = 1'b1;
+    config_settle_scheduled = 1'b0;
+  endfunction
+
+  task automatic assert_ring_reset();
+    @(negedge ring_clk);
+    ring_reset_now();
+  endtask
+
+  // returns when the next byte driven is sampled in the first cycle after the reset
+  task automatic release_ring_reset();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_accept_edge = ring_edge + RING_RESET_ACCEPT;
+    ring_release_scheduled = 1'b1;
+    while (ring_edge < ring_accept_edge - 2)
+      @(negedge ring_clk);
+  endtask
+
+  task automatic wait_edges(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic wait_until_edge(longint target);
+    while (edge_count < target)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_drained();
+    while (pending.size() > 0)
+      @(negedge clk);
+  endtask
+
+  // lets captures of idle slots copy every counter to the ring
+  task automatic quiesce();
+    drive_idle(1);
+    wait_drained();
+    wait_edges(3 * SLOT + 40);
+  endtask
+
+  task automatic check_counters(string when);
+    int frames;
+    int flagged;
+    int corrected;
+    int difference;
+    ring_read16(ADDRESS_FRAMES, frames);
+    ring_read16(ADDRESS_UNCORRECTABLE, flagged);
+    ring_read16(ADDRESS_CORRECTED, corrected);
+    $display("counters %s: FRAMES %0d UNCORRECTABLE %0d CORRECTED %0d (bench: %0d frames, %0d flagged, %0d bits changed)",
+             when, frames, flagged, corrected, frames_returned, frames_flagged, flips_total);
+    if (frames != (frames_returned & 16'hffff))
+      miss($sformatf("%s: FRAMES reads %0d, %0d slots returned words", when, frames, frames_returned));
+    if (flagged != (frames_flagged & 16'hffff))
+      miss($sformatf("%s: UNCORRECTABLE reads %0d, %0d slots returned flagged", when, flagged, frames_flagged));
+    difference = (corrected - int'(flips_total & 16'hffff)) & 16'hffff;
+    if (difference[0] || difference > 16'h8000)
+      miss($sformatf("%s: CORRECTED reads %0d, but %0d bits were changed", when, corrected, flips_total));
+  endtask
+
+  // passes and holds of the frame whose slot starts at the given edge
+  task automatic read_frame_results(longint slot_start, output int passes, output int holds);
+    wait_until_edge(slot_start + CAPTURE_OFFSET + 40);
+    ring_read(ADDRESS_LAST_PASSES, passes);
+    ring_read(ADDRESS_LAST_HOLDS, holds);
+    if (edge_count >= slot_start + CAPTURE_OFFSET + SLOT)
+      miss($sformatf("results of the slot starting at %0d read too late (edge %0d)", slot_start, edge_count));
+  endtask
+
+  function automatic void print_summary();
+    $display("run %s: %0d words checked, %0d decoded frames (%0d compared with the codeword, %0d with the errors, %0d with the input), %0d broken slots, %0d unchecked config",
+             test_name, words_checked, frames_decoded, frames_checked_codeword, frames_checked_subset,
+             frames_checked_undecoded, frames_broken, frames_unchecked_config);
+    $display("run %s: %0d frames returned as sent with a clear flag, %0d with a clear flag but another codeword",
+             test_name, frames_clean_seen, frames_miscorrected);
+  endfunction
+
+  // both resets fall after time 0, so that their synchronizers see an edge
+  task automatic start_run();
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    in_valid = 1'b0;
+    in_sof = 1'b0;
+    in_data = '0;
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'h00;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    drive_clean = '0;
+    drive_expect = EXPECT_NONE;
+    #0.2;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_edges(24);
+    release_ring_reset();
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_accept_edge = edge_count + CORE_RESET_ACCEPT;
+    core_release_scheduled = 1'b1;
+    output_checks = 1'b1;
+    wait_until_edge(core_accept_edge + 8);
+    while (config_pending)
+      @(negedge clk);
+  endtask
+
+  // frames sent back to back, with the passes and holds of each read through the ring
+  longint train_starts [$];
+  int train_passes [$];
+  int train_holds [$];
+
+  task automatic read_train_results(int frames);
+    int passes;
+    int holds;
+    for (int n = 0; n < frames; n++) begin
+      while (train_starts.size() <= n)
+        @(negedge clk);
+      read_frame_results(train_starts[n], passes, holds);
+      train_passes.push_back(passes);
+      train_holds.push_back(holds);
+    end
+  endtask
+
+  task automatic wait_outcome(longint slot_start);
+    while (!outcome_flag.exists(slot_start) && edge_count < slot_start + LATENCY + SLOT + 8)
+      @(negedge clk);
+    if (!outcome_flag.exists(slot_start))
+      miss($sformatf("the frame of the slot starting at edge %0d did not leave whole", slot_start));
+  endtask
+
+  function automatic string outcome_text(longint slot_start);
+    if (!outcome_flag.exists(slot_start))
+      return "not returned whole";
+    if (outcome_flag[slot_start])
+      return outcome_clean[slot_start] ? "flagged, yet as sent" : "flagged";
+    return outcome_clean[slot_start] ? "returned as sent" : "another codeword";
+  endfunction
+
+  // waits for the config to settle, then sends one frame alone and reads its passes and holds
+  task automatic probe_frame(output longint start, output int passes, output int holds);
+    wait_edges(CONFIG_SETTLE + 8);
+    start = next_edge();
+    fork
+      begin
+        send_frame();
+        drive_idle(1);
+      end
+      read_frame_results(start, passes, holds);
+    join
+  endtask
+
+  task automatic expect_passes(int passes, int expected, string what);
+    if (passes != expected)
+      miss($sformatf("%s: LAST_PASSES %0d, expected %0d", what, passes, expected));
+  endtask
+
+  task automatic run_workload();
+    int frames;
+    int passes_max;
+    int passes_min;
+    int holds_max;
+    string passes_text;
+    frames = 40;
+    interval_tracking = 1'b1;
+    $display("FIGURE traffic_start_ns %0d", $rtoi($realtime));
+    fork
+      begin
+        for (int n = 0; n < frames; n++) begin
+          new_frame(1'b0);
+          add_random_errors(random_range(5, 30));
+          train_starts.push_back(next_edge());
+          send_frame();
+        end
+        drive_idle(1);
+      end
+      read_train_results(frames);
+    join
+    wait_drained();
+    interval_tracking = 1'b0;
+    $display("FIGURE traffic_end_ns %0d", $rtoi($realtime));
+
+    passes_max = 0;
+    passes_min = 99;
+    holds_max = 0;
+    passes_text = "";
+    foreach (train_passes[n]) begin
+      passes_text = {passes_text, $sformatf(" %0d", train_passes[n])};
+      if (train_passes[n] > passes_max)
+        passes_max = train_passes[n];
+      if (train_passes[n] < passes_min)
+        passes_min = train_passes[n];
+      if (train_holds[n] > holds_max)
+        holds_max = train_holds[n];
+      if (train_passes[n] < 1 || train_passes[n] > FULL_PASSES)
+        miss($sformatf("frame %0d: LAST_PASSES %0d outside 1 to %0d", n, train_passes[n], FULL_PASSES));
+    end
+    $display("passes used per frame (LAST_PASSES):%s", passes_text);
+    $display("passes used: %0d to %0d of %0d, largest LAST_HOLDS %0d", passes_min, passes_max, FULL_PASSES, holds_max);
+    if (interval_min != SLOT || interval_max != SLOT)
+      miss($sformatf("frame starts at the output %0d to %0d cycles apart", interval_min, interval_max));
+    if (latency_max != LATENCY)
+      miss($sformatf("largest word latency %0d", latency_max));
+    $display("FIGURE frame_interval_cycles %0d", interval_max);
+    $display("FIGURE word_latency_cycles %0d", latency_max);
+    $display("FIGURE passes_used_max %0d", passes_max);
+    $display("FIGURE hold_cycles_max %0d", holds_max);
+  endtask
+
+  // components i, j whose first reads lie the given number of cycles apart
+  task automatic pick_pair(int slice_i, int slice_j, int offset, output int i, output int j);
+    int first;
+    int local_i;
+    int local_j;
+    do begin
+      first = random_range(0, LIST_LENGTH - 1 - offset);
+      local_i = DECODERS * first + random_below(DECODERS);
+      local_j = DECODERS * (first + offset) + random_below(DECODERS);
+    end while (local_i > 63 || local_j > 63 || (slice_i == slice_j && local_i == local_j));
+    i = 64 * slice_i + local_i;
+    j = 64 * slice_j + local_j;
+    if (first_read(j, DECODERS) - first_read(i, DECODERS) != offset)
+      miss("bench pair placement");
+  endtask
+
+  // one decoder's first four components hold single errors in bank 0, while the other
+  // lanes into bank 0 are kept full, so its corrections wait longer than its pass
+  function automatic void add_backlog(int decoder);
+    int slice2_next;
+    int slice3_next;
+    int partner;
+    bit to_slice3;
+    for (int k = 0; k < 4; k++)
+      add_error(decoder + DECODERS * k, 254 - decoder - DECODERS * k);
+    slice2_next = 128;
+    slice3_next = 192;
+    to_slice3 = 1'b0;
+    for (int a = 0; a < 64; a++) begin
+      if (a % DECODERS == decoder)
+        continue;
+      // slice 3 partners stay below those of the four components above (244 to 254)
+      if (to_slice3 && slice3_next <= 243 && slice3_next <= 254 - a) begin
+        partner = slice3_next;
+        slice3_next++;
+      end else begin
+        partner = slice2_next;
+        slice2_next++;
+      end
+      to_slice3 = !to_slice3;
+      add_error(a, partner);
+    end
+  endfunction
+
+  task automatic run_single_error();
+    int slice_pairs [4][2];
+    int single_frames;
+    int corrected;
+    int i;
+    int j;
+    longint starts [$];
+    int errors [$];
+    slice_pairs = '{'{0, 1}, '{1, 3}, '{2, 2}, '{3, 0}};
+
+    // partner read 0 to LIST_LENGTH - 1 cycles after the first component, then
+    // same-cycle pairs from two slices
+    fork
+      begin
+        for (int offset = 0; offset < LIST_LENGTH; offset++) begin
+          for (int variant = 0; variant < 2; variant++) begin
+            pick_pair(slice_pairs[(offset + variant) % 4][0], slice_pairs[(offset + variant) % 4][1], offset, i, j);
+            new_frame(1'b0);
+            add_error(i, j);
+            train_starts.push_back(next_edge());
+            send_frame();
+          end
+        end
+        for (int slice_a = 0; slice_a < 4; slice_a++) begin
+          for (int slice_b = slice_a + 1; slice_b < 4; slice_b++) begin
+            pick_pair(slice_a, slice_b, 0, i, j);
+            new_frame(1'b0);
+            add_error(i, j);
+            train_starts.push_back(next_edge());
+            send_frame();
+          end
+        end
+        drive_idle(1);
+      end
+      read_train_results(2 * LIST_LENGTH + 6);
+    join
+    single_frames = train_starts.size();
+    foreach (train_holds[k]) begin
+      if (train_holds[k] != 0)
+        miss($sformatf("single-error frame %0d: LAST_HOLDS %0d", k, train_holds[k]));
+    end
+
+    // each single error is corrected by exactly one accepted correction
+    quiesce();
+    ring_read16(ADDRESS_CORRECTED, corrected);
+    $display("%0d single-error frames, CORRECTED %0d", single_frames, corrected);
+    if (corrected != single_frames)
+      miss($sformatf("CORRECTED %0d after %0d single-error frames", corrected, single_frames));
+    if (frames_checked_codeword != single_frames)
+      miss($sformatf("%0d of %0d single-error frames compared with their codeword", frames_checked_codeword, single_frames));
+
+    // a component read again before its own fold lands
+    for (int decoder = 0; decoder < 2; decoder++) begin
+      new_frame(1'b0);
+      add_backlog(decoder);
+      errors.push_back(frame_errors);
+      starts.push_back(next_edge());
+      send_frame();
+    end
+    drive_idle(1);
+    foreach (starts[k]) begin
+      wait_outcome(starts[k]);
+      $display("backlog frame for decoder %0d (%0d errors): %s", k, errors[k], outcome_text(starts[k]));
+    end
+  endtask
+
+  task automatic run_heavy();
+    int frames;
+    int errors [$];
+    string names [$];
+    frames = 5;
+    fork
+      begin
+        for (int k = 0; k < frames; k++) begin
+          new_frame(1'b0);
+          case (k)
+            0: begin
+              // every bit in slice 0's bank, two errors in each of components 0 to 63
+              for (int a = 0; a < 64; a++) begin
+                add_error(a, 191 - a);
+                add_error(a, 254 - a);
+              end
+              names.push_back("two errors in each of components 0 to 63, all in bank 0");
+            end
+            1: begin
+              for (int p = 0; p < 64; p++) begin
+                add_error(p, 128 + p);
+                add_error(p, 128 + (p + 1) % 64);
+              end
+              names.push_back("errors at {p, 128+p} and {p, 128+(p+1 mod 64)}");
+            end
+            2: begin
+              // both components of every error fold into slice 0
+              for (int a = 0; a < 64; a++)
+                add_error(a, (a + 1) % 64);
+              names.push_back("ring of errors inside slice 0, every fold into slice 0");
+            end
+            3: begin
+              add_random_errors(60);
+              names.push_back("60 random errors");
+            end
+            default: begin
+              names.push_back("no errors, after the bursts");
+            end
+          endcase
+          errors.push_back(frame_errors);
+          train_starts.push_back(next_edge());
+          send_frame();
+        end
+        drive_idle(1);
+      end
+      read_train_results(frames);
+    join
+    foreach (train_starts[k]) begin
+      wait_outcome(train_starts[k]);
+      $display("heavy frame %0d, %s: %0d errors, %s, LAST_PASSES %0d, LAST_HOLDS %0d",
+               k, names[k], errors[k], outcome_text(train_starts[k]), train_passes[k], train_holds[k]);
+    end
+    if (train_passes[frames - 1] < 1 || train_passes[frames - 1] > FULL_PASSES)
+      miss($sformatf("LAST_PASSES %0d after the clean frame", train_passes[frames - 1]));
+  endtask
+
+  task automatic send_fragment(int words);
+    new_frame(1'b0);
+    add_random_errors(random_below(4));
+    send_words(0, words - 1);
+  endtask
+
+  task automatic send_radius_frame();
+    new_frame(1'b0);
+    add_random_errors(random_below(4));
+    send_frame();
+  endtask
+
+  task automatic run_fragments();
+    // words before the first in_sof after reset
+    repeat (3)
+      drive_word(1'b0, random_data(), '0, EXPECT_NONE);
+    send_radius_frame();
+    send_radius_frame();
+
+    // fragments of 1 to 3 words, each followed at once by a frame
+    for (int words = 1; words <= 3; words++) begin
+      send_fragment(words);
+      send_radius_frame();
+    end
+
+    // two short fragments in a row
+    send_fragment(2);
+    send_fragment(1);
+    send_radius_frame();
+
+    // in_sof on consecutive words
+    repeat (3)
+      send_fragment(1);
+    send_radius_frame();
+    send_radius_frame();
+
+    // idle gaps between frames
+    drive_idle(1);
+    send_radius_frame();
+    drive_idle(7);
+    send_radius_frame();
+    drive_idle(random_range(20, 90));
+    send_radius_frame();
+
+    // input slips of 1 to 3 cycles
+    for (int slip = 1; slip <= 3; slip++) begin
+      drive_idle(slip);
+      send_radius_frame();
+    end
+
+    // in_sof 50 and 100 cycles after a frame start
+    send_fragment(50);
+    send_fragment(50);
+    send_radius_frame();
+
+    // a one-cycle gap inside a frame
+    new_frame(1'b0);
+    add_random_errors(random_below(4));
+    send_words(0, 59);
+    drive_idle(1);
+    send_words(60, 127);
+
+    // a frame one word short
+    new_frame(1'b0);
+    send_words(0, 126);
+    drive_idle(3);
+
+    // recovery
+    send_radius_frame();
+    send_radius_frame();
+    drive_idle(1);
+    wait_drained();
+    if (frames_broken < 10 || frames_checked_codeword < 5)
+      miss($sformatf("only %0d broken slots and %0d checked frames", frames_broken, frames_checked_codeword));
+  endtask
+
+  // a frame in mid-traffic is cut by rst_n, then a frame and a ring read follow at once
+  task automatic core_reset_case(int expected_passes, string label);
+    bit stop;
+    int counters_after_reset;
+    longint start;
+    int passes;
+    int holds;
+    stop = 1'b0;
+    wait_edges(CONFIG_SETTLE + 8);
+    fork
+      begin
+        for (int n = 0; n < 8 && !stop; n++) begin
+          new_frame(1'b0);
+          add_random_errors(random_range(1, 12));
+          for (int w = 0; w < 128 && !stop; w++)
+            drive_word(w == 0, frame_sent[w], frame_clean[w], frame_expectation());
+        end
+      end
+      begin
+        wait_edges(3 * SLOT + random_range(10, 110));
+        pulse_core_reset(random_range(2, 12));
+        stop = 1'b1;
+      end
+    join
+
+    // words driven before the first accepting edge must be ignored
+    start = core_accept_edge;
+    fill_until(start, 1'b1);
+    fork
+      begin
+        new_frame(1'b0);
+        send_frame();
+        new_frame(1'b0);
+        add_random_errors(2);
+        send_frame();
+        drive_idle(1);
+      end
+      begin
+        int frames;
+        int corrected;
+        @(negedge ring_clk);
+        expect_register(ADDRESS_CONTROL, reg_control, {label, ", first ring cycle after the core reset"});
+        expect_register(ADDRESS_PASS_LIMIT, reg_pass_limit, label);
+        wait_until_edge(start + 40);
+        ring_read16(ADDRESS_FRAMES, frames);
+        ring_read16(ADDRESS_CORRECTED, corrected);
+        counters_after_reset = frames + corrected;
+      end
+      read_frame_results(start, passes, holds);
+    join
+    $display("core reset %s: LAST_PASSES %0d of the first frame", label, passes);
+    if (counters_after_reset != 0)
+      miss($sformatf("%s: FRAMES and CORRECTED read %0d soon after the core reset", label, counters_after_reset));
+    expect_passes(passes, expected_passes, label);
+    wait_outcome(start);
+    if (outcome_flag[start] || !outcome_clean[start])
+      miss($sformatf("%s: first frame after the reset: %s", label, outcome_text(start)));
+  endtask
+
+  task automatic run_core_reset();
+    // early stop off, so that the passes show the limit
+    ring_write(ADDRESS_CONTROL, 1);
+    ring_write(ADDRESS_PASS_LIMIT, 2);
+    core_reset_case(2, "after two writes");
+
+    ring_write(ADDRESS_PASS_LIMIT, 3);
+    core_reset_case(3, "after three writes");
+
+    // decoding off, so LAST_PASSES has seen no decoded capture since the reset
+    ring_write(ADDRESS_CONTROL, 0);
+    core_reset_case(0, "after four writes, decoding off");
+    if (frames_checked_undecoded == 0)
+      miss("no undecoded frame was checked");
+
+    ring_write(ADDRESS_CONTROL, 3);
+    ring_write(ADDRESS_PASS_LIMIT, 0);
+    wait_edges(CONFIG_SETTLE + 8);
+    repeat (3)
+      send_radius_frame();
+  endtask
+
+  // ring packets against the ring registers while frames keep flowing
+  task automatic run_ring_reset();
+    bit stop;
+    stop = 1'b0;
+    fork
+      begin
+        while (!stop)
+          send_radius_frame();
+        drive_idle(1);
+      end
+      begin
+        int checked;
+        int value;
+        longint edges [$];
+
+        // one write, then ring_rst_n in the middle of another write packet
+        wait_edges(2 * SLOT);
+        ring_write(ADDRESS_CONTROL, 2);
+        checked = frames_checked_undecoded;
+        wait_edges(3 * SLOT);
+        if (frames_checked_undecoded == checked)
+          miss("decoding off was never seen");
+        ring_byte(8'h80);
+        ring_byte(8'(ADDRESS_PASS_LIMIT));
+        @(negedge ring_clk);
+        ring_in_data = 8'h06;
+        ring_reset_now();
+        ring_idle(3);
+        release_ring_reset();
+        expect_register(ADDRESS_CONTROL, 3, "first ring cycle after a ring reset in mid-packet");
+        expect_register(ADDRESS_PASS_LIMIT, 0, "after a ring reset in mid-packet");
+        ring_read(ADDRESS_FRAMES, value);
+        $display("FRAMES low byte right after the ring reset: %0d", value);
+        checked = frames_checked_codeword;
+        wait_edges(3 * SLOT);
+        if (frames_checked_codeword == checked)
+          miss("decoding did not return after the ring reset");
+
+        // two writes, then ring_rst_n alone
+        ring_write(ADDRESS_CONTROL, 2);
+        ring_write(ADDRESS_CONTROL, 2);
+        checked = frames_checked_undecoded;
+        wait_edges(3 * SLOT);
+        if (frames_checked_undecoded == checked)
+          miss("decoding off was never seen after two writes");
+        assert_ring_reset();
+        ring_idle(2);
+        release_ring_reset();
+        expect_register(ADDRESS_CONTROL, 3, "first ring cycle after a ring reset");
+        checked = frames_checked_codeword;
+        wait_edges(3 * SLOT);
+        if (frames_checked_codeword == checked)
+          miss("decoding did not return after the second ring reset");
+
+        // runs of 1, 2, 4 and 5 bytes are never executed
+        ring_byte(8'h80);
+        ring_idle(1);
+        ring_byte(8'h80);
+        ring_byte(8'(ADDRESS_CONTROL));
+        ring_idle(1);
+        ring_byte(8'h80);
+        ring_byte(8'(ADDRESS_CONTROL));
+        ring_byte(8'h00);
+        ring_byte(8'h00);
+        ring_idle(1);
+        ring_byte(8'h00);
+        ring_byte(8'(ADDRESS_PASS_LIMIT));
+        ring_byte(8'h77);
+        ring_byte(8'h66);
+        ring_idle(1);
+        ring_byte(8'h80);
+        ring_byte(8'(ADDRESS_PASS_LIMIT));
+        ring_byte(8'h05);
+        ring_byte(8'h05);
+        ring_byte(8'h05);
+        ring_idle(1);
+        expect_register(ADDRESS_CONTROL, 3, "after runs of 1, 2, 4 and 5 bytes");
+        expect_register(ADDRESS_PASS_LIMIT, 0, "after runs of 1, 2, 4 and 5 bytes");
+
+        // packets that pass through to the next node
+        ring_packet(1'b1, 1, ADDRESS_CONTROL, 0);
+        ring_packet(1'b0, 5, ADDRESS_CONTROL, 51);
+        ring_packet(1'b1, 127, ADDRESS_PASS_LIMIT, 7);
+        ring_idle(1);
+        expect_register(ADDRESS_CONTROL, 3, "after packets for other nodes");
+        expect_register(ADDRESS_PASS_LIMIT, 0, "after packets for other nodes");
+
+        // back-to-back packets with one idle cycle
+        ring_packet(1'b1, 0, ADDRESS_PASS_LIMIT, 5);
+        ring_packet(1'b0, 0, ADDRESS_PASS_LIMIT, 0);
+        edges.push_back(ring_last_data_edge);
+        ring_packet(1'b1, 0, ADDRESS_PASS_LIMIT, 0);
+        ring_packet(1'b0, 0, ADDRESS_PASS_LIMIT, 0);
+        edges.push_back(ring_last_data_edge);
+        ring_packet(1'b0, 0, ADDRESS_CONTROL, 0);
+        edges.push_back(ring_last_data_edge);
+        ring_packet(1'b0, 0, 60, 0);
+        edges.push_back(ring_last_data_edge);
+        ring_idle(3);
+        if (ring_returned(edges[0]) != 5 || ring_returned(edges[1]) != 0 || ring_returned(edges[2]) != 3 ||
+            ring_returned(edges[3]) != 0)
+          miss($sformatf("back-to-back packets returned %0d %0d %0d %0d, expected 5 0 3 0",
+                         ring_returned(edges[0]), ring_returned(edges[1]), ring_returned(edges[2]),
+                         ring_returned(edges[3])));
+
+        // a long run cut by ring_rst_n, its tail arriving after the reset ends
+        fork
+          begin
+            ring_byte(8'h80);
+            ring_byte(8'(ADDRESS_CONTROL));
+            repeat (10)
+              ring_byte(8'h00);
+            ring_idle(1);
+          end
+          begin
+            ring_idle(2);
+            @(negedge ring_clk);
+            ring_reset_now();
+            @(negedge ring_clk);
+            @(negedge ring_clk);
+            ring_rst_n = 1'b1;
+            ring_accept_edge = ring_edge + RING_RESET_ACCEPT;
+            ring_release_scheduled = 1'b1;
+          end
+        join
+        expect_register(ADDRESS_CONTROL, 3, "after a run cut by a ring reset");
+        wait_edges(2 * SLOT);
+        stop = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic run_config();
+    int limits [5];
+    int passes;
+    int holds;
+    int last_decoded_passes;
+    longint start;
+    limits = '{1, 2, 5, 7, 0};
+
+    // pass limit with early stop off
+    ring_write(ADDRESS_CONTROL, 1);
+    foreach (limits[k]) begin
+      ring_write(ADDRESS_PASS_LIMIT, limits[k]);
+      new_frame(1'b1);
+      probe_frame(start, passes, holds);
+      expect_passes(passes, (limits[k] == 0 || limits[k] > FULL_PASSES) ? FULL_PASSES : limits[k],
+                    $sformatf("pass limit %0d, early stop off", limits[k]));
+      if (holds != 0)
+        miss($sformatf("LAST_HOLDS %0d on a clean frame", holds));
+    end
+
+    // pass limit 1: three errors are corrected in the first pass
+    ring_write(ADDRESS_PASS_LIMIT, 1);
+    new_frame(1'b0);
+    add_error(random_range(0, 63), 200);
+    add_error(200, random_range(64, 127));
+    add_error(random_range(128, 199), random_range(201, 255));
+    probe_frame(start, passes, holds);
+    expect_passes(passes, 1, "pass limit 1 with three errors");
+    wait_outcome(start);
+    if (outcome_flag[start] || !outcome_clean[start])
+      miss($sformatf("pass limit 1, three errors: %s", outcome_text(start)));
+    new_frame(1'b0);
+    add_random_errors(12);
+    probe_frame(start, passes, holds);
+    expect_passes(passes, 1, "pass limit 1 with 12 errors");
+    wait_outcome(start);
+    $display("pass limit 1, 12 errors: %s", outcome_text(start));
+
+    // early stop
+    ring_write(ADDRESS_PASS_LIMIT, 0);
+    ring_write(ADDRESS_CONTROL, 3);
+    new_frame(1'b0);
+    probe_frame(start, passes, holds);
+    $display("early stop, clean frame: LAST_PASSES %0d", passes);
+    expect_passes(passes, EARLY_CLEAN_PASSES, "early stop on a clean frame");
+    new_frame(1'b0);
+    add_random_errors(2);
+    probe_frame(start, passes, holds);
+    $display("early stop, two errors: LAST_PASSES %0d", passes);
+    if (passes < 1 || passes >= FULL_PASSES)
+      miss($sformatf("early stop with two errors: LAST_PASSES %0d", passes));
+
+    // three errors under early stop: a triangle and a path, then three in one component
+    for (int shape = 0; shape < 2; shape++) begin
+      int a;
+      int b;
+      int c;
+      int d;
+      a = random_range(0, 63);
+      b = random_range(64, 127);
+      c = random_range(128, 191);
+      d = random_range(192, 255);
+      new_frame(1'b0);
+      add_error(a, b);
+      add_error(b, c);
+      if (shape == 0)
+        add_error(a, c);
+      else
+        add_error(c, d);
+      probe_frame(start, passes, holds);
+      wait_outcome(start);
+      $display("early stop, three errors of shape %0d: %s, LAST_PASSES %0d", shape, outcome_text(start), passes);
+    end
+
+    // early stop changes no output bit: one frame with it and without it
+    begin
+      word_t keep_clean [128];
+      word_t keep_sent [128];
+      longint with_stop;
+      new_frame(1'b0);
+      add_error(16, 4);
+      add_error(16, 23);
+      add_error(16, 51);
+      keep_clean = frame_clean;
+      keep_sent = frame_sent;
+      probe_frame(with_stop, passes, holds);
+      wait_outcome(with_stop);
+      $display("errors {16, 4}, {16, 23}, {16, 51} with early stop: %s, LAST_PASSES %0d", outcome_text(with_stop), passes);
+      ring_write(ADDRESS_CONTROL, 1);
+      frame_clean = keep_clean;
+      frame_sent = keep_sent;
+      probe_frame(start, passes, holds);
+      wait_outcome(start);
+      $display("errors {16, 4}, {16, 23}, {16, 51} without early stop: %s, LAST_PASSES %0d", outcome_text(start), passes);
+      if (outcome_digest.exists(start) && outcome_digest.exists(with_stop) &&
+          (outcome_digest[start] != outcome_digest[with_stop] || outcome_flag[start] != outcome_flag[with_stop]))
+        miss("early stop changed the output of the frame with three errors in component 16");
+      ring_write(ADDRESS_CONTROL, 3);
+    end
+    last_decoded_passes = passes;
+
+    // decoding off
+    ring_write(ADDRESS_CONTROL, 2);
+    new_frame(1'b0);
+    add_random_errors(5);
+    probe_frame(start, passes, holds);
+    expect_passes(passes, last_decoded_passes, "decoding off");
+    wait_outcome(start);
+    if (!outcome_flag[start])
+      miss("decoding off: a frame with five errors left with a clear flag");
+    new_frame(1'b0);
+    probe_frame(start, passes, holds);
+    wait_outcome(start);
+    if (outcome_flag[start])
+      miss("decoding off: a clean frame left flagged");
+    if (frames_checked_undecoded < 2)
+      miss("decoding off was not checked");
+
+    // pass limit changed while a window runs and the next frame arrives
+    ring_write(ADDRESS_CONTROL, 1);
+    ring_write(ADDRESS_PASS_LIMIT, 2);
+    wait_edges(CONFIG_SETTLE + 8);
+    fork
+      begin
+        for (int n = 0; n < 4; n++) begin
+          new_frame(1'b0);
+          train_starts.push_back(next_edge());
+          send_frame();
+        end
+        drive_idle(1);
+      end
+      begin
+        while (train_starts.size() < 2)
+          @(negedge clk);
+        wait_until_edge(train_starts[1] + 20);
+        ring_write(ADDRESS_PASS_LIMIT, 4);
+      end
+      read_train_results(3);
+    join
+    $display("pass limit 2 changed to 4 in mid-frame: LAST_PASSES %0d %0d %0d", train_passes[0], train_passes[1],
+             train_passes[2]);
+    expect_passes(train_passes[0], 2, "window running when the limit changed");
+    expect_passes(train_passes[1], 4, "frame arriving when the limit changed");
+    expect_passes(train_passes[2], 4, "frame after the change");
+
+    ring_write(ADDRESS_CONTROL, 3);
+    ring_write(ADDRESS_PASS_LIMIT, 0);
+    wait_edges(CONFIG_SETTLE + 8);
+    send_radius_frame();
+  endtask
+
+  task automatic run_radius();
+    int frames;
+    int a;
+    int b;
+    int c;
+    int d;
+    int within_count;
+    bit one_component [$];
+    frames = 48;
+    within_count = 0;
+    fork
+      begin
+        for (int n = 0; n < frames; n++) begin
+          new_frame(1'b0);
+          a = random_below(256);
+          do
+            b = random_below(256);
+          while (b == a);
+          do
+            c = random_below(256);
+          while (c == a || c == b);
+          do
+            d = random_below(256);
+          while (d == a || d == b || d == c);
+          case (n % 4)
+            0, 1: add_random_errors(random_range(0, 3));
+            2: begin
+              add_error(a, b);
+              add_error(a, c);
+              add_error(a, d);
+            end
+            default: begin
+              add_error(a, b);
+              add_error(b, c);
+              if (n % 8 == 3)
+                add_error(a, c);
+              else
+                add_error(c, d);
+            end
+          endcase
+          one_component.push_back(!within_radius());
+          if (within_radius())
+            within_count++;
+          train_starts.push_back(next_edge());
+          send_frame();
+        end
+        drive_idle(1);
+      end
+      read_train_results(frames);
+    join
+    wait_drained();
+    foreach (one_component[n]) begin
+      if (one_component[n]) begin
+        wait_outcome(train_starts[n]);
+        $display("three errors in one component: %s, LAST_PASSES %0d", outcome_text(train_starts[n]), train_passes[n]);
+      end
+    end
+    if (frames_checked_codeword != within_count)
+      miss($sformatf("%0d of %0d frames within the radius compared with their codeword", frames_checked_codeword, within_count));
+  endtask
+
+  task automatic run_random();
+    for (int n = 0; n < 40; n++) begin
+      new_frame(random_below(8) == 0);
+      add_random_errors(random_range(0, 60));
+      if (random_below(4) == 0)
+        drive_idle(random_range(1, 3));
+      send_frame();
+    end
+  endtask
+
+  initial begin
+    misses = 0;
+    edge_count = 0;
+    ring_edge = 0;
+    watchdog_edges = 24000;
+    output_checks = 1'b0;
+    slot_running = 1'b0;
+    current_slot = -1;
+    break_next = 1'b0;
+    for (int b = 0; b < 3; b++)
+      bank_start[b] = 0;
+    core_accepting = 1'b0;
+    core_release_scheduled = 1'b0;
+    core_accept_edge = 0;
+    ring_accepting = 1'b0;
+    ring_release_scheduled = 1'b0;
+    ring_accept_edge = 0;
+    ring_stale = 1'b1;
+    ring_stale_until = RING_RESET_LOSS + 1;
+    run_length = 0;
+    run_header = 8'h00;
+    run_address = 8'h00;
+    run_data = 8'h00;
+    for (int k = 0; k < 256; k++) begin
+      ring_out_log_valid[k] = 1'b0;
+      ring_out_log_data[k] = 8'h00;
+    end
+    ring_defaults();
+    core_decode = 1'b1;
+    config_pending = 1'b1;
+    config_settle_scheduled = 1'b0;
+    config_settle_edge = 0;
+    out_frame_slot = -1;
+    out_frame_words = 0;
+    out_frame_flag = 1'b0;
+    last_out_sof_edge = -1;
+    interval_min = 1 << 30;
+    interval_max = 0;
+    interval_tracking = 1'b0;
+    latency_max = 0;
+    frames_returned = 0;
+    frames_flagged = 0;
+    flips_total = 0;
+    frames_decoded = 0;
+    frames_broken = 0;
+    frames_clean_seen = 0;
+    frames_miscorrected = 0;
+    frames_unchecked_config = 0;
+    frames_checked_undecoded = 0;
+    frames_checked_codeword = 0;
+    frames_checked_subset = 0;
+    words_checked = 0;
+    out_frame_matches = 1'b0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = {32'h9e3779b9, seed} | 64'h1;
+
+    build_field();
+    if (field_faults() != 0)
+      miss("the field tables are not a permutation");
+    if (build_layout() != 0)
+      miss("the frame layout does not place every element exactly once");
+    load_codewords();
+
+    start_run();
+    if (test_name == "workload")
+      run_workload();
+    else if (test_name == "single_error")
+      run_single_error();
+    else if (test_name == "heavy")
+      run_heavy();
+    else if (test_name == "fragments")
+      run_fragments();
+    else if (test_name == "core_reset")
+      run_core_reset();
+    else if (test_name == "ring_reset")
+      run_ring_reset();
+    else if (test_name == "config")
+      run_config();
+    else if (test_name == "radius")
+      run_radius();
+    else if (test_name == "random")
+      run_random();
+    else
+      miss($sformatf("unknown test %s", test_name));
+
+    quiesce();
+    finish_out_frame();
+    check_counters("at the end");
+    print_summary();
+    $display("FIGURE cycles %0d", edge_count);
+    if (misses == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d misses in run %s", misses, test_name);
+    end
+    $finish;
+  end
+
+endmodule
