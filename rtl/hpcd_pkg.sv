@@ -1,7 +1,7 @@
 package hpcd_pkg;
 
   // sizing
-  localparam int DECODERS = 3;
+  localparam int DECODERS = 2;
   localparam int FOLD_PORTS = 2;
   localparam int CREDITS = 4;
   localparam int HISTORY = 32;
