@@ -105,6 +105,29 @@ place-hpcd_top check-hpcd_top equiv-hpcd_top:
 
 ci-flow: check-hpcd_slice equiv-hpcd_slice
 
+# checks on every landing: model, sign-off of sources and bench, the slice's
+# flow through global placement, and the constraints of every level
+QUICK_CHECKS := lock,design,bench,mutants
+
+.PHONY: ci model-test $(foreach level,$(LEVELS),quick-$(level) early-$(level))
+
+ci: model-test $(foreach level,$(LEVELS),quick-$(level)) ci-flow $(foreach level,$(LEVELS),early-$(level))
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+$(foreach level,$(LEVELS),quick-$(level)):
+	signoff run signoff/$(patsubst quick-%,%,$@).toml --only $(QUICK_CHECKS) --out $(BUILD)/signoff/$@
+
+early-hpcd_slice: place-hpcd_slice
+	signoff run signoff/hpcd_slice.toml --early $(BUILD)/hpcd_slice/placed.def
+
+early-hpcd_xbar: synth-hpcd_xbar
+	signoff run signoff/hpcd_xbar.toml --early $(BUILD)/hpcd_xbar/synth.v
+
+early-hpcd_top: synth-hpcd_top
+	signoff run signoff/hpcd_top.toml --early $(BUILD)/hpcd_top/synth.v
+
 $(HANDOFF):
 	@echo "make $@: the hand-off views come from the routed levels, and routing is not in the flow yet" >&2
 	@exit 1

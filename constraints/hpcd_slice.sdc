@@ -48,8 +48,8 @@ if {$sdc_mode eq "shift"} {
   set input_budget 2500
   set output_budget 2500
 } else {
-  set input_budget 450
-  set output_budget 450
+  set input_budget 600
+  set output_budget 600
 }
 
 # reset

@@ -1,0 +1,52 @@
+include = "signoff/hpcd_slice.limits.toml"
+design = "designs/hpcd_slice.json"
+
+[files]
+synth = "build/hpcd_slice/synth.v"
+def = "build/hpcd_slice/final.def"
+gds = "build/hpcd_slice/final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hpcd_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hpcd_slice.sdc"]
+
+# port budgets of the partition, from the specification's section on port budgets
+[[timing.port]]
+name = ["ing_*", "cor_credit*", "fold_*", "flip_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["egr_*", "cor_valid*", "cor_component*", "cor_position*", "cor_time*", "stat_*"]
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+[[crossing]]
+scheme = "static"
+from = ["slice_id"]
+reason = "tied at the top to the instance number; it never changes while the clock runs"

@@ -1,0 +1,43 @@
+include = "signoff/hpcd_xbar.limits.toml"
+design = "designs/hpcd_xbar.json"
+
+[files]
+synth = "build/hpcd_xbar/synth.v"
+def = "build/hpcd_xbar/final.def"
+gds = "build/hpcd_xbar/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hpcd_xbar.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hpcd_xbar.sdc"]
+
+# port budgets of the partition, from the specification's section on port budgets
+[[timing.port]]
+name = ["s*_cor_valid*", "s*_cor_component*", "s*_cor_position*", "s*_cor_time*", "ing_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["s*_cor_credit*", "s*_fold_*", "s*_flip_*", "stat_*"]
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
