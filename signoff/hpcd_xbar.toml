@@ -6,6 +6,11 @@ synth = "build/hpcd_xbar/synth.v"
 def = "build/hpcd_xbar/final.def"
 gds = "build/hpcd_xbar/final.gds"
 
+# the bench runs the crossbar inside the whole design, whose slices hold the SRAMs
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hpcd_xbar.sdc"]
