@@ -33,10 +33,11 @@ specification, and the covering run is a run of the top-level testbench
      - serious
      - Comparing each new correction with all corrections in flight took
        about 2,000 comparators of 16 bits, some 42,000 cells, against a
-       crossbar of 18,000 cells.
+       crossbar planned at 18,000 cells.
      - A 32-entry history per bank, compared with the single winner of that
        bank.
-     - crossbar cell count of the first synthesis run, in the run table
+     - crossbar cell count of the first synthesis, 12,205 cells at 2
+       decoders (14,646 at 3)
    * - DR-3
      - serious
      - Up to 18 corrections a cycle can target one bank. A registered hold
@@ -56,17 +57,17 @@ specification, and the covering run is a run of the top-level testbench
        well-formed frame left with other data and a clear flag.
      - Free-running 128-cycle slots. An ``in_sof`` off the boundary breaks
        the slot and re-phases only when the bank it takes began its previous
-       slot at least 257 cycles before.
+       slot at least 257 cycles before (see also SR-9).
      - bench run test=fragments
    * - DR-5
      - serious
      - Five passes at 3 decoders need 110 read cycles, and the window left
        108 minus the decoder depth, so only four passes fitted.
      - Reads stop 13 cycles before the window ends, which covers the decoder
-       depth and the fixed path to acceptance. The 115 read cycles give 5.2
-       passes at 3 decoders,
-       3.6 at 2 and 7.2 at 4.
+       depth and the fixed path to acceptance. The 115 read cycles give 3.6
+       passes at the 2 decoders built, 5.2 at 3 and 7.2 at 4.
      - bench runs test=workload and test=heavy, which print the passes used
+       (workload: 2 passes in every frame, no hold cycles)
    * - DR-6
      - moderate
      - Configuration crossed by a toggle. After two ring writes and then
@@ -93,9 +94,11 @@ specification, and the covering run is a run of the top-level testbench
      - moderate
      - A 128-error frame put about 37 flips into the busiest bank in the
        first pass. A global hold on any queue's high-water mark stopped all
-       twelve decoders for about 15 cycles and cost the window a pass.
+       twelve decoders of the plan for about 15 cycles and cost the window a
+       pass.
      - Only a lane whose credits run out holds. The specification states the
-       conditions under which no decoder holds.
+       conditions under which no decoder holds, among them every frame of at
+       most two errors.
      - bench run test=heavy, which reports hold cycles and passes
 
 The review also checked the frame layout (each of the 32,640 elements once, 128
@@ -173,8 +176,67 @@ A second reading of the plan, with these fixes in, found six more cases.
        so they were neither stored nor returned.
      - The first valid word after reset starts a slot, and a slot that starts
        without ``in_sof`` is broken and returns its words as received with
-       the flag set. Banks 1 and 2 count as if regular slots had come
-       before, so that early re-phases cannot shorten bank reuse below 257
-       cycles.
+       the flag set. All banks are free after reset, and SR-9 keeps the early
+       re-phases from shortening bank reuse below 257 cycles.
      - bench run test=fragments, with words before the first ``in_sof``
        after reset
+
+Work on the RTL found three more cases. They keep the numbering, and their
+figures come from the testbench runs of the RTL as built, at 2 decoders.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 33 19
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - SR-7
+     - moderate
+     - Three errors in one component c, at {c, x}, {c, y} and {c, z}. The
+       component miscorrects, and a later read of c that sees only part of
+       the fixes flips them back, so the frame can need more passes than
+       expected. At 3 decoders the errors {16, 4}, {16, 23} and {16, 51}
+       needed a fourth pass. At 4 decoders, where all lists have one length,
+       a cycle-level estimate found about 0.08% of such patterns never
+       corrected.
+     - None in the logic. The specification states the guaranteed radius:
+       any pattern of at most two errors, or of three not all in one
+       component, is corrected in the first pass. Three errors in one
+       component lie outside it. No estimate has been made at 2 decoders,
+       whose lists also have one length.
+     - bench run test=radius (12 frames with three errors in one component,
+       all returned as sent after 2 or 3 passes) and test=config ({16, 4},
+       {16, 23}, {16, 51} returned as sent, 3 passes with early stop)
+   * - SR-8
+     - serious
+     - Many lanes on one bank. In the DR-3 heavy frame at 3 decoders, 9 of
+       the 12 lanes targeted bank 0, so each queued correction waited about
+       ``CREDITS`` x 9 = 36 cycles and reached the bank stale. Each stale
+       winner used the bank's one decision of the cycle, and almost nothing
+       was accepted. A simulation of the crossbar alone, outside the
+       testbench, with 12 lanes on one bank at full rate for 20,000 cycles
+       accepted 12 of 20,034 corrections.
+     - A lane head whose age at its decision would be 30 or more leaves its
+       lane at once, returns its credit and takes no decision cycle of its
+       bank. Every correction has the same outcome as before, since a stale
+       correction was always dropped, and only the place of the drop moved.
+     - bench run test=heavy (60 random errors returned as sent in 2 passes,
+       the 128-error frames flagged)
+   * - SR-9
+     - serious
+     - ``in_sof`` 0, 50 and 100 cycles after the first word after reset.
+       With the re-phase checked only on the new slot's bank and all banks
+       free after reset, both ``in_sof`` re-phased, and the boundary 128
+       cycles after the second took bank 0 in 228, while slot 0's words
+       waited for their unload from 263. Slot 0 would have left with the
+       words of the slot that started in 228.
+     - A re-phase also needs the slot before the running one to have begun
+       at least 129 cycles before, so the boundary that follows finds its
+       bank free. Once three slots have started, this follows from the first
+       condition.
+     - No bench run yet. The fragments run sends ``in_sof`` 50 and 100
+       cycles after a frame start only in steady state, where the first
+       condition decides.

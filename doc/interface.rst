@@ -12,8 +12,10 @@ the cycle given is the one in which the partition's input register holds the
 value, so the port itself carries it one cycle earlier. For an output it is the
 cycle in which the output register, and so the port, holds it. All partition
 ports except ``clk``, ``scan_en``, ``scan_in``, ``scan_out`` and ``slice_id``
-come straight from a register or go straight into one, and all outputs are 0
-while their partition is in reset.
+come straight from a register or go straight into one. A partition's outputs
+are 0 while it is in reset, except the slice's ``cor_component``,
+``cor_position`` and ``cor_time``, which are defined only with their
+``cor_valid`` bit.
 
 
 Top level
@@ -179,7 +181,7 @@ Slice partition
 
 ``hpcd_slice`` is instantiated four times as ``u_slice0`` to ``u_slice3``,
 with ``slice_id`` tied to the instance number. Slice s owns components and
-positions 64s to 64s+63. D is ``DECODERS`` (3) and F is ``FOLD_PORTS`` (2).
+positions 64s to 64s+63. D is ``DECODERS`` (2) and F is ``FOLD_PORTS`` (2).
 Lane d of a vector uses bit d, bits 8d+7:8d or bits 7d+6:7d, and fold port f
 uses bit f, bits 6f+5:6f or bits 8f+7:8f.
 
@@ -289,7 +291,7 @@ uses bit f, bits 6f+5:6f or bits 8f+7:8f.
    * - ``ing_quiet``
      - in
      - 1
-     - one cycle of the window
+     - at most one cycle of a window
      - No reads from the next cycle until the next swap.
      -
    * - ``ing_discard``
@@ -310,7 +312,7 @@ uses bit f, bits 6f+5:6f or bits 8f+7:8f.
      - in
      - 1
      - 263+k
-     - Unload read of offset k.
+     - Unload read of offset k, sent only when word k is valid.
      -
    * - ``ing_read_addr``
      - in
@@ -328,7 +330,8 @@ uses bit f, bits 6f+5:6f or bits 8f+7:8f.
      - out
      - 64
      - 265+k
-     - Positions 64s to 64s+63 of offset k, bit b for position 64s+b.
+     - Positions 64s to 64s+63 of offset k, bit b for position 64s+b, and
+       0 when no read was presented two cycles before.
      - 0
    * - ``cor_valid``
      - out
@@ -342,32 +345,33 @@ uses bit f, bits 6f+5:6f or bits 8f+7:8f.
      - 8D
      - with ``cor_valid``
      - i, global index of the decoded component.
-     - 0
+     - any
    * - ``cor_position``
      - out
      - 8D
      - with ``cor_valid``
      - j, global position of the error bit in component i (element {i, j}).
-     - 0
+     - any
    * - ``cor_time``
      - out
      - 7D
      - with ``cor_valid``
      - Window cycle of the read of S_i.
-     - 0
+     - any
    * - ``cor_credit``
      - in
      - D
      - I+3 or later
      - Pulse, one returned credit per lane and cycle, for a correction in
-       ``cor_`` in cycle I.
+       ``cor_`` in cycle I. Pulses from ``ing_discard`` to the next
+       ``ing_swap`` are ignored.
      -
    * - ``fold_valid``
      - in
      - F
      - n+3
      - A fold of a correction decided in cycle n, visible in the decoding set
-       in n+4. Up to two per cycle, in either port.
+       in n+4. Up to two per cycle, and a single fold uses port 0.
      -
    * - ``fold_component``
      - in
@@ -386,7 +390,9 @@ uses bit f, bits 6f+5:6f or bits 8f+7:8f.
      - 1
      - n+3
      - A flip of the decoding bank for a correction decided in cycle n. The
-       bank read is presented in n+3 and the write is stored at edge n+5.
+       bank read is presented in n+3 and the write is stored at edge n+5. A
+       flip to the word whose write is presented in n+3 joins that write
+       instead and is stored at edge n+4.
      -
    * - ``flip_addr``
      - in
@@ -410,10 +416,12 @@ uses bit f, bits 6f+5:6f or bits 8f+7:8f.
      - out
      - 1
      - every cycle
-     - For the state of the cycle before, all 64 decoding syndromes are zero,
-       no decoder stage holds a read of a nonzero syndrome, no ``cor_``
-       register is valid, all lane credits are home and no fold or flip input
-       is valid.
+     - For the state of two cycles before, a decoding set has been loaded
+       since reset, all 64 decoding syndromes are zero, no decoder stage
+       holds a read of a nonzero syndrome or a result with a correction still
+       to send, no ``cor_`` register is valid, all lane credits are home, no
+       credit pulse is in the input register, no fold or flip input is valid
+       and no flip write is pending.
      - 0
    * - ``stat_passes``
      - out
@@ -470,8 +478,10 @@ the packing of the slice's ports.
      - in
      - 1
      - 257
-     - Lanes, lane input registers and winner registers are cleared at edge
-       258, without credit pulses. The decision made in 257 still completes.
+     - No head is picked in 257. Lanes, lane input registers and winner
+       registers are cleared at edge 258, without credit pulses. The
+       decision made in 257 still completes. Histories, accept and output
+       registers are not cleared.
      -
    * - ``s<s>_cor_valid``, ``s<s>_cor_component``, ``s<s>_cor_position``,
        ``s<s>_cor_time``
@@ -485,7 +495,8 @@ the packing of the slice's ports.
      - out
      - D
      - X+1
-     - One pulse per pick, for a pick in cycle X.
+     - One pulse for each correction that leaves the lane head in cycle X,
+       picked by its bank or discarded as stale.
      - 0
    * - ``s<s>_fold_valid``, ``s<s>_fold_component``, ``s<s>_fold_position``
      - out
@@ -569,7 +580,8 @@ unused bits of CONTROL and PASS_LIMIT.
    * - 0x08
      - LAST_PASSES
      - ro
-     - passes started by slice 0's decoder 0 in the last decoded window
+     - bits 3:0 passes started by slice 0's decoder 0 in the last decoded
+       window
      - 0
    * - 0x09
      - LAST_HOLDS
@@ -580,13 +592,13 @@ unused bits of CONTROL and PASS_LIMIT.
 A read returns the value that the register holds while the node's input
 register holds the packet's data byte. A write takes effect at the second edge
 after the one that samples the data byte. The counters are the ring node's
-copies, refreshed from the core once per slot and in the first cycle after a
-core reset. The rules for counting are in the specification's section on
-counters.
+copies, refreshed from the core at the capture of every slot that runs to its
+boundary and once after a core reset. The rules for counting are in the
+specification's section on counters.
 
-A write to CONTROL or PASS_LIMIT reaches the core within about 25 ns and takes
-effect at the core's next slot start, for the window that opens 5 cycles
-later.
+A write to CONTROL or PASS_LIMIT reaches the core within 16 ns of the edge
+that samples its data byte and takes effect at the core's next slot start, for
+the window that opens 5 cycles later.
 
 
 Requests that meet
@@ -610,13 +622,14 @@ Requests that meet
        accepted after its read. If the first was dropped as stale, the
        second is judged on its own. The bit flips at most once.
    * - A late duplicate, older than the history
-     - Its age is 30 or more, so it is dropped as stale and changes nothing.
-       If it carried a real error, the component finds it again in its next
-       pass.
+     - Its age is 30 or more, so it leaves its lane head as stale, or is
+       dropped as stale in the winner register, and changes nothing. If it
+       carried a real error, the component finds it again in its next pass.
    * - Corrections of different bits to one bank in one cycle
      - One is picked per cycle, in round-robin order, and the others wait in
        their lanes. Each is judged on its own, so the order is free, except
-       that a long wait can make a correction stale.
+       that a long wait can make a correction stale. A stale head leaves its
+       lane with its credit and takes no decision cycle of the bank.
    * - More than two folds for one slice among one cycle's decisions
      - Slots go to the banks in a priority that rotates each cycle. A winner
        without slots waits in its winner register and is judged again in
@@ -649,6 +662,8 @@ Requests that meet
    * - A newer slot's unload and an older unload
      - The older unload stops at the newer slot's first read, at offset d of
        the broken slot, and its remaining offsets carry no words.
+   * - A credit pulse and a correction waiting for a credit in one cycle
+     - The correction takes the returned credit in that cycle.
    * - A credit pulse between discard and swap
      - Ignored. Each lane has 4 credits from the swap edge on.
    * - ``ing_quiet``, ``ing_stop`` and the pass limit in one window

@@ -15,7 +15,9 @@ error counters are reached through a register ring on its own clock
 ``ring_clk`` (250 MHz).
 
 The ports and the ring registers are specified in the interface document.
-Sizes in the floorplan sections are estimates until the first synthesis.
+The partition outlines in the floorplan section come from the floorplan step
+of the partition flows. The top outline and the figures marked as estimates
+have not been measured yet.
 
 
 Code
@@ -117,10 +119,11 @@ Units and partitions
        path.
    * - fold crossbar
      - ``hpcd_xbar``
-     - Takes the corrections of the twelve lanes, finds the bank of its
-       bit, decides at most one correction per bank per cycle, drops
-       duplicates and stale corrections, and sends each accepted correction
-       as a flip to its bank and as folds into both of its components.
+     - Takes the corrections of the eight lanes, finds the bank of each
+       correction's bit, decides at most one correction per bank per cycle,
+       drops duplicates and stale corrections, and sends each accepted
+       correction as a flip to its bank and as folds into both of its
+       components.
    * - frame scheduler
      - top
      - Runs the 128-cycle frame slots, rotates the banks and issues each
@@ -134,9 +137,26 @@ Units and partitions
      - Register ring node, configuration and counter copies, and the
        crossings to ``clk``.
 
-``hpcd_pkg`` sets the sizes: ``DECODERS`` = 3 decoders per slice,
+``hpcd_pkg`` sets the sizes: ``DECODERS`` = 2 decoders per slice,
 ``FOLD_PORTS`` = 2 fold ports per slice, ``CREDITS`` = 4 credits per lane and
 ``HISTORY`` = 32 history entries per bank. No instance overrides them.
+
+The decoder count moves the size most. It was taken from the range 2 to 4 as
+the count whose synthesized size comes nearest to the planned 24,000 cells a
+slice and 126,000 cells in all. The first synthesis of each level at each count
+(slow corner, registers kept) gave these cell counts. The top without its
+partitions has 9,717 cells at every count.
+
+========  ===========  ==============  ===========  ======================
+decoders  slice        crossbar        block        passes in the window
+========  ===========  ==============  ===========  ======================
+2         27,955       12,205          133,742      3.6
+3         31,954       14,646          152,179      5.2
+4         34,825       17,459          166,476      7.2
+========  ===========  ==============  ===========  ======================
+
+At 2 decoders the slice is 16% and the block 6% above the planned size, and
+the window holds 3.6 passes (see Decoders).
 
 
 Cycle conventions
@@ -215,7 +235,8 @@ Frame timeline
      - ``stat_nonzero``, ``stat_passes`` and ``stat_holds`` updated
    * - 263+k
      - slice
-     - ``ing_read`` with ``ing_read_addr`` = k, SRAM read presented
+     - ``ing_read`` with ``ing_read_addr`` = k when word k is valid, SRAM
+       read presented
    * - 264+k
      - slice
      - SRAM read data
@@ -247,21 +268,22 @@ Everything that can no longer land by 261 is cleared at fixed cycles, whatever
 the load. ``ing_discard`` in 255 clears the decoder stages and the ``cor_``
 registers at edge 256. The ``cor_`` register of cycle 255, which can hold the
 second correction of read 248, is still taken by the crossbar. ``ing_flush``
-in 257 clears the lanes and winner registers at edge 258, so the last decision
-is made in 257, its accept register holds it in 258, its folds are visible in
-261 and its flip is stored at edge 262. A cleared correction was never
-accepted, so clearing it leaves the syndromes consistent with the bank, and
-the frame leaves with the errors that the window had no time for.
+in 257 stops the picks of that cycle and clears the lanes and winner registers
+at edge 258, so the last decision is made in 257, its accept register holds it
+in 258, its folds are visible in 261 and its flip is stored at edge 262. A
+cleared correction was never accepted, so clearing it leaves the syndromes
+consistent with the bank, and the frame leaves with the errors that the
+window had no time for.
 
 The capture in 261 takes the flag as the OR of all decoding syndromes. The next
 swap is in 261 = 128 + 133, so the decoding set takes the next frame at edge
 262. The unload presents the read of word k in 263+k, one cycle after the last
-flip is stored. Read data (clock to output 218 ps) is there in 264+k, the
-slice's ``egr_data`` register holds it in 265+k, three top stations follow,
-and the out register holds it in 269+k. The framer samples word k at edge
-270+k, so each word leaves 270 cycles after the edge that sampled it, which
-is the specification's limit with no cycle to spare. Egress takes 4 cycles
-from each slice's ``egr_data`` register to the out register.
+flip is stored, and only for valid words. Read data (clock to output 218 ps) is
+there in 264+k, the slice's ``egr_data`` register holds it in 265+k, three top
+stations follow, and the out register holds it in 269+k. The framer samples
+word k at edge 270+k, so each word leaves 270 cycles after the edge that
+sampled it, which is the specification's limit with no cycle to spare. Egress
+takes 4 cycles from each slice's ``egr_data`` register to the out register.
 
 
 Decoders
@@ -301,14 +323,15 @@ outcomes.
 
 A failure sends no correction.
 
-With D decoders per slice, decoder d visits the local components d, d + D, d +
-2D and so on below 64, one read per cycle while it is not held, and starts its
-list again when it reaches the end, which begins a new pass. No component is in
-two decoders. A decoder stops reading after its read in the cycle of
+Decoder d of a slice visits the local components d, d + 2, d + 4 and so on
+up to 62 + d, 32 components, one read per cycle while it is not held. It starts
+its list again when it reaches the end, which begins a new pass. No component
+is in two decoders. A decoder stops reading after its read in the cycle of
 ``ing_stop``, from the cycle after ``ing_quiet``, or when it has completed as
 many passes as a nonzero pass limit. ``stat_passes`` counts the passes that
-decoder 0 started. The 115 read cycles give the following passes when no
-decoder holds.
+decoder 0 started, including one that the window cut short. The 115 read
+cycles give the following passes when no decoder holds. The rows for 3 and 4
+decoders are for comparison.
 
 =========  ================  ===================  ==================
 decoders   list lengths      passes of decoder 0  ``stat_passes``
@@ -318,9 +341,10 @@ decoders   list lengths      passes of decoder 0  ``stat_passes``
 4          16 each           115 / 16 = 7.19      8
 =========  ================  ===================  ==================
 
-A pass limit of 6 or 7 has no effect at 3 decoders. Each
-two-correction result and each cycle held for credit costs its decoder one
-read, so a busy window holds fewer passes.
+At 2 decoders the fourth pass reads 19 components of each list before the
+stop, and a pass limit of 4 or more has no effect. Each two-correction result
+and each cycle held for credit costs its decoder one read, so a busy window
+holds fewer passes.
 
 
 Correction protocol
@@ -329,17 +353,19 @@ Correction protocol
 Lanes and credits
 -----------------
 
-Each decoder has one lane into the crossbar, a FIFO of ``CREDITS`` = 4
-entries that include the lane input register. A slice starts each window
-with four credits per lane, spends one for each correction it puts into a
-``cor_`` register and gets one back for each ``cor_credit`` pulse. The
-crossbar returns the credit when it picks the correction from the lane head.
-A correction in the ``cor_`` register in cycle I is in the lane input register
-in I+1 and can be picked in that cycle. The credit pulse is then in the
-crossbar's output register in I+2 and in the slice's input register in I+3,
-and the credit is spent again on a correction in the ``cor_`` register in
-I+4. The round trip is 4 cycles, so four credits carry one correction per
-cycle.
+Each decoder has one lane into the crossbar, so the crossbar has eight lanes,
+numbered 2s + d for decoder d of slice s. A lane is a FIFO of ``CREDITS`` = 4
+entries, the lane input register and three queue entries. A slice starts each
+window with four credits per lane, spends one for each correction it puts into
+a ``cor_`` register and gets one back for each ``cor_credit`` pulse. The
+crossbar returns the credit when the correction leaves the lane head, picked by
+its bank or discarded as stale. A credit pulse can be spent in the cycle in
+which the slice's input register holds it. A correction in the ``cor_``
+register in cycle I is in the lane input register in I+1 and can be picked in
+that cycle. The credit pulse is then in the crossbar's output register in I+2
+and in the slice's input register in I+3, and the credit is spent again on a
+correction in the ``cor_`` register in I+4. The round trip is 4 cycles, so four
+credits carry one correction per cycle.
 
 Crossbar pipeline
 -----------------
@@ -368,13 +394,24 @@ Arbiters
 --------
 
 The bank of a correction (i, j) is the bank of element {i, j}. Each of the
-four banks has a round-robin arbiter over the lane heads that target it,
-in lane order 3s + d (slice s, decoder d). After a pick the lane that follows
-the picked one has the highest priority. Picking pops the lane head into the
-bank's winner register and returns the lane's credit. The winner register
-holds its correction until the correction is accepted or dropped, and a bank
-picks again in the cycle in which its winner is decided, so each bank decides
-at most one correction per cycle and can decide one in each cycle.
+four banks has a round-robin arbiter over the lane heads that target it, in
+lane order. After a pick the lane that follows the picked one has the highest
+priority and the picked lane the lowest, and after reset lane 0 has the
+highest. Picking pops the lane head into the bank's winner register and
+returns the lane's credit. The winner register holds its correction until the
+correction is accepted or dropped, and a bank picks again in the cycle in which
+its winner is decided, so each bank decides at most one correction per cycle
+and can decide one in each cycle.
+
+A lane head whose age at its decision would be 30 or more (see History and
+drop rule) is not offered to its bank. It leaves the lane in that cycle and
+returns its credit as a pick does, and it takes no decision cycle of its bank.
+The bank would drop it as stale, so its outcome is the same, and only the
+place where it is dropped differs. When many lanes wait for one bank, each
+queued entry waits about ``CREDITS`` times the number of contending lanes
+before it reaches the bank. If stale heads were picked, each of them would use
+the bank's one decision of a cycle, and almost no correction would be
+accepted (finding SR-8 of the design review).
 
 History and drop rule
 ---------------------
@@ -411,7 +448,8 @@ corrections of the same bit.
 Uncontended, the first correction of a read is decided at age 8 and the second
 at age 9. The 32 entries leave 21 cycles of contention before a correction
 goes stale. A stale correction only costs a pass, because its component is
-read again.
+read again. The stale rule applies at the lane head (see Arbiters) and again
+to a winner that has waited for fold slots.
 
 Window cycle and timestamps
 ---------------------------
@@ -421,10 +459,11 @@ restarts from ``ing_swap``. The counter is 0 in cycle 134 and counts each
 cycle, wrapping at 128. ``ing_swap`` reaches the four slices and the crossbar
 in the same cycle through ingress paths of equal depth, so in any cycle all
 five counters hold the same value, and the read time that a slice writes into
-a correction is directly comparable with the crossbar's count. Ages of up to
-123 occur (a read in window cycle 0 decided in 123). Seven bits keep them
-unambiguous, where a 5-bit stamp would make a correction that waited 32 cycles
-look fresh.
+a correction is directly comparable with the crossbar's count. A lane head or
+a winner leaves once its age reaches 30, so no correction is judged at an age
+above 31. The 7-bit difference is then unambiguous, where a 5-bit stamp would
+make a correction that waited 32 cycles look fresh. The history is cleared
+only by reset.
 
 At window cycle W of a new window, an entry from the previous window is at
 least W + 4 deep (the last decision was in 257 and window cycle 0 is in 262),
@@ -437,17 +476,24 @@ Fold slots
 Each slice has ``FOLD_PORTS`` = 2 fold inputs. A winner that is not dropped
 needs one slot at the owner of component x (fold H(y) into x) and one at the
 owner of y (fold H(x) into y), or two at one slice when it owns both. Slots are
-granted greedily in a bank priority that rotates by one bank each cycle,
-starting with bank W mod 4. A bank whose winner cannot get both slots does not
-block the banks after it. A winner with its slots is accepted. A winner without
-them stays in the winner register, the bank picks no new head, and the winner
-is judged again in the next cycle with its new age.
+granted greedily in bank order, starting with bank 0 in the first cycle after
+the crossbar's reset and with the next bank in each cycle after, whatever the
+window. A bank whose winner cannot get both slots does not block the banks
+after it. A winner with its slots is
+accepted. A winner without them stays in the winner register, the bank picks
+no new head, and the winner is judged again in the next cycle with its new
+age.
+
+A slice's fold ports are filled in bank order. The folds of bank 0's
+acceptance come first, the fold into x before the fold into y, then those of
+bank 1 and so on, and the first fold takes port 0.
 
 The slots are allocated at acceptance instead of queueing folds in the slices.
 Each accepted correction then has fixed latencies, with its folds visible in n
 + 4 and its flip stored at edge n + 5 for a decision in cycle n. The history's
 timing is exact because of this, and no correction is ever lost for lack of a
-fold port, because a winner without slots waits where it is.
+fold port, because a winner without slots waits where it is until it gets
+them or goes stale.
 
 Acceptance
 ----------
@@ -456,8 +502,8 @@ An accepted correction always completes through a fixed pipeline without
 queues: one flip to the bank of its bit, H(y) folded into S_x and H(x) folded
 into S_y. Syndrome updates are XORs, so in any interleaving S_c equals
 the syndrome of the bits stored for component c once the folds in flight have
-landed. ``stat_accepted`` reports the number of acceptances of each cycle to
-the top.
+landed. ``stat_accepted`` gives the number of corrections accepted in a
+decision cycle n in cycle n+1, together with their accept registers.
 
 
 Flip unit
@@ -468,8 +514,9 @@ masked read-modify-write. The flip input register presents the bank read in
 t+11, and in t+12 the unit presents a write of that word with the one data bit
 inverted and only that bit in the write mask. A flip to the word whose write
 is presented in the same cycle is merged into that write without a read of
-its own, so the write inverts both bits and has both in its mask. Two flips of
-one bit merged this way cancel. A word is thus never read and written in one
+its own, so the write inverts both bits and has both in its mask, and the
+merged flip is stored at edge t+12. Two flips of one bit merged this way
+cancel. A word is thus never read and written in one
 cycle. A flip that arrives two or more cycles after another to the same word
 reads the word after the first write is stored.
 
@@ -481,6 +528,10 @@ so unload reads and flips do not meet.
 Correction radius
 =================
 
+Any pattern of at most two errors, and any pattern of three errors that do not
+all lie in one component, is corrected in the first pass. This is the
+guaranteed radius.
+
 A component with at most two errors decodes exactly. As long as no
 component has more than two errors, each accepted correction therefore removes
 a real error. The decode finds errors that are present in the bits its read
@@ -488,9 +539,8 @@ saw, and a correction whose bit has been corrected since the read is dropped
 by the history. The error set only shrinks, and no component ever gets a
 third error.
 
-Any pattern of at most two errors, and any pattern of three errors that do not
-all lie in one component, is therefore corrected in the first pass. Each
-component is read once in the first pass and finds all of its errors. There
+Within the radius each component is read once in the first pass and finds
+all of its errors. There
 are at most six corrections, so none waits more than a few cycles at an
 arbiter or for fold slots and none goes stale, and the last fold lands a few
 cycles after the last read of the pass. Larger patterns in which no component
@@ -508,13 +558,15 @@ of c form a codeword and S_c is zero. On a later read of c that sees one or two
 of the five fixed while the fixes of the others are still in flight, c decodes
 the visible fixes as if they were errors and flips them back. The exchange ends
 at the first read of c that sees at most two of the wrong bits, which depends
-on the phase of c's reads against those of its partners. At 3 decoders such a
-case can need a fourth pass (for example the errors {16, 4}, {16, 23} and {16,
-51} in an otherwise clean frame), so a pass limit of 3 or less does not protect
-it. At 4 decoders all lists are 16 long, the phases repeat every pass, and the
-exchange can last the whole window. Three errors in one component are therefore
-outside the guaranteed radius, and the radius run includes such cases and
-reports the passes they take.
+on the phase of c's reads against those of its partners. Such a case can need
+more than one pass. At 3 decoders the errors {16, 4}, {16, 23} and {16, 51} in
+an otherwise clean frame needed a fourth pass. At 2 and 4 decoders all lists
+have one length, so the phases repeat from pass to pass except where a
+two-correction result or a hold shifts them, and the exchange can last the
+whole window. A cycle-level estimate at 4 decoders found about 0.08% of such
+patterns never corrected. No such estimate has been made at 2 decoders.
+Three errors in one component are therefore outside the guaranteed radius
+(finding SR-7 of the design review).
 
 
 Decoder holds
@@ -522,7 +574,7 @@ Decoder holds
 
 A lane holds only when its decoder has a correction to send and all four
 credits are out. A credit is out from the cycle its correction enters the
-``cor_`` register until three cycles after the crossbar picks it. A decoder
+``cor_`` register until three cycles after it leaves its lane head. A decoder
 puts at most one correction per cycle into its lane, so if each correction is
 picked in the cycle it reaches the crossbar, each credit is back in time for
 the correction four cycles later and the lane does not hold. A correction is
@@ -531,10 +583,11 @@ or the bank's winner is still waiting for fold slots. No decoder therefore
 holds in a window in which no two corrections reach one bank in the same cycle
 and no cycle's decisions need more than two folds into one slice.
 
-In terms of errors, a frame with at most two errors holds no decoder at 3
-decoders. Its window issues at most four corrections, each error once by each
-of its two components, because each fold lands well before its component is
-read again 21 or 22 cycles later, and each lane has four credits.
+In terms of errors, a frame with at most two errors holds no decoder. Its
+window issues at most four corrections, each error once by each of its two
+components, because each fold lands well before its component is read again
+32 cycles later. No lane then needs more than its four credits in the whole
+window.
 
 
 Frame slots and banks
@@ -543,69 +596,75 @@ Frame slots and banks
 Frame slots are 128-cycle periods that run free. No slot runs until the
 first valid word after reset, which starts slot 0. From then on the slots
 follow each other without gaps, whether they carry words or not. Slot 0 takes
-bank 0, and each slot start selects the next bank in the order 0, 1, 2, 0. A
-valid word is stored at its offset in the current slot.
+bank 0, and each slot start selects the next bank in the order 0, 1, 2, 0. All
+three banks count as free after reset. A valid word is stored at its offset in
+the current slot.
 
 A slot is well-formed when offset 0 holds a valid word with ``in_sof``, all
 128 offsets hold valid words and no other ``in_sof`` falls in it. A slot that
 carries no valid word is idle. Any other slot is broken. In particular, a slot
 that starts without ``in_sof`` at offset 0 (at a free-running boundary or at
 the first valid word after reset) is broken if it carries any word, and
-``in_sof`` is ignored on a cycle without ``in_valid``. Idle and broken slots
-are not decoded. A broken slot returns its words as received with the flag
-set, and an idle slot returns nothing.
+``in_sof`` is ignored on a cycle without ``in_valid``. Only well-formed slots
+are decoded. A broken slot returns its words as received with the flag set,
+and an idle slot returns nothing.
 
 An ``in_sof`` at a nonzero offset d breaks the running slot. It starts a new
-slot at that word (a re-phase) when the bank that the new slot takes, last
-used by the slot three starts earlier, began that slot at least 257 cycles
-before. Otherwise the word stays in the running slot, which ends at its
-boundary, and the slot that follows starts without ``in_sof`` and is broken
-too.
+slot at that word (a re-phase) when both of these hold:
+
+- the bank that the new slot takes began its previous slot at least 257
+  cycles before, and
+- the slot before the running one began at least 129 cycles before.
+
+Otherwise the word stays in the running slot, which runs to its boundary, and
+the next slot is broken too, whether it starts at that boundary or by a later
+re-phase.
 
 The limit of 257 comes from the bank's reuse. With old and new the starts of
 the bank's previous and next slot, the old frame's word k is read in old + 263
 + k and the new slot writes word k in new + 7 + k. The write must come at least
 one cycle after the read, so new - old >= 263 + 1 - 7 = 257. With regular slots
-the slot three starts back began 256 cycles before the running slot, so any
+the bank's previous slot began 256 cycles before the running slot, so any
 offset d >= 1 gives 256 + d >= 257 and a frame that slips by one to three
 cycles re-phases at once. The write delay to 7+k exists for this. With writes
 at 4+k the limit would be 260, and a slip of one to three cycles would leave
 all later frames broken.
 
-A slot that starts at a boundary needs no check. Two consecutive slot lengths
-always add up to at least 129. A boundary slot is 128 long, and a re-phase at
-offset d after slots of lengths a and b needs a + b + d >= 257 with a <= 128,
-so b + d >= 129. A boundary start is therefore at least 128 + 129 = 257 cycles
-after the start three slots before.
+The second condition protects the boundary that follows a re-phase. That
+boundary comes 128 cycles after the re-phase and takes the bank of the slot
+before the running one, so 129 + 128 = 257 cycles have passed since that bank's
+previous slot began. A boundary that follows a boundary or the first slot after
+reset takes a bank whose previous slot began at least 128 + 128 + 1 = 257
+cycles before, or one not used since reset. Every slot start therefore keeps
+the limit. Once three slots have started, the second condition follows from the
+first, because a slot lasts at most 128 cycles. It decides only in the first
+slots after reset, when an unused bank passes the first condition at any time.
+With ``in_sof`` at 0, 50 and 100 cycles after the first word, the first
+condition alone would let both re-phase. The boundary 128 cycles after the
+second would then take bank 0 in 228 and overwrite slot 0's words before their
+unload from 263. With both conditions the ``in_sof`` at 100 is refused, because
+slot 0 began only 100 cycles before.
 
-After reset, banks 1 and 2 count as if they had begun slots 256 and 128
-cycles before slot 0, as they would after regular slots. Counting them as
-free would break the sum above. With ``in_sof`` on the first three valid
-words after reset, slots 1 and 2 would both re-phase, slot 3 would start at
-the boundary of slot 2, 130 cycles after slot 0, and would write its word 0 to
-bank 0 in 137, before slot 0's word 0 is read in 263. With the rule, slot 1
-re-phases, and slot 2 re-phases only when slots 0 and 1 last 129 cycles or
-more together.
-
-Each slot start, at a boundary or by re-phase, restarts the loading set
-(``ing_restart``), rotates the bank and schedules its frame events at the
-offsets of the frame timeline: swap, stop, discard, flush, capture and unload.
-A re-phase cancels the swap, stop, discard, flush and capture still pending
-for the slot it breaks, which is not decoded, so that they cannot fall into
-the new slot's window. The broken slot's unload still runs for its offsets 0
-to d - 1, and the new slot's unload replaces it from the broken slot's
-T0 + d + 263 on.
+Each slot start restarts the loading set (``ing_restart``) and rotates the
+bank. A slot that runs to its boundary, whether well-formed, broken or idle,
+gets its window events at the offsets of the frame timeline: swap, stop,
+discard, flush and capture. Only a well-formed slot is decoded, and the others
+are swapped with ``ing_decode`` clear and captured. A slot that a re-phase
+cuts short gets none of these events. Every slot is unloaded from its T0 + 263
+on, with one read for each valid word. A newer slot's unload replaces an older
+one from its own start, so a slot cut short at offset d returns its offsets 0
+to d - 1.
 
 In steady state a bank is written in T0 + 7 to T0 + 134, read and written by
 flips in T0 + 145 to T0 + 261, read by the unload in T0 + 263 to T0 + 390,
 and written again by the next frame from T0 + 391.
 
-The flag of a slot is set when the slot is broken or when any slice's
-``stat_nonzero`` of its capture is set, which is when some component syndrome
-of the frame as it leaves is nonzero. ``out_uncorrectable`` carries the flag
-with every valid word of the slot. A well-formed slot whose window runs with
-decode disabled returns its words as received, flagged when any of their
-syndromes is nonzero.
+The flag of a slot is set when the slot is not well-formed, or when any of
+the four ``stat_nonzero`` of its capture is set, which is when some component
+syndrome of the frame as it leaves is nonzero. ``out_uncorrectable`` carries
+the flag with every valid word of the slot. A well-formed slot whose window
+runs with decode disabled returns its words as received, flagged when any of
+their syndromes is nonzero.
 
 
 Configuration and early stop
@@ -613,28 +672,37 @@ Configuration and early stop
 
 The ring registers CONTROL and PASS_LIMIT hold the configuration: decode
 enable, early stop enable and the pass limit (0 for none). The core latches its
-copy of the configuration at each slot start (in cycle T0), and each swap
-uses the configuration latched at the most recent slot start before it. In
-regular operation the swap of a frame comes 5 cycles after the next slot's
-start, so a change takes effect at the next slot start, for the window that
-opens 5 cycles later, and never in the middle of a window. ``ing_decode`` is
-the latched decode enable of a well-formed slot, and ``ing_pass_limit`` the
-latched pass limit.
+copy of the configuration at every slot start (in cycle T0). A swap follows
+only a boundary, which is itself a slot start, so each window uses the
+configuration latched at that boundary, 5 cycles before its swap reaches the
+slices. A change therefore takes effect at the next slot start and never in
+the middle of a window. ``ing_decode`` is the latched decode enable of a
+well-formed slot, and ``ing_pass_limit`` the latched pass limit.
 
 Early stop ends the reads of a window once nothing can change any more. A
-slice asserts ``stat_zero`` in each cycle in which all 64 decoding syndromes
-are zero, no decoder stage holds a read of a nonzero syndrome, no ``cor_``
-register is valid, all credits of its lanes are home and no fold or flip
-input is valid. The crossbar asserts ``stat_busy`` while any lane entry,
-winner, accept or output register is valid. With early stop enabled, when all
-four ``stat_zero`` are set and ``stat_busy`` is clear for 8 consecutive cycles
-of status produced in the window (window cycle 0 or later), the top sends
-``ing_quiet`` and the slices read no more in that window. A decoder stage
-holding a read of a zero syndrome does not block ``stat_zero``, because such a
-read issues nothing. The quiet state cannot be left, since any read then
-finds a zero syndrome, so early stop changes no output bit and no flag. It
-saves power and shows in ``stat_passes``. The 8 cycles cover any difference in
-the depth at which the five partitions report their status.
+slice asserts ``stat_zero`` when it has loaded a decoding set since reset, all
+64 decoding syndromes are zero and nothing of the slice is in flight. In flight
+are reads of nonzero syndromes in decoder stages 1 to 4, stage-5 results with
+a correction still to send, valid ``cor_`` registers, credits not yet home
+(including a pulse in the credit input register), valid fold or flip inputs
+and a pending flip write. ``stat_zero`` shows the state of two cycles before.
+The crossbar asserts ``stat_busy`` for the state of the cycle before while any
+lane entry, winner, accept or output register is valid. The top registers
+both.
+
+With early stop enabled for a decoded window, the top samples this status in
+T0 + 138 to T0 + 243. The samples show the slices' state three cycles earlier,
+from window cycle 1 on. After 8 consecutive samples with all four
+``stat_zero`` set and ``stat_busy`` clear, the top sends ``ing_quiet`` for
+one cycle. It reaches the slices 4 cycles later, and they read no more in
+that window. The earliest ``ing_quiet`` is in the slices in T0 + 149, so
+reads end after window cycle 15 at the earliest. A decoder stage holding a
+read of a zero syndrome does not block ``stat_zero``, because such a read
+issues nothing. The quiet state cannot be left, since any read then finds a
+zero syndrome, so early stop changes no output bit and no flag. It saves power
+and shows in ``stat_passes``. The 8 samples cover the one cycle by which the
+slices report later than the crossbar, which can hide a fold between the
+crossbar's output register and the slice's input register from one sample.
 
 
 Counters
@@ -651,8 +719,9 @@ The core keeps five counters, and the ring node holds a copy of them.
      - rule
    * - FRAMES
      - 16, wrapping
-     - slots that carried at least one valid word, counted in T0 + 265 of
-       the slot
+     - slots that returned at least one valid word, counted as the first of
+       them is in the out register (T0 + 269 + k for the first valid offset
+       k)
    * - UNCORRECTABLE
      - 16, wrapping
      - the same slots whose flag is set, counted in the same cycle
@@ -660,18 +729,18 @@ The core keeps five counters, and the ring node holds a copy of them.
      - 16, wrapping
      - accepted corrections, the sum of ``stat_accepted`` over all cycles
    * - LAST_PASSES
-     - 8
+     - 4
      - ``stat_passes`` of slice 0 at the capture of the last decoded window,
        taken in T0 + 265
    * - LAST_HOLDS
      - 8, saturating
      - sum of the four ``stat_holds`` at the same capture
 
-The core copies the five counters to the ring domain in the first cycle after
-its reset and in T0 + 266 of every slot whose capture is not cancelled. Two
-such captures are at least 128 cycles apart, because a slot keeps its capture
-only when it runs to its boundary. Slots that were broken by a re-phase are
-counted in their own T0 + 265 and reach the ring with the next copy.
+The core sends the five counters to the ring domain in T0 + 266 of every slot
+that runs to its boundary, since each such slot is captured, and once after a
+core reset, when ``core_ready`` rises (see Clock domains and crossings). Two
+captures are at least 128 cycles apart. A slot that a re-phase cut short is
+counted when its first word leaves and reaches the ring with the next copy.
 
 
 Register ring
@@ -707,27 +776,32 @@ The register map is in the interface document.
 Clock domains and crossings
 ===========================
 
-``clk`` and ``ring_clk`` are asynchronous. Each signal that crosses between
-them is held data behind a toggle that passes through ``hpcd_sync`` (two
-plain flops) in the receiving domain.
+``clk`` and ``ring_clk`` are asynchronous. The configuration and the counters
+cross between them as held data behind a toggle, and the core's ready level
+crosses alone. Each toggle and the level pass through ``hpcd_sync`` (two plain
+flops) in the receiving domain.
 
 The ring registers are the master copy of the configuration. The ring node
-sends the configuration (loads the held data and flips its toggle) after
-each write to CONTROL or PASS_LIMIT, after its own reset and on a resend
-request from the core. It sends at most once in any two ring cycles and holds
-the data for at least two ring cycles (8 ns), longer than the three ``clk``
-cycles that the core needs to take it. The core flips its request toggle in
-the first cycle after its reset and ignores transfers while it is in reset.
-Neither reset alone can therefore leave the two copies apart, or make the
-result depend on how many writes came before. The resend completes within
-about five ring cycles and four ``clk`` cycles (about 25 ns). The first
-window decoded after a core reset uses a configuration latched at least 128
-cycles after the first slot start, so it always has the resent values.
+sends the configuration (loads the held data and flips its toggle) in the
+first ring cycle after its own reset, after each write to CONTROL or
+PASS_LIMIT, and when it sees ``core_ready`` rise. The held data changes only
+with a send or a ring reset, at most once per ring cycle, and the core takes it
+at most four ``clk`` cycles (3.8 ns) after the toggle changes, within one ring
+period. The core ignores transfers
+while it is in reset. It holds ``core_ready`` low in reset and for 16 cycles
+after, longer than two ring periods, so the ring node always sees the level
+fall and rise again and sends the configuration once more. Neither reset alone
+can therefore leave the two copies apart, or make the result depend on how many
+writes came before. The resend reaches the core about 45 ``clk`` cycles after
+``rst_n`` rises (estimate from the stage counts). The first window decoded
+after a core reset uses the configuration latched at the first boundary, at
+least 128 cycles after the first slot start and 134 cycles after ``rst_n``
+rises, so it always has the resent values.
 
-Counters cross the other way, held data behind a toggle, once per slot as
-described under Counters. A copy every 128 ``clk`` cycles (120 ns) leaves far
-more than the three ring cycles (12 ns) that the ring node needs to take it,
-so a ring read does not wait on ``clk``.
+Counters cross the other way once per slot, as described under Counters. A
+copy every 128 ``clk`` cycles (120 ns) leaves far more than the four ring
+cycles (16 ns) that the ring node needs to take it, so a ring read does not
+wait on ``clk``.
 
 
 Resets
@@ -744,12 +818,12 @@ The core reset passes the synchronizer, ``hpcd_sync`` and one distribution
 register in front of every unit of the top and every partition. Each partition
 registers it once more at its input, so the five partitions enter and leave
 reset together, one cycle after the top's units. A word accepted in the first
-cycle after reset reaches the slices four cycles later. The top's logic is in reset from
-the fourth ``clk`` edge after ``rst_n`` falls, and ``in_*`` is first sampled
-at the sixth edge after it rises (one edge later when the first synchronizer
-stage resolves late). The ring node has no distribution register: it is in
-reset from the third ``ring_clk`` edge after ``ring_rst_n`` falls and samples
-``ring_in_*`` from the fifth edge after it rises.
+cycle after reset reaches the slices four cycles later. The top's logic is in
+reset from the fourth ``clk`` edge after ``rst_n`` falls, and ``in_*`` is first
+sampled at the sixth edge after it rises (one edge later when the first
+synchronizer stage resolves late). The ring node has no distribution register:
+it is in reset from the third ``ring_clk`` edge after ``ring_rst_n`` falls and
+samples ``ring_in_*`` from the fifth edge after it rises.
 
 A reset of one domain clears only that domain and drops its traffic in flight.
 No port accepts a transfer while the logic behind it is in reset.
@@ -764,8 +838,9 @@ No port accepts a transfer while the logic behind it is in reset.
      - Clears the top's ``clk`` logic and all five partitions. Words and
        corrections in flight are lost and their words do not leave.
        ``out_*`` are 0 until the first word sampled after the reset leaves.
-       Counters restart from 0 and are copied to the ring domain in the
-       first cycle after the reset. The core's configuration copy takes the
+       Counters restart from 0 and are copied to the ring domain when
+       ``core_ready`` rises, 16 cycles after the core leaves reset. The
+       core's configuration copy takes the
        reset values of CONTROL and PASS_LIMIT until the resend replaces them
        with the ring's values. No slot runs until the first valid word.
    * - ``ring_rst_n`` alone
@@ -808,8 +883,9 @@ Scan and clock gating
 Full scan uses SDFH flops, which have no asynchronous reset. In shift mode
 ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. Clock gates
 are ``hpcd_clock_gate`` instances whose test enable is ``scan_en``. They gate
-register groups that load on a condition, such as the decoding syndrome rows,
-the decoder stages and the ingress and egress word registers.
+register groups that load on a condition: the loading syndrome set in groups of
+eight rows and each decoding syndrome row in the slices, and each lane queue
+entry, winner register and history in the crossbar.
 
 Chains never mix clocks, and a chain never ends on the first stage of a
 synchronizer, whose captured value is unpredictable.
@@ -829,8 +905,8 @@ The chain lengths are stated after stitching.
 Floorplan
 =========
 
-The top outline is a 2:1 rectangle with its long edge to the south, about 330 x
-165 um before the first synthesis. The DSP abuts the south edge and the
+The top outline is a 2:1 rectangle with its long edge to the south, about 360 x
+180 um (estimate). The DSP abuts the south edge and the
 framer faces it across a channel, so all wide interfaces sit there. A strip
 along the south edge holds the top's logic: the ring node at the west end,
 ingress across the western half and egress across the eastern half, with the
@@ -839,33 +915,34 @@ scheduler near the centre. The partitions stand above the strip.
 .. code::
 
    north +--------------------------------------------------------------+
-         | S1 slice 130x62 R0 |ch| xbar   |ch| S2 slice 130x62 MY      |
-         |--------------------|  | 34x136 |  |-------------------------|
-         | S0 slice 130x62 R0 |  |        |  | S3 slice 130x62 MY      |
+         | S1 slice 142x69 R0 |ch| xbar   |ch| S2 slice 142x69 MY      |
+         |--------------------|  | 35x133 |  |-------------------------|
+         | S0 slice 142x69 R0 |  |        |  | S3 slice 142x69 MY      |
    west  +--------------------------------------------------------------+
    clk   | ring node, ingress (western half)   sched | egress (eastern)  |
    ring  +--------------------------------------------------------------+
    south     in_data 0 to 255 west to east     out_data in framer order
 
-=================  ===========  ===========  ============  ===========
-partition          size (um)    origin (um)  orientation   utilization
-=================  ===========  ===========  ============  ===========
-S0                 130 x 62     6, 27        R0            52%
-S1                 130 x 62     6, 101       R0            52%
-crossbar           34 x 136     148, 27      R0            50%
-S2                 130 x 62     194, 101     MY            52%
-S3                 130 x 62     194, 27      MY            52%
-=================  ===========  ===========  ============  ===========
+=========  =============  =============  ===========  ===========
+partition  size (um)      origin (um)    orientation  utilization
+=========  =============  =============  ===========  ===========
+S0         141.6 x 69.4   9, 27          R0           52%
+S1         141.6 x 69.4   9, 108.4       R0           52%
+crossbar   34.8 x 132.8   162.6, 36      R0           50%
+S2         141.6 x 69.4   209.4, 108.4   MY           52%
+S3         141.6 x 69.4   209.4, 27      MY           52%
+=========  =============  =============  ===========  ===========
 
-The width is 2 x 130 + 34 + 2 x 12 + 2 x 6 = 330 um, with 12 um channels on
-both sides of the crossbar and 6 um at the die edges. The height is 27 um of
-strip, 2 x 62 + 12 = 136 um of partitions and 2 um at the north edge, 165 um
-in all. At about 0.13 um^2 per cell (an estimate for this mix of flops and
-XOR logic), a slice of 24,000 cells needs about 3,100 um^2 of cells, which at
-52% and with its three SRAMs and their channels (about 1,300 um^2) fits the
-8,060 um^2 outline with about 10% to spare. The crossbar's 18,000 cells need
-about 2,300 um^2, which is 50% of its 4,624 um^2. The crossbar's outline is
-taken from its first synthesis, since its history and lanes set its size.
+The floorplan step of each partition flow sizes the partition from its
+synthesized cell area, with every flop counted at the size of its scan twin,
+its SRAMs and the utilization in the table. At 2 decoders it gives the slice
+4,033 um^2 of cells and 843 um^2 of SRAM in 141.6 x 69.4 um (height to width
+0.48), and the crossbar 2,133 um^2 of cells in 34.8 x 132.8 um (height to
+width 4). The partitions and channels are 2 x 141.6 + 34.8 + 2 x 12 = 342 um
+wide. The height is 27 um of strip, 2 x 69.4 + 12 = 150.8 um of partitions
+and about 2 um at the north edge, 180 um in all. The 2:1 outline is therefore
+360 x 180 um, which leaves 9 um at the west and east edges. The crossbar is
+centred on the partition rows.
 
 The west column is R0 and the east column MY, so each slice faces the
 crossbar with its own east edge and the strip with its south edge. Slice
@@ -908,8 +985,9 @@ sides, not by wire delay. A cycle leaves about 0.8 ns after clock to output,
 setup and the 28 ps uncertainty. The platform's M7 has 12.5 ohm/um and
 0.147 fF/um, so 200 um of unrepeated M7 has an Elmore delay of about
 0.5 x 12.5 x 0.147 x 200^2 fs = 37 ps, well under 0.1 ns with its driver
-(estimate). The longest route, about 430 um from the west end of ``in_data``
-to the far end of S2's pin edge, would fit in one cycle.
+(estimate). The longest route, about 460 um from the west end of ``in_data``
+to the far end of S2's pin edge, would still fit in one cycle unrepeated
+(about 0.19 ns by the same estimate).
 
 .. list-table::
    :header-rows: 1
@@ -935,7 +1013,7 @@ to the far end of S2's pin edge, would fit in one cycle.
      - ``egr_data`` 265+k, stations 266+k to 268+k, out register 269+k
      - 4, 5 to the framer's edge (6)
    * - corrections
-     - 72 per slice out, 3 credits back
+     - 48 per slice out (24 per lane), 2 credits back
      - across the 12 um channel into the crossbar
      - see Crossbar pipeline
      - 6 to the syndromes, 7 to the bank (8)
@@ -961,9 +1039,9 @@ slices and the crossbar together.
 Vertical buses reach S1 and S2 by flying over S0 and S3 on M7 rather than by
 feedthroughs. The four slices are identical hardened copies, and a
 feedthrough would make S0 and S3 differ from S1 and S2 and take pins and M1 to
-M6 tracks in their densest logic. A slice is 130 um wide, which gives about
-2,030 M7 tracks at the 0.064 um pitch. The flyover needs 288 + 64 = 352 of
-them per column, about 17%, and must leave the via sites from the M8 mesh to
+M6 tracks in their densest logic. A slice is 141.6 um wide, which gives about
+2,210 M7 tracks at the 0.064 um pitch. The flyover needs 288 + 64 = 352 of
+them per column, about 16%, and must leave the via sites from the M8 mesh to
 the slices' M6 straps free.
 
 
@@ -991,23 +1069,25 @@ Port budgets
 All partition ports except ``clk``, ``scan_en``, ``scan_in``, ``scan_out``
 and the static ``slice_id`` come straight from a register or go straight
 into one. Each is constrained at its partition with an input delay and an
-output delay of 0.45 ns of the 0.941 ns period, counted from the mean clock
+output delay of 0.6 ns of the 0.941 ns period, counted from the mean clock
 arrival at the registers. ``rst_n`` is included. With the 28 ps setup
-uncertainty each side keeps 0.941 - 0.45 - 0.028 = 0.463 ns between its port
-register and its pin. A register at its pin needs about 0.1 ns of this
+uncertainty each partition keeps 0.941 - 0.6 - 0.028 = 0.313 ns between its
+port register and its pin. A register at its pin needs about 0.1 ns of this
 (clock to output or setup, and a pin buffer, estimate).
 
-Note that the two sides' budgets add up to 0.926 ns, 13 ps more than the
-0.913 ns that a cycle leaves after uncertainty, so the budgets alone cannot
-close a path between two partitions. Each boundary path is also closed in
-flat timing with extracted parasitics across both levels, where the two
-sides use about 0.2 ns together and the top's wire between the pins
-(at most about 50 um across a channel, or one station hop) has the rest.
+A path between two partitions, or between a partition and a top station,
+passes one partition's output side, the top's wire and the other's input
+side. The two partition sides use at most 2 x 0.313 = 0.626 ns of the
+0.913 ns that a cycle leaves after uncertainty, so 0.6 + 0.6 - 0.941 + 0.028
+= 0.287 ns remain for the top-level wire between the pins (at most about
+50 um across a channel, or one station hop). Flat timing with extracted
+parasitics across both levels checks each such path. Budgets of 0.45 ns would
+give each side 0.463 ns, 13 ps more in all than the cycle holds.
 
 ===========================  ============  ============  ===============
 ports                        clock         delay (ns)    period (ns)
 ===========================  ============  ============  ===============
-partition ports              ``clk``       0.45 in, out  0.941
+partition ports              ``clk``       0.6 in, out   0.941
 ``in_*``                     ``clk``       0.376 in      0.941
 ``out_*``                    ``clk``       0.424 out     0.941
 ``ring_*``                   ``ring_clk``  1.8 in, out   4.0
