@@ -24,18 +24,23 @@ grep -oE '_ASAP7_75t_(L|R|SL) ' $(BUILD)/$(1)/synth.v | awk '{ count[$$1]++; tot
   exit share > $(SLVT_SHARE_MAX) }'
 endef
 
-# layout script flow/$(2).tcl on level $(1), with further variables $(3)
+# layout script flow/$(2).tcl on level $(1), with further variables $(3), logged under the
+# script's name or else $(4)
 define run_layout
 mkdir -p $(BUILD)/$(1)/logs
 DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) FLOW_SETTINGS=flow/$(1).cfg SDC_FILE=constraints/$(1).sdc $(3) \
-laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
-|| { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/$(2).tcl > $(BUILD)/$(1)/logs/$(or $(4),$(2)).log 2>&1 \
+|| { tail -30 $(BUILD)/$(1)/logs/$(or $(4),$(2)).log; exit 1; }
 endef
+
+# clock ports of level $(1), one for each clock that has scan chains
+clock_ports = $(shell printf 'source flow/asap7.tcl\nsource flow/$(1).cfg\nputs [dict keys $$SCAN_CHAINS]\n' | tclsh)
 
 # Equivalence of the placed netlist of level $(1) with its RTL. The checker refuses inputs
 # behind a symbolic link or in its own folder, so it runs in the real build folder with its
 # inputs one folder below. Scan is held off and the scan outputs, which the RTL ties low,
-# are taken off both sides.
+# are taken off both sides. With two clocks the checker's control rule is off, so it leaves
+# the crossings to the sign-off crossing check.
 define run_equivalence
 rm -rf $(BUILD)/$(1)/equiv
 mkdir -p $(BUILD)/$(1)/equiv/in
@@ -50,7 +55,9 @@ laypnr -threads $(LAYOUT_THREADS) -no_splash -exit tools/equiv_netlist.tcl > $(B
 cp -r $(BUILD)/$(1)/synth_stages $(BUILD)/$(1)/equiv/in/stages
 sed -e 's|@TOP@|$(1)|g' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
   -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(call settings,$(1),LIB_FILES MACRO_LIB_FILES)))|" \
+  -e "s|@CLOCKS@|$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(call clock_ports,$(1))))|" \
   tools/equivalence.yaml > $(BUILD)/$(1)/equiv/job.yaml
+$(if $(word 2,$(call clock_ports,$(1))),echo 'control_rule: off' >> $(BUILD)/$(1)/equiv/job.yaml)
 cd $(realpath $(BUILD))/$(1)/equiv && eqcheck --config job.yaml > ../logs/equiv.log 2>&1 \
   || { tail -30 ../logs/equiv.log; exit 1; }
 tail -3 $(BUILD)/$(1)/logs/equiv.log
