@@ -11,7 +11,7 @@ endif
 .PHONY: all ci-flow $(HANDOFF) FORCE
 .DELETE_ON_ERROR:
 
-all: $(foreach level,$(PARTITIONS),place-$(level)) synth-hpcd_top
+all: $(foreach level,$(LEVELS),place-$(level))
 
 include tools/tools.mk
 
@@ -30,9 +30,16 @@ stamp = mkdir -p $(dir $(1)); { echo '$(3)'; sha256sum $(2); } > $(1).new; \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
 LAYOUT_SCRIPTS := flow/common.tcl flow/asap7.tcl
+CORNERS := slow typical fast
+
+# The top has floorplan and grid scripts of its own, and its layout reads the partitions' views.
+floorplan_script = flow/$(if $(filter hpcd_top,$(1)),floorplan_top,floorplan).tcl
+pdn_script = flow/$(if $(filter hpcd_top,$(1)),pdn_top,pdn).tcl
+level_views = $(if $(filter hpcd_top,$(1)),$(foreach partition,$(PARTITIONS),\
+  $(BUILD)/$(partition)/views/$(partition).lef $(BUILD)/$(partition)/views/$(partition)_slow.lib))
 
 define level_rules
-.PHONY: synth-$(1) place-$(1) check-$(1) equiv-$(1)
+.PHONY: synth-$(1) place-$(1) check-$(1) equiv-$(1) picture-$(1)
 
 synth-$(1): $(BUILD)/$(1)/synth.v
 
@@ -41,16 +48,14 @@ $(BUILD)/$(1)/synth.inputs: FORCE
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
 	$$(call run_synthesis,$(1))
-endef
 
-define partition_rules
 place-$(1): $(BUILD)/$(1)/placed.def
 
-$(BUILD)/$(1)/floorplan.inputs: $(BUILD)/$(1)/synth.v FORCE
-	@$$(call stamp,$$@,$$< flow/floorplan.tcl $(LAYOUT_SCRIPTS) flow/$(1).cfg constraints/$(1).sdc,$(LAYOUT_VERSION))
+$(BUILD)/$(1)/floorplan.inputs: $(BUILD)/$(1)/synth.v $(call level_views,$(1)) FORCE
+	@$$(call stamp,$$@,$(BUILD)/$(1)/synth.v $(call level_views,$(1)) $(call floorplan_script,$(1)) $(LAYOUT_SCRIPTS) flow/$(1).cfg constraints/$(1).sdc,$(LAYOUT_VERSION))
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.inputs
-	$$(call run_layout,$(1),floorplan)
+	$$(call run_layout,$(1),$(basename $(notdir $(call floorplan_script,$(1)))))
 
 $(BUILD)/$(1)/scan_swap.inputs: $(BUILD)/$(1)/floorplan.odb FORCE
 	@$$(call stamp,$$@,$$< flow/scan_swap.tcl $(LAYOUT_SCRIPTS) flow/$(1).cfg,$(LAYOUT_VERSION))
@@ -59,16 +64,16 @@ $(BUILD)/$(1)/scan_swap.odb: $(BUILD)/$(1)/scan_swap.inputs
 	$$(call run_layout,$(1),scan_swap)
 
 $(BUILD)/$(1)/pdn.inputs: $(BUILD)/$(1)/scan_swap.odb FORCE
-	@$$(call stamp,$$@,$$< flow/pdn.tcl $(LAYOUT_SCRIPTS) flow/$(1).cfg,$(LAYOUT_VERSION))
+	@$$(call stamp,$$@,$$< $(call pdn_script,$(1)) $(LAYOUT_SCRIPTS) flow/$(1).cfg,$(LAYOUT_VERSION))
 
 $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.inputs
-	$$(call run_layout,$(1),pdn)
+	$$(call run_layout,$(1),$(basename $(notdir $(call pdn_script,$(1)))))
 
 $(BUILD)/$(1)/place_initial.inputs: $(BUILD)/$(1)/pdn.odb FORCE
-	@$$(call stamp,$$@,$$< flow/place.tcl $(LAYOUT_SCRIPTS) flow/$(1).cfg constraints/$(1).sdc,$(LAYOUT_VERSION))
+	@$$(call stamp,$$@,$$< $(call level_views,$(1)) flow/place.tcl $(LAYOUT_SCRIPTS) flow/$(1).cfg constraints/$(1).sdc,$(LAYOUT_VERSION))
 
 $(BUILD)/$(1)/place_initial.odb: $(BUILD)/$(1)/place_initial.inputs
-	$$(call run_layout,$(1),place,PLACE_PASS=initial)
+	$$(call run_layout,$(1),place,PLACE_PASS=initial,place_initial)
 
 $(BUILD)/$(1)/scan_stitch.inputs: $(BUILD)/$(1)/place_initial.odb FORCE
 	@$$(call stamp,$$@,$$< flow/scan_stitch.tcl $(LAYOUT_SCRIPTS) flow/$(1).cfg,$(LAYOUT_VERSION))
@@ -77,13 +82,21 @@ $(BUILD)/$(1)/scan_stitch.odb: $(BUILD)/$(1)/scan_stitch.inputs
 	$$(call run_layout,$(1),scan_stitch)
 
 $(BUILD)/$(1)/place.inputs: $(BUILD)/$(1)/scan_stitch.odb FORCE
-	@$$(call stamp,$$@,$$< flow/place.tcl $(LAYOUT_SCRIPTS) flow/$(1).cfg constraints/$(1).sdc,$(LAYOUT_VERSION))
+	@$$(call stamp,$$@,$$< $(call level_views,$(1)) flow/place.tcl $(LAYOUT_SCRIPTS) flow/$(1).cfg constraints/$(1).sdc,$(LAYOUT_VERSION))
 
 $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/place.inputs
 	$$(call run_layout,$(1),place,PLACE_PASS=final)
 
 check-$(1): $(BUILD)/$(1)/placed.def
 	python3 scripts/check_floorplan.py $(1) $(BUILD)/$(1)/placed.def
+
+picture-$(1): $(BUILD)/$(1)/placed.png
+
+$(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.def flow/picture.tcl flow/scale_image.py
+	DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) FLOW_SETTINGS=flow/$(1).cfg QT_QPA_PLATFORM=offscreen \
+	openroad -threads $(LAYOUT_THREADS) -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 \
+	|| { tail -30 $(BUILD)/$(1)/logs/picture.log; exit 1; }
+	klayout -zz -rd source=$(BUILD)/$(1)/placed_large.png -rd target=$$@ -rd size=800 -r flow/scale_image.py
 
 $(BUILD)/$(1)/equiv.inputs: $(BUILD)/$(1)/placed.def FORCE
 	@$$(call stamp,$$@,$(BUILD)/$(1)/place.odb $(BUILD)/$(1)/synth.v $$(call rtl_files,$(1)) tools/equivalence.yaml tools/equiv_netlist.tcl tools/tools.mk,$(EQUIV_VERSION))
@@ -95,18 +108,31 @@ $(BUILD)/$(1)/equiv.pass: $(BUILD)/$(1)/equiv.inputs
 equiv-$(1): $(BUILD)/$(1)/equiv.pass
 endef
 
+# Each partition writes its abstract and a timing view per corner from its layout, for the top.
+define partition_rules
+.PHONY: views-$(1)
+
+views-$(1): $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+
+$(BUILD)/$(1)/views.inputs: $(BUILD)/$(1)/placed.def FORCE
+	@$$(call stamp,$$@,$(BUILD)/$(1)/place.odb flow/views.tcl $(LAYOUT_SCRIPTS) flow/$(1).cfg constraints/$(1).sdc,$(LAYOUT_VERSION))
+
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/views.inputs
+	$$(call run_layout,$(1),views,VIEW_CORNER=$$*,views_$$*)
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_slow.lib
+	@test -f $$@
+
+endef
+
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(PARTITIONS),$(eval $(call partition_rules,$(level))))
-
-# The top is placed round the partitions' abstracts, which come from their routed layouts.
-place-hpcd_top check-hpcd_top equiv-hpcd_top:
-	@echo "make $@: the top is laid out from the partitions' routed abstracts, and routing is not in the flow yet" >&2
-	@exit 1
 
 ci-flow: check-hpcd_slice equiv-hpcd_slice
 
 # checks on every landing: model, sign-off of sources and bench, the slice's
-# flow through global placement, and the constraints of every level
+# flow through global placement, and the constraints of every level. The
+# sign-off runs take turns, since runs side by side lost each other's files.
 QUICK_CHECKS := lock,design,bench,mutants
 
 .PHONY: ci model-test $(foreach level,$(LEVELS),quick-$(level) early-$(level))
@@ -117,16 +143,18 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
 $(foreach level,$(LEVELS),quick-$(level)):
-	signoff run signoff/$(patsubst quick-%,%,$@).toml --only $(QUICK_CHECKS) --out $(BUILD)/signoff/$@
+	mkdir -p $(BUILD)/checks && flock $(BUILD)/checks/.lock signoff run -j 8 signoff/$(patsubst quick-%,%,$@).toml --only $(QUICK_CHECKS) --out $(BUILD)/checks/$@
 
-early-hpcd_slice: place-hpcd_slice
-	signoff run signoff/hpcd_slice.toml --early $(BUILD)/hpcd_slice/placed.def
+# Each level's early run takes its placed layout where the flow has placed it, and else its
+# synthesized netlist. CI places only the slice.
+early_input = $(BUILD)/$(1)/$(if $(or $(filter hpcd_slice,$(1)),$(wildcard $(BUILD)/$(1)/placed.def)),placed.def,synth.v)
 
-early-hpcd_xbar: synth-hpcd_xbar
-	signoff run signoff/hpcd_xbar.toml --early $(BUILD)/hpcd_xbar/synth.v
+define early_rules
+early-$(1): $(call early_input,$(1))
+	mkdir -p $(BUILD)/checks && flock $(BUILD)/checks/.lock signoff run -j 8 signoff/$(1).toml --early $$< --out $(BUILD)/checks/early-$(1)
+endef
 
-early-hpcd_top: synth-hpcd_top
-	signoff run signoff/hpcd_top.toml --early $(BUILD)/hpcd_top/synth.v
+$(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 
 $(HANDOFF):
 	@echo "make $@: the hand-off views come from the routed levels, and routing is not in the flow yet" >&2

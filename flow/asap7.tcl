@@ -8,16 +8,21 @@ foreach flavor {L R SL} {
   lappend SC_LEF $PLATFORM_DIR/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
 
-# slow corner, every threshold voltage
-set LIB_FILES {}
-foreach vt {LVT RVT SLVT} {
-  lappend LIB_FILES \
-    $LIB_DIR/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-    $LIB_DIR/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-    $LIB_DIR/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-    $LIB_DIR/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-    $LIB_DIR/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# cell timing by corner, every threshold voltage
+set CORNER_LIB_FILES {}
+foreach {corner tag} {slow SS typical TT fast FF} {
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    lappend files \
+      $LIB_DIR/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+      $LIB_DIR/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+      $LIB_DIR/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
+      $LIB_DIR/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+      $LIB_DIR/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  dict set CORNER_LIB_FILES $corner $files
 }
+set LIB_FILES [dict get $CORNER_LIB_FILES slow]
 
 # the SRAM has a typical view only
 set SRAM_LEF $PLATFORM_DIR/lef/fakeregfile_128x64.lef

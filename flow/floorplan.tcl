@@ -54,9 +54,6 @@ set core_left [expr {double([$core xMin]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
-set die [$block getDieArea]
-set die_width [expr {double([$die dx]) / $dbu}]
-set die_height [expr {double([$die dy]) / $dbu}]
 
 # macros
 # Each SRAM takes an equal share of the south edge. Its pins face east after MY, and a
@@ -119,28 +116,7 @@ foreach name $macros {
 }
 
 # pins
-foreach group $PIN_GROUPS {
-  lassign $group edge from to order patterns
-  set names {}
-  foreach pattern $patterns {
-    set matches {}
-    foreach port [get_ports $pattern] {
-      lappend matches [get_full_name $port]
-    }
-    lappend names {*}[lsort -dictionary $matches]
-  }
-  if {$edge in {bottom top}} {
-    set length $die_width
-  } else {
-    set length $die_height
-  }
-  set region [format "%s:%.3f-%.3f" $edge [expr {$from * $length}] [expr {$to * $length}]]
-  set_io_pin_constraint -pin_names $names -region $region
-  if {$order eq "ordered"} {
-    set_io_pin_constraint -pin_names $names -group -order
-  }
-}
-place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V {*}$pin_exclusions
+place_pin_groups $PIN_GROUPS $pin_exclusions
 
 # taps
 tapcell -distance $TAP_DISTANCE -tapcell_master $TAP_CELL_NAME -endcap_master $TAP_CELL_NAME {*}$tap_halo

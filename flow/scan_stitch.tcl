@@ -92,9 +92,48 @@ foreach inst [concat {*}[dict values $flops]] {
 }
 set seconds [dict values $partner]
 
+# the flops of a half band in walking order, in steps of SCAN_BAND away from the start
+# end and back again, turning at every step
+proc walk_half {units start outward} {
+  global band
+  set walk {}
+  foreach unit $units {
+    lassign $unit along across members
+    set step [expr {abs($along - $start) / $band}]
+    set key [expr {$step % 2 ? -$across : $across}]
+    lappend walk [list $step $key $members]
+  }
+  set walk [lsort -integer -index 1 $walk]
+  set walk [lsort -integer -index 0 [expr {$outward ? "-increasing" : "-decreasing"}] $walk]
+  set members {}
+  foreach step $walk {
+    lappend members {*}[lindex $step 2]
+  }
+  return $members
+}
+
+proc pin_centre {bterm axis} {
+  set box [$bterm getBBox]
+  if {$axis eq "x"} {
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 # chains
-# The flops of a clock are cut into vertical strips of equal count, one a chain, and
-# each strip is walked in bands from south to north, turning at every band.
+# Every chain runs along SCAN_AXIS. The flops of a clock are cut across it into bands of
+# equal count, one a chain, and each band is walked from the end nearer its scan pins out
+# along one half and back along the other, so that the chain begins and ends at its pins.
+set die [$block getDieArea]
+set band [expr {round($SCAN_BAND * $dbu)}]
+set cross [expr {$SCAN_AXIS eq "x" ? "y" : "x"}]
+if {$SCAN_AXIS eq "x"} {
+  set low [$die xMin]
+  set high [$die xMax]
+} else {
+  set low [$die yMin]
+  set high [$die yMax]
+}
 dict for {clock ports} $SCAN_CHAINS {
   if {![dict exists $flops $clock]} {
     error "no scan flop is clocked by $clock"
@@ -109,46 +148,55 @@ dict for {clock ports} $SCAN_CHAINS {
       lappend unit [dict get $partner $inst]
     }
     lassign [$inst getLocation] x y
-    lappend units [list $x $y $unit]
+    if {$SCAN_AXIS eq "x"} {
+      lappend units [list $x $y $unit]
+    } else {
+      lappend units [list $y $x $unit]
+    }
   }
-  set units [lsort -integer -index 0 $units]
+  set units [lsort -integer -index 1 $units]
   set count [llength $units]
   set chains [llength $ports]
-  set band [expr {round($SCAN_BAND * $dbu)}]
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $count / $chains}]
-    set last [expr {($chain + 1) * $count / $chains - 1}]
-    set walk {}
-    foreach unit [lrange $units $first $last] {
-      lassign $unit x y members
-      set row [expr {$y / $band}]
-      set key [expr {$row % 2 ? -$x : $x}]
-      lappend walk [list $row $key $members]
-    }
-    set walk [lsort -integer -index 1 $walk]
-    set walk [lsort -integer -index 0 $walk]
 
-    set port [lindex $ports $chain]
-    set scan_in [$block findBTerm "scan_in\[$port\]"]
+  # bands go to the chains in the order of their pins across the axis
+  set order {}
+  foreach port $ports {
     set scan_out [$block findBTerm "scan_out\[$port\]"]
-    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    if {$scan_out eq "NULL" || [$block findBTerm "scan_in\[$port\]"] eq "NULL"} {
       error "scan ports of chain $port are missing"
     }
+    lappend order [list [pin_centre $scan_out $cross] $port]
+  }
+  set order [lsort -integer -index 0 $order]
+
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set port [lindex $order $chain 1]
+    set first [expr {$chain * $count / $chains}]
+    set last [expr {($chain + 1) * $count / $chains - 1}]
+    set members [lrange $units $first $last]
+    set scan_in [$block findBTerm "scan_in\[$port\]"]
+    set scan_out [$block findBTerm "scan_out\[$port\]"]
+    set along [pin_centre $scan_out $SCAN_AXIS]
+    set start [expr {$high - $along < $along - $low ? $high : $low}]
+    set middle [expr {[llength $members] / 2}]
+    set outward [lrange $members 0 [expr {$middle - 1}]]
+    set homeward [lrange $members $middle end]
+    if {[pin_centre $scan_in $cross] > [lindex $members $middle 1]} {
+      lassign [list $homeward $outward] outward homeward
+    }
+    set walk [concat [walk_half $outward $start 1] [walk_half $homeward $start 0]]
+
     set previous [$scan_in getNet]
     if {$previous eq "NULL"} {
       set previous [odb::dbNet_create $block "scan_in_$port"]
       $scan_in connect $previous
     }
-    set length 0
-    foreach step $walk {
-      foreach inst [lindex $step 2] {
-        if {$inst in $seconds} {
-          set previous [[$inst findITerm D] getNet]
-        }
-        [$inst findITerm SI] connect $previous
-        set previous [output_net $inst]
-        incr length
+    foreach inst $walk {
+      if {$inst in $seconds} {
+        set previous [[$inst findITerm D] getNet]
       }
+      [$inst findITerm SI] connect $previous
+      set previous [output_net $inst]
     }
 
     # The RTL ties scan_out low through a port buffer, whose input now takes the last flop.
@@ -181,7 +229,7 @@ dict for {clock ports} $SCAN_CHAINS {
       }
       odb::dbNet_destroy $tie
     }
-    puts "chain $port on $clock: $length flops"
+    puts "chain $port on $clock: [llength $walk] flops"
   }
 }
 

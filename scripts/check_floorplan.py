@@ -10,9 +10,10 @@ from collections import defaultdict
 
 # targets of the requirements, by level
 TARGETS = {
-    "hpcd_slice": {"utilization": 52.0, "max_layer": "M6", "macros": 3, "scan_ports": [0, 1, 2, 3]},
-    "hpcd_xbar": {"utilization": 50.0, "max_layer": "M6", "macros": 0, "scan_ports": [0, 1, 2, 3]},
-    "hpcd_top": {"utilization": None, "max_layer": "M7", "macros": 5, "scan_ports": [20, 21, 22, 23, 24]},
+    "hpcd_slice": {"utilization": 52.0, "max_layer": "M6", "supply_layer": "M6", "macros": 3, "scan_ports": [0, 1, 2, 3]},
+    "hpcd_xbar": {"utilization": 50.0, "max_layer": "M6", "supply_layer": "M6", "macros": 0, "scan_ports": [0, 1, 2, 3]},
+    "hpcd_top": {"utilization": None, "max_layer": "M7", "supply_layer": "M9", "macros": 5,
+                 "scan_ports": [20, 21, 22, 23, 24]},
 }
 UTILIZATION_TOLERANCE = 0.5
 EDGE_TOLERANCE_UM = 0.5
@@ -25,10 +26,16 @@ def settings(level):
     script = f"""
 source flow/asap7.tcl
 source flow/{level}.cfg
-foreach name {{CORE_UTILIZATION MAX_ROUTING_LAYER MACRO_ORIENTATION MACRO_PLACE_HALO MACRO_PIN_CHANNEL}} {{
+foreach name {{CORE_UTILIZATION CORE_ASPECT_RATIO MAX_ROUTING_LAYER MACRO_ORIENTATION MACRO_PLACE_HALO
+              MACRO_PIN_CHANNEL PARTITION_CHANNEL PARTITION_HALO}} {{
   if {{[info exists $name]}} {{ puts "$name\\t[set $name]" }}
 }}
-puts "LEF\\t[join [concat $TECH_LEF $SC_LEF $MACRO_LEF_FILES] ,]"
+if {{![info exists PARTITION_LEF_FILES]}} {{
+  set PARTITION_LEF_FILES {{}}
+  set PARTITION_PLACES {{}}
+}}
+puts "LEF\\t[join [concat $TECH_LEF $SC_LEF $MACRO_LEF_FILES $PARTITION_LEF_FILES] ,]"
+foreach place $PARTITION_PLACES {{ puts "PARTITION\\t[join $place \\t]" }}
 foreach group $PIN_GROUPS {{
   lassign $group edge from to order patterns
   puts "PIN_GROUP\\t$edge\\t$from\\t$to\\t$order\\t[join $patterns ,]"
@@ -37,10 +44,12 @@ dict for {{clock ports}} $SCAN_CHAINS {{ puts "SCAN_CHAIN\\t$clock\\t[join $port
 puts "SCAN_SYNC_FIRST\\t[join $SCAN_SYNC_FIRST ,]"
 """
     text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
-    found = {"PIN_GROUP": [], "SCAN_CHAIN": {}}
+    found = {"PIN_GROUP": [], "SCAN_CHAIN": {}, "PARTITION": []}
     for line in text.splitlines():
         name, *values = line.split("\t")
-        if name == "PIN_GROUP":
+        if name == "PARTITION":
+            found[name].append(values)
+        elif name == "PIN_GROUP":
             edge, start, end, order, patterns = values
             found[name].append((edge, float(start), float(end), order, patterns.split(",")))
         elif name == "SCAN_CHAIN":
@@ -229,6 +238,54 @@ def main():
             check(not intruders, f"{name} keep-out free of cells ({len(intruders)} inside)")
         check(len(bottoms) == 1, "macros in one row")
 
+    # partitions of the top
+    if flow["PARTITION"]:
+        die = placed["die"]
+        width = (die[2] - die[0]) / dbu
+        height = (die[3] - die[1]) / dbu
+        check(width > height and abs(height / width - float(flow["CORE_ASPECT_RATIO"])) < 0.001,
+              f"outline {width:.2f} x {height:.2f} um, {width / height:.3f}:1 with its long edge south")
+        halo = float(flow["PARTITION_HALO"]) * dbu
+        channel = float(flow["PARTITION_CHANNEL"]) * dbu
+        boxes = {}
+        for name, column, row, orientation in flow["PARTITION"]:
+            component = placed["components"].get(name)
+            if component is None or component["place"] is None:
+                check(False, f"partition {name} is placed")
+                continue
+            x, y, placed_orientation = component["place"]
+            size = masters[component["master"]]["size"]
+            boxes[name] = (column, row, (x, y, x + size[0] * dbu, y + size[1] * dbu))
+            check(DEF_ORIENTATION[placed_orientation] == orientation,
+                  f"{name} orientation {DEF_ORIENTATION[placed_orientation]}, planned {orientation}")
+            check(component["halo"] is not None and min(component["halo"]) >= halo - 1,
+                  f"{name} halo {component['halo']} of at least {halo:.0f}")
+            box = boxes[name][2]
+            keepout = (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)
+            intruders = [other for other, part in placed["components"].items()
+                         if part["place"] and is_cell(masters[part["master"]])
+                         and keepout[0] < part["place"][0] < keepout[2] and keepout[1] < part["place"][1] < keepout[3]]
+            check(not intruders, f"{name} keep-out free of cells ({len(intruders)} inside)")
+        columns = {"west": 0, "centre": 1, "east": 2}
+        rows = {"south": 0, "middle": 1, "north": 2}
+        for name, (column, row, box) in boxes.items():
+            nearest = {}
+            for other, (other_column, other_row, other_box) in boxes.items():
+                if other == name:
+                    continue
+                if columns[column] < columns[other_column]:
+                    check(box[2] <= other_box[0], f"{name} lies west of {other}")
+                elif column == other_column and rows[row] < rows[other_row]:
+                    check(box[3] <= other_box[1], f"{name} lies south of {other}")
+                gap_x = max(other_box[0] - box[2], box[0] - other_box[2])
+                gap_y = max(other_box[1] - box[3], box[1] - other_box[3])
+                if gap_x < 0 or gap_y < 0:
+                    side = ("east" if other_box[0] > box[0] else "west") if gap_y < 0 else \
+                        ("north" if other_box[1] > box[1] else "south")
+                    nearest[side] = min(nearest.get(side, max(gap_x, gap_y)), max(gap_x, gap_y))
+            for side, gap in sorted(nearest.items()):
+                check(0 <= gap <= channel, f"channel {side} of {name} {gap / dbu:.3f} um, at most {channel / dbu:.1f}")
+
     # pins
     die = placed["die"]
     tolerance = EDGE_TOLERANCE_UM * dbu
@@ -275,11 +332,17 @@ def main():
     maximum = target["max_layer"]
     check(flow["MAX_ROUTING_LAYER"] == maximum, f"routing up to {flow['MAX_ROUTING_LAYER']}, planned {maximum}")
     allowed = routing_layers[:routing_layers.index(maximum) + 1]
-    check(all(pin["layer"] in allowed for pin in placed["pins"].values() if pin["layer"]),
-          f"pins on {'..'.join([allowed[0], allowed[-1]])}")
-    if level != "hpcd_top":
-        check(placed["special_layers"] and placed["special_layers"] <= set(allowed),
-              f"supply straps on {','.join(sorted(placed['special_layers']))}")
+    check(all(pin["layer"] in allowed for pin in signal_pins.values() if pin["layer"]),
+          f"signal pins on {'..'.join([allowed[0], allowed[-1]])}")
+    supply = routing_layers[:routing_layers.index(target["supply_layer"]) + 1]
+    supply_pins = [pin for pin in placed["pins"].values() if pin["special"]]
+    check(supply_pins and all(pin["layer"] in supply for pin in supply_pins),
+          f"{len(supply_pins)} supply pins on {'..'.join([supply[0], supply[-1]])}")
+    straps = ",".join(sorted(placed["special_layers"]))
+    if flow["PARTITION"]:
+        check({"M7", "M9"} <= placed["special_layers"], f"supply straps on {straps}, M7 over the partitions and M9 on top")
+    else:
+        check(placed["special_layers"] and placed["special_layers"] <= set(allowed), f"supply straps on {straps}")
 
     # scan chains
     by_pin = defaultdict(list)

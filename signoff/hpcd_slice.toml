@@ -20,12 +20,12 @@ sdc = ["constraints/hpcd_slice.sdc"]
 
 # port budgets of the partition, from the specification's section on port budgets
 [[timing.port]]
-name = ["ing_*", "cor_credit*", "fold_*", "flip_*", "rst_n"]
+name = ["ing_*", "cor_credit*", "fold_*", "flip_*", "rst_n", "scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.6]
 
 [[timing.port]]
-name = ["egr_*", "cor_valid*", "cor_component*", "cor_position*", "cor_time*", "stat_*"]
+name = ["egr_*", "cor_valid*", "cor_component*", "cor_position*", "cor_time*", "stat_*", "scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.6]
 

@@ -10,11 +10,16 @@ gds = "build/hpcd_top/final.gds"
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# partition views, written by the flow from each partition's own layout
 [[macro]]
 name = "hpcd_slice"
+lef = "build/hpcd_slice/views/hpcd_slice.lef"
+lib = { slow = "build/hpcd_slice/views/hpcd_slice_slow.lib", typical = "build/hpcd_slice/views/hpcd_slice_typical.lib", fast = "build/hpcd_slice/views/hpcd_slice_fast.lib" }
 
 [[macro]]
 name = "hpcd_xbar"
+lef = "build/hpcd_xbar/views/hpcd_xbar.lef"
+lib = { slow = "build/hpcd_xbar/views/hpcd_xbar_slow.lib", typical = "build/hpcd_xbar/views/hpcd_xbar_typical.lib", fast = "build/hpcd_xbar/views/hpcd_xbar_fast.lib" }
 
 [[mode]]
 name = "func"

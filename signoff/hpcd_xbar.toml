@@ -21,12 +21,12 @@ sdc = ["constraints/hpcd_xbar.sdc"]
 
 # port budgets of the partition, from the specification's section on port budgets
 [[timing.port]]
-name = ["s*_cor_valid*", "s*_cor_component*", "s*_cor_position*", "s*_cor_time*", "ing_*", "rst_n"]
+name = ["s*_cor_valid*", "s*_cor_component*", "s*_cor_position*", "s*_cor_time*", "ing_*", "rst_n", "scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.6]
 
 [[timing.port]]
-name = ["s*_cor_credit*", "s*_fold_*", "s*_flip_*", "stat_*"]
+name = ["s*_cor_credit*", "s*_fold_*", "s*_flip_*", "stat_*", "scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.6]
 
