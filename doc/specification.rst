@@ -905,8 +905,8 @@ The chain lengths are stated after stitching.
 Floorplan
 =========
 
-The top outline is a 2:1 rectangle with its long edge to the south, about 360 x
-180 um (estimate). The DSP abuts the south edge and the
+The top outline is a 2:1 rectangle with its long edge to the south, 350.46 x
+175.23 um as the flow places it (placement of commit 6283bcb). The DSP abuts the south edge and the
 framer faces it across a channel, so all wide interfaces sit there. A strip
 along the south edge holds the top's logic: the ring node at the west end,
 ingress across the western half and egress across the eastern half, with the
@@ -916,7 +916,7 @@ scheduler near the centre. The partitions stand above the strip.
 
    north +--------------------------------------------------------------+
          | S1 slice 142x69 R0 |ch| xbar   |ch| S2 slice 142x69 MY      |
-         |--------------------|  | 35x133 |  |-------------------------|
+         |--------------------|  | 31x150 |  |-------------------------|
          | S0 slice 142x69 R0 |  |        |  | S3 slice 142x69 MY      |
    west  +--------------------------------------------------------------+
    clk   | ring node, ingress (western half)   sched | egress (eastern)  |
@@ -926,28 +926,30 @@ scheduler near the centre. The partitions stand above the strip.
 =========  =============  =============  ===========  ===========
 partition  size (um)      origin (um)    orientation  utilization
 =========  =============  =============  ===========  ===========
-S0         141.6 x 69.4   9, 27          R0           52%
-S1         141.6 x 69.4   9, 108.4       R0           52%
-crossbar   34.8 x 132.8   162.6, 36      R0           50%
-S2         141.6 x 69.4   209.4, 108.4   MY           52%
-S3         141.6 x 69.4   209.4, 27      MY           52%
+S0         141.6 x 69.4   6.0, 22.1      R0           52%
+S1         141.6 x 69.4   6.0, 103.5     R0           52%
+crossbar   31.1 x 149.9   159.6, 22.6    R0           50%
+S2         141.6 x 69.4   202.7, 103.5   MY           52%
+S3         141.6 x 69.4   202.7, 22.1    MY           52%
 =========  =============  =============  ===========  ===========
 
 The floorplan step of each partition flow sizes the partition from its
 synthesized cell area, with every flop counted at the size of its scan twin,
 its SRAMs and the utilization in the table. At 2 decoders it gives the slice
 4,033 um^2 of cells and 843 um^2 of SRAM in 141.6 x 69.4 um (height to width
-0.48), and the crossbar 2,133 um^2 of cells in 34.8 x 132.8 um (height to
-width 4). The partitions and channels are 2 x 141.6 + 34.8 + 2 x 12 = 342 um
-wide. The height is 27 um of strip, 2 x 69.4 + 12 = 150.8 um of partitions
-and about 2 um at the north edge, 180 um in all. The 2:1 outline is therefore
-360 x 180 um, which leaves 9 um at the west and east edges. The crossbar is
-centred on the partition rows.
+0.48). The crossbar is given the height of the slice stack, 31.1 x 149.9 um
+(height to width 4.8), so that each slice's lanes meet it across a straight
+channel. The partitions and channels are 2 x 141.6 + 31.1 + 2 x 12 = 338.4 um
+wide, with about 6 um at the west and east edges. The height is a 22.1 um
+strip, 2 x 69.4 + 12 = 150.8 um of partitions and the margin at the north
+edge, 175.2 um in all, so the outline is 2:1. The channels are 11.96 um
+between the columns and 11.97 um between the rows.
 
 The west column is R0 and the east column MY, so each slice faces the
 crossbar with its own east edge and the strip with its south edge. Slice
 pins for ``ing_``, ``egr_``, ``stat_``, clock, reset and scan are on the
-south edge, and ``cor_``, ``fold_`` and ``flip_`` pins on the east edge. The
+south edge, the scan pins at its east end so that chains in the mirrored
+column start and end near the top's west edge, and ``cor_``, ``fold_`` and ``flip_`` pins on the east edge. The
 crossbar takes slice 0 on the lower half of its west edge, slice 1 on the
 upper half, slice 2 on the upper half of its east edge and slice 3 on the
 lower half, and its control and status on its south edge.
