@@ -14,6 +14,7 @@ endif
 all: $(foreach level,$(LEVELS),place-$(level))
 
 include tools/tools.mk
+include scripts/checks.mk
 
 # RTL of a level, from its design file or else every module, and the models that declare the black boxes
 design_file = $(if $(filter hpcd_top,$(1)),design.json,designs/$(1).json)
@@ -37,9 +38,11 @@ floorplan_script = flow/$(if $(filter hpcd_top,$(1)),floorplan_top,floorplan).tc
 pdn_script = flow/$(if $(filter hpcd_top,$(1)),pdn_top,pdn).tcl
 level_views = $(if $(filter hpcd_top,$(1)),$(foreach partition,$(PARTITIONS),\
   $(BUILD)/$(partition)/views/$(partition).lef $(BUILD)/$(partition)/views/$(partition)_slow.lib))
+level_lefs = $(filter %.lef,$(call level_views,$(1)))
+level_layouts = $(if $(filter hpcd_top,$(1)),$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final.gds))
 
 define level_rules
-.PHONY: synth-$(1) place-$(1) check-$(1) equiv-$(1) picture-$(1)
+.PHONY: synth-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) check-$(1) equiv-$(1) picture-$(1)
 
 synth-$(1): $(BUILD)/$(1)/synth.v
 
@@ -87,6 +90,44 @@ $(BUILD)/$(1)/place.inputs: $(BUILD)/$(1)/scan_stitch.odb FORCE
 $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/place.inputs
 	$$(call run_layout,$(1),place,PLACE_PASS=final)
 
+cts-$(1): $(BUILD)/$(1)/cts.odb
+
+$(BUILD)/$(1)/cts.inputs: $(BUILD)/$(1)/placed.def FORCE
+	@$$(call stamp,$$@,$(BUILD)/$(1)/place.odb $(call level_views,$(1)) flow/cts.tcl $(LAYOUT_SCRIPTS) flow/$(1).cfg constraints/$(1).sdc,$(LAYOUT_VERSION))
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.inputs
+	$$(call run_layout,$(1),cts)
+
+$(BUILD)/$(1)/global_route.inputs: $(BUILD)/$(1)/cts.odb FORCE
+	@$$(call stamp,$$@,$$< $(call level_views,$(1)) flow/global_route.tcl $(LAYOUT_SCRIPTS) flow/$(1).cfg constraints/$(1).sdc,$(LAYOUT_VERSION))
+
+$(BUILD)/$(1)/global_route.odb: $(BUILD)/$(1)/global_route.inputs
+	$$(call run_layout,$(1),global_route)
+
+route-$(1): $(BUILD)/$(1)/route.odb
+
+$(BUILD)/$(1)/route.inputs: $(BUILD)/$(1)/global_route.odb FORCE
+	@$$(call stamp,$$@,$$< $(call level_views,$(1)) flow/detail_route.tcl $(LAYOUT_SCRIPTS) flow/$(1).cfg constraints/$(1).sdc,$(LAYOUT_VERSION))
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.inputs
+	$$(call run_layout,$(1),detail_route)
+
+final-$(1): $(BUILD)/$(1)/final.gds
+
+$(BUILD)/$(1)/final.inputs: $(BUILD)/$(1)/route.odb FORCE
+	@$$(call stamp,$$@,$$< $(call level_views,$(1)) flow/finish.tcl $(LAYOUT_SCRIPTS) flow/$(1).cfg constraints/$(1).sdc,$(LAYOUT_VERSION))
+
+$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/final.inputs
+	$$(call run_layout,$(1),finish)
+
+# The SRAM has no layout, so its cell stays empty in the GDS.
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/merge_gds.py $(call level_layouts,$(1))
+	klayout -zz -rd def_file=$$< -rd output=$$@ -rd allow_empty='fakeregfile_.*' \
+	  -rd tech=$$(call settings,$(1),KLAYOUT_TECH) \
+	  -rd lef_files="$$(call settings,$(1),TECH_LEF SC_LEF MACRO_LEF_FILES) $(call level_lefs,$(1))" \
+	  -rd gds_files="$(call level_layouts,$(1)) $$(call settings,$(1),CELL_GDS_FILES)" \
+	  -r flow/merge_gds.py > $(BUILD)/$(1)/logs/merge_gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/merge_gds.log; exit 1; }
+
 check-$(1): $(BUILD)/$(1)/placed.def
 	python3 scripts/check_floorplan.py $(1) $(BUILD)/$(1)/placed.def
 
@@ -108,14 +149,14 @@ $(BUILD)/$(1)/equiv.pass: $(BUILD)/$(1)/equiv.inputs
 equiv-$(1): $(BUILD)/$(1)/equiv.pass
 endef
 
-# Each partition writes its abstract and a timing view per corner from its layout, for the top.
+# Each partition writes its abstract and a timing view per corner from its routed layout, for the top.
 define partition_rules
 .PHONY: views-$(1)
 
 views-$(1): $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
 
-$(BUILD)/$(1)/views.inputs: $(BUILD)/$(1)/placed.def FORCE
-	@$$(call stamp,$$@,$(BUILD)/$(1)/place.odb flow/views.tcl $(LAYOUT_SCRIPTS) flow/$(1).cfg constraints/$(1).sdc,$(LAYOUT_VERSION))
+$(BUILD)/$(1)/views.inputs: $(BUILD)/$(1)/final.def FORCE
+	@$$(call stamp,$$@,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/views.tcl $(LAYOUT_SCRIPTS) flow/$(1).cfg constraints/$(1).sdc,$(LAYOUT_VERSION))
 
 $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/views.inputs
 	$$(call run_layout,$(1),views,VIEW_CORNER=$$*,views_$$*)
@@ -137,7 +178,7 @@ QUICK_CHECKS := lock,design,bench,mutants
 
 .PHONY: ci model-test $(foreach level,$(LEVELS),quick-$(level) early-$(level))
 
-ci: model-test $(foreach level,$(LEVELS),quick-$(level)) ci-flow $(foreach level,$(LEVELS),early-$(level))
+ci: model-test $(foreach level,$(LEVELS),quick-$(level)) ci-flow $(foreach level,$(LEVELS),early-$(level)) own-bus own-fourstate
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
