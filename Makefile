@@ -11,7 +11,7 @@ endif
 .PHONY: all ci-flow $(HANDOFF) FORCE
 .DELETE_ON_ERROR:
 
-all: $(foreach level,$(LEVELS),place-$(level))
+all: $(foreach level,$(LEVELS),final-$(level))
 
 include tools/tools.mk
 include scripts/checks.mk
@@ -124,20 +124,20 @@ $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/final.inputs
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/merge_gds.py $(call level_layouts,$(1))
 	klayout -zz -rd def_file=$$< -rd output=$$@ -rd allow_empty='fakeregfile_.*' \
 	  -rd tech=$$(call settings,$(1),KLAYOUT_TECH) \
-	  -rd lef_files="$$(call settings,$(1),TECH_LEF SC_LEF MACRO_LEF_FILES) $(call level_lefs,$(1))" \
+	  -rd lef_files="$$(call settings,$(1),TECH_LEF SC_LEF MACRO_LEF_FILES) $(abspath $(call level_lefs,$(1)))" \
 	  -rd gds_files="$(call level_layouts,$(1)) $$(call settings,$(1),CELL_GDS_FILES)" \
 	  -r flow/merge_gds.py > $(BUILD)/$(1)/logs/merge_gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/merge_gds.log; exit 1; }
 
 check-$(1): $(BUILD)/$(1)/placed.def
 	python3 scripts/check_floorplan.py $(1) $(BUILD)/$(1)/placed.def
 
-picture-$(1): $(BUILD)/$(1)/placed.png
+picture-$(1): $(BUILD)/$(1)/placed.png $(BUILD)/$(1)/final.png
 
-$(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.def flow/picture.tcl flow/scale_image.py
-	DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) FLOW_SETTINGS=flow/$(1).cfg QT_QPA_PLATFORM=offscreen \
-	openroad -threads $(LAYOUT_THREADS) -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 \
-	|| { tail -30 $(BUILD)/$(1)/logs/picture.log; exit 1; }
-	klayout -zz -rd source=$(BUILD)/$(1)/placed_large.png -rd target=$$@ -rd size=800 -r flow/scale_image.py
+$(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.def flow/picture.tcl flow/scale_image.py
+	DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) FLOW_SETTINGS=flow/$(1).cfg LAYOUT=$$* QT_QPA_PLATFORM=offscreen \
+	openroad -threads $(LAYOUT_THREADS) -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/logs/picture_$$*.log 2>&1 \
+	|| { tail -30 $(BUILD)/$(1)/logs/picture_$$*.log; exit 1; }
+	klayout -zz -rd source=$(BUILD)/$(1)/$$*_large.png -rd target=$$@ -rd size=800 -r flow/scale_image.py
 
 $(BUILD)/$(1)/equiv.inputs: $(BUILD)/$(1)/placed.def FORCE
 	@$$(call stamp,$$@,$(BUILD)/$(1)/place.odb $(BUILD)/$(1)/synth.v $$(call rtl_files,$(1)) tools/equivalence.yaml tools/equiv_netlist.tcl tools/tools.mk,$(EQUIV_VERSION))
@@ -197,8 +197,17 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 
-$(HANDOFF):
-	@echo "make $@: the hand-off views come from the routed levels, and routing is not in the flow yet" >&2
-	@exit 1
+# hand-off views, from the routed levels
+gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
+	@ls -l $^
+
+netlist spef: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
+	@ls -l $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.$(if $(filter netlist,$@),v,spef))
+
+lef lib: $(foreach level,$(PARTITIONS),views-$(level))
+	@ls -l $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/*.$@)
+
+sdc: $(foreach level,$(PARTITIONS),views-$(level))
+	@ls -l $(foreach level,$(LEVELS),constraints/$(level).sdc) $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/*.sdc)
 
 FORCE:

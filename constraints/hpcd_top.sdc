@@ -116,8 +116,10 @@ if {$sdc_mode eq "shift"} {
   set_input_delay {*}$ring_outside -max 2500 [get_ports ring_rst_n]
   set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
 } else {
-  set_input_delay {*}$core_outside 0 [get_ports rst_n]
-  set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+  # The resets are bounded from their ports by the maximum delays below, so their input delays
+  # take the clock edge itself. From the tree's mean arrival they used up about 0.7 ns of the bound.
+  set_input_delay -clock [get_clocks clk] 0 [get_ports rst_n]
+  set_input_delay -clock [get_clocks ring_clk] 0 [get_ports ring_rst_n]
   # both resets assert asynchronously at their synchronizers and are released through two flops,
   # so the paths only need a bound of one period of their clock and have no removal requirement
   set_max_delay -ignore_clock_latency -from [get_ports rst_n] 941

@@ -943,7 +943,9 @@ channel. The partitions and channels are 2 x 141.6 + 31.1 + 2 x 12 = 338.4 um
 wide, with about 6 um at the west and east edges. The height is a 22.1 um
 strip, 2 x 69.4 + 12 = 150.8 um of partitions and the margin at the north
 edge, 175.2 um in all, so the outline is 2:1. The channels are 11.96 um
-between the columns and 11.97 um between the rows.
+between the columns and 11.97 um between the rows. A mirrored partition's east
+edge lies 0.024 um past an M5 track, so that its south pins stay on the top's
+tracks (S2 and S3 at x = 202.638 um).
 
 The west column is R0 and the east column MY, so each slice faces the
 crossbar with its own east edge and the strip with its south edge. Slice
@@ -976,6 +978,14 @@ pin, and the top's branches are matched to the partitions' insertion delays,
 so that the skew between port registers on the slice to crossbar and top to
 slice paths stays small. Flat timing measures it. ``ring_clk`` enters on the
 west edge next to the ring node and clocks only the ring node.
+
+Each partition's tree is bounded to 25 ps of skew. The SRAMs' clock pins are
+driven by a buffer of their own beside the nearest register leaf, on the same
+branch. In the routed layouts of run r05 at SS, the top's registers are
+clocked at about 570 ps and the partitions' clock pins at 278 to 324 ps, and
+with the partitions' own tree delays from their views (281 ps slice, 228 ps
+crossbar) their registers land within about 20 ps of the top's. The slice's
+SRAM bank 2 is clocked about 50 ps after its registers.
 
 
 Buses

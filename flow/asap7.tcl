@@ -27,11 +27,23 @@ set LIB_FILES [dict get $CORNER_LIB_FILES slow]
 # the SRAM has a typical view only
 set SRAM_LEF $PLATFORM_DIR/lef/fakeregfile_128x64.lef
 set SRAM_LIB $LIB_DIR/fakeregfile_128x64.lib
+set SRAM_CELL fakeregfile_128x64
 
 # rows and cells
+set PORT_BUFFER_CELL BUFx4_ASAP7_75t_R
 set PLACE_SITE asap7sc7p5t
 set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
 set MAKE_TRACKS $PLATFORM_DIR/openRoad/make_tracks.tcl
 set SET_RC_TCL $PLATFORM_DIR/setRC.tcl
 set IO_PLACER_H M4
 set IO_PLACER_V M5
+
+# fill and layout
+# A gap takes fillers of the threshold voltage around it, so those of all three are listed.
+set KLAYOUT_TECH $PLATFORM_DIR/KLayout/asap7.lyt
+set FILL_CELLS {}
+set CELL_GDS_FILES {}
+foreach flavor {L R SL} {
+  lappend FILL_CELLS FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+  lappend CELL_GDS_FILES $PLATFORM_DIR/gds/asap7sc7p5t_28_${flavor}_220121a.gds
+}

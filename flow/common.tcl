@@ -7,6 +7,7 @@ source $::env(FLOW_SETTINGS)
 
 set design $::env(DESIGN_NAME)
 set results $::env(RESULTS_DIR)
+set stage_start [clock seconds]
 
 proc read_views {} {
   global TECH_LEF SC_LEF LIB_FILES MACRO_LEF_FILES MACRO_LIB_FILES PARTITION_LEF_FILES PARTITION_LIB_FILES
@@ -17,6 +18,27 @@ proc read_views {} {
   foreach lib [concat $LIB_FILES $MACRO_LIB_FILES $PARTITION_LIB_FILES] {
     read_liberty $lib
   }
+}
+
+# both corners that repair works at, every view in each; the SRAM has its typical view in both
+proc read_corner_views {corners} {
+  global TECH_LEF SC_LEF CORNER_LIB_FILES MACRO_LEF_FILES MACRO_LIB_FILES PARTITION_LEF_FILES
+  read_lef $TECH_LEF
+  foreach lef [concat $SC_LEF $MACRO_LEF_FILES $PARTITION_LEF_FILES] {
+    read_lef $lef
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [dict get $CORNER_LIB_FILES $corner] $MACRO_LIB_FILES [partition_libs $corner]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# timing views of the partitions for one corner
+proc partition_libs {corner} {
+  global PARTITION_LIB_FILES
+  return [string map [list _slow.lib _$corner.lib] $PARTITION_LIB_FILES]
 }
 
 # Object queries turn into errors while the constraints are read, so that a name
@@ -43,6 +65,46 @@ proc read_constraints {file} {
   }
   if {![check_setup -verbose]} {
     error "$file leaves ports or endpoints unconstrained"
+  }
+}
+
+# Both modes are timed behind the clock tree, because hold repair in functional mode
+# alone leaves the shift paths of the reset, which that mode bounds without hold, short.
+proc read_modes {corners} {
+  global CORNER_LIB_FILES MACRO_LIB_FILES
+  set_mode func
+  read_constraints $::env(SDC_FILE)
+  set_mode shift
+  foreach corner $corners {
+    define_scene shift_$corner -mode shift \
+      -liberty [concat [dict get $CORNER_LIB_FILES $corner] $MACRO_LIB_FILES [partition_libs $corner]]
+  }
+  set ::env(SIGNOFF_MODE) shift
+  read_constraints $::env(SDC_FILE)
+  set ::env(SIGNOFF_MODE) func
+  set_mode func
+}
+
+# An input that reaches logic directly gets a buffer of its own, because every switching
+# port must meet a buffer. The buffer is kept through repair, which would take it out again.
+proc buffer_inputs {} {
+  global SCAN_CHAINS PORT_BUFFER_CELL
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in [dict keys $SCAN_CHAINS]} {
+      continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|INV)x} [[[$iterm getInst] getMaster] getName]]} {
+        set logic 1
+      }
+    }
+    if {$logic} {
+      set buffer [insert_buffer -buffer_cell $PORT_BUFFER_CELL -net [get_nets [$net getName]] \
+        -buffer_name port_buffer -net_name port_net]
+      set_dont_touch $buffer
+    }
   }
 }
 
@@ -107,4 +169,40 @@ proc place_pin_groups {groups exclusions} {
     }
   }
   place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V {*}$exclusions
+}
+
+# figures of a stage, printed and kept beside its database
+proc report_stage {stage} {
+  global results
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set cells 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP" || [$master isBlock]} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set die [$block getDieArea]
+  set figures [list \
+    stage $stage \
+    cells $cells \
+    cell_area_um2 [format %.1f $area] \
+    die_um [format "%.2f x %.2f" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]] \
+    utilization_pct [format %.1f [expr {100.0 * [rsz::utilization]}]] \
+    setup_wns_slow_ps [format %.1f [worst_slack -max -corner slow]] \
+    setup_tns_slow_ps [format %.1f [total_negative_slack -max -corner slow]] \
+    hold_wns_fast_ps [format %.1f [worst_slack -min -corner fast]] \
+    hold_wns_slow_ps [format %.1f [worst_slack -min -corner slow]] \
+    shift_hold_wns_ps [format %.1f [expr {min([worst_slack -min -corner shift_slow], [worst_slack -min -corner shift_fast])}]] \
+    run_time_s [expr {[clock seconds] - $::stage_start}]]
+  set file [open $results/$stage.figures w]
+  dict for {name value} $figures {
+    puts "figure $name: $value"
+    puts $file "$name: $value"
+  }
+  close $file
 }

@@ -71,6 +71,7 @@ puts [format "outline: %.3f x %.3f um, south strip %.2f um, partitions %.2f um h
 # top's tracks, and every step rounds down, so that no channel grows.
 set tech [[ord::get_db] getTech]
 set step_x [expr {double([[$tech findLayer $IO_PLACER_V] getPitchX]) / $dbu}]
+set track_x [expr {double([lindex [[$block findTrackGrid [$tech findLayer $IO_PLACER_V]] getGridX] 0]) / $dbu}]
 set step_y [expr {double([[$tech findLayer $IO_PLACER_H] getPitchY]) / $dbu}]
 set west [snap_down [expr {($die_width - $columns) / 2}] $step_x]
 set column_x [dict create west $west]
@@ -85,6 +86,13 @@ foreach place $PARTITION_PLACES {
   set x [dict get $column_x $column]
   if {$column eq "east"} {
     set x [expr {$x + [dict get $column_width east] - $width}]
+  }
+  # Mirroring moves a pin on the vertical pin layer from x to the far edge less x, so the
+  # far edge of a mirrored partition must lie twice the track offset past a track, or the
+  # router finds no access to its pins.
+  if {$orientation eq "MY"} {
+    set far [expr {$x + $width - 2 * $track_x}]
+    set x [expr {[snap_down $far $step_x] + 2 * $track_x - $width}]
   }
   switch $row {
     south {set y $south}

@@ -11,7 +11,7 @@ foreach lef [concat $SC_LEF $MACRO_LEF_FILES] {
 foreach lib [concat [dict get $CORNER_LIB_FILES $corner] $MACRO_LIB_FILES] {
   read_liberty $lib
 }
-read_db $results/place.odb
+read_db $results/final.odb
 
 # constraints without port drivers
 # A driving cell on the clock port would count into every arc of the view, while the
@@ -27,15 +27,15 @@ foreach line [split $text \n] {
   }
 }
 close $sdc
+set ::clock_tree_built 1
 read_constraints $sdc_file
-source $SET_RC_TCL
-estimate_parasitics -placement
+read_spef $results/final.spef
 
 # One corner is loaded in each session. With several, every view takes the slow
 # corner's clock to output.
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
-# abstract with the pins as placed and every used layer blocked over the outline
+# abstract with the pins as routed and every used layer blocked over the outline
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

@@ -10,3 +10,15 @@ r03,240ea37,hpcd_top,2,synthesis,9710,1623.6,,,,,,,,partitions as black boxes
 r04,6283bcb,hpcd_slice,2,global placement and repair,29470,,141.6 x 69.4,53.3,+44.4,0,not timed,0.099,not routed,ideal clocks; estimated parasitics; trial global route with no overflow (118% locally at the middle SRAM pin channel)
 r04,6283bcb,hpcd_xbar,2,global placement and repair,13026,,31.1 x 149.9,51.1,+40.9,0,not timed,0.099,not routed,ideal clocks; estimated parasitics; trial global route with no overflow
 r04,6283bcb,hpcd_top,2,global placement and repair,15922,,350.5 x 175.2,77.8,+62.9,0,not timed,0.100,not routed,top's own cells on partition views from placed partitions; trial global route with no overflow
+r05,,hpcd_slice,2,clock tree and repair,31244,4340.0,141.6 x 69.4,55.8,+28.7,0,+10.1,,,estimated parasitics; both modes at both corners
+r05,,hpcd_slice,2,global route and repair,31575,4367.5,141.6 x 69.4,56.1,+20.7,0,+10.3,0,,global-route parasitics
+r05,,hpcd_slice,2,detailed route and fill,31958,4398.7,141.6 x 69.4,56.4,+26.0,0,+12.1,0,0,extracted; 222888 um of wire
+r05,,hpcd_xbar,2,clock tree and repair,13881,2276.2,31.1 x 149.9,54.3,+36.7,0,+10.0,,,estimated parasitics; both modes at both corners
+r05,,hpcd_xbar,2,global route and repair,14083,2304.7,31.1 x 149.9,55.0,+28.5,0,+10.1,0,,global-route parasitics
+r05,,hpcd_xbar,2,detailed route and fill,14279,2319.3,31.1 x 149.9,55.3,+36.0,0,+10.1,0,0,extracted; 71596 um of wire
+r05,,hpcd_top,2,clock tree and repair,15789,2540.6,350.5 x 175.2,77.4,+12.5,0,+10.0,,,estimated parasitics; partitions by their routed views
+r05,,hpcd_top,2,global route and repair,19129,2860.2,350.5 x 175.2,77.9,+16.0,0,+13.6,0,,global-route parasitics
+r05,,hpcd_top,2,detailed route and fill,19284,2873.0,350.5 x 175.2,78.0,+14.8,0,+16.1,0,0,extracted; 241298 um of wire
+r05,,hpcd_slice,2,sign-off slack electrical clocks,31958,4398.7,141.6 x 69.4,56.4,+32.4,0,+10.7,0,0,signoff --only slack,electrical,clocks: pass
+r05,,hpcd_xbar,2,sign-off slack electrical clocks,14279,2319.3,31.1 x 149.9,55.3,+41.6,0,+9.7,0,0,signoff --only slack,electrical,clocks: pass
+r05,,hpcd_top,2,sign-off slack electrical clocks,19284,2873.0,350.5 x 175.2,78.0,+30.5,0,+15.6,0,0,signoff --only slack,electrical,clocks: pass; partitions by their views

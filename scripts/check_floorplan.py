@@ -64,18 +64,30 @@ puts "SCAN_SYNC_FIRST\\t[join $SCAN_SYNC_FIRST ,]"
 def read_lef(paths):
     masters = {}
     layers = []
+    directions = {}
     for path in paths:
         master = None
         pin = None
+        layer = None
         for line in open(path):
             words = line.split()
             if not words:
                 continue
             if words[0] == "LAYER" and len(words) == 2 and master is None and pin is None:
                 layers.append(words[1])
+                layer = words[1]
+            elif words[0] == "DIRECTION" and master is None and layer is not None:
+                directions[layer] = words[1]
             elif words[0] == "MACRO":
-                master = {"size": (0.0, 0.0), "class": "", "outputs": set()}
+                master = {"size": (0.0, 0.0), "class": "", "outputs": set(), "pin_shapes": [], "supplies": set()}
                 masters[words[1]] = master
+            elif pin is not None and words[0] == "LAYER":
+                layer = words[1]
+            elif pin is not None and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                master["supplies"].add(pin)
+            elif pin is not None and words[0] == "RECT":
+                x1, y1, x2, y2 = (float(word) for word in words[1:5])
+                master["pin_shapes"].append((pin, layer, (x1 + x2) / 2, (y1 + y2) / 2))
             elif master is not None and words[0] == "SIZE":
                 master["size"] = (float(words[1]), float(words[3]))
             elif master is not None and words[0] == "CLASS" and not master["class"]:
@@ -87,7 +99,7 @@ def read_lef(paths):
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
     routing = [layer for layer in dict.fromkeys(layers) if re.fullmatch(r"M\d+", layer)]
-    return masters, routing
+    return masters, routing, directions
 
 
 def unescape(name):
@@ -95,7 +107,8 @@ def unescape(name):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "blockages": [], "rows": [], "nets": {}, "special_layers": set()}
+    design = {"components": {}, "pins": {}, "blockages": [], "rows": [], "nets": {}, "special_layers": set(),
+              "tracks": {}}
     section = None
     statement = []
     for line in open(path):
@@ -108,6 +121,8 @@ def read_def(path):
             elif words[0] == "DIEAREA":
                 numbers = [float(word) for word in words if re.fullmatch(r"-?\d+", word)]
                 design["die"] = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+            elif words[0] == "TRACKS":
+                design["tracks"].setdefault((words[1], words[-2]), []).append((float(words[2]), float(words[6])))
             elif words[0] == "ROW":
                 x, y, count, step = float(words[3]), float(words[4]), int(words[7]), float(words[11])
                 design["rows"].append((x, y, x + count * step))
@@ -185,7 +200,7 @@ def main():
     level, placed_path = sys.argv[1], sys.argv[2]
     target = TARGETS[level]
     flow = settings(level)
-    masters, routing_layers = read_lef(flow["LEF"])
+    masters, routing_layers, directions = read_lef(flow["LEF"])
     placed = read_def(placed_path)
     floorplan = read_def(os.path.join(os.path.dirname(placed_path), "floorplan.def"))
     dbu = placed["dbu"]
@@ -266,6 +281,29 @@ def main():
                          if part["place"] and is_cell(masters[part["master"]])
                          and keepout[0] < part["place"][0] < keepout[2] and keepout[1] < part["place"][1] < keepout[3]]
             check(not intruders, f"{name} keep-out free of cells ({len(intruders)} inside)")
+        # A partition pin on a vertical layer must lie on one of the top's X tracks of that
+        # layer, and one on a horizontal layer on a Y track, once placed and mirrored.
+        for name, (column, row, box) in boxes.items():
+            component = placed["components"][name]
+            x, y, placed_orientation = component["place"]
+            width, height = masters[component["master"]]["size"]
+            off_track = []
+            for pin, layer, pin_x, pin_y in masters[component["master"]]["pin_shapes"]:
+                if pin in masters[component["master"]]["supplies"]:
+                    continue
+                if placed_orientation in ("FN", "S"):
+                    pin_x = width - pin_x
+                if placed_orientation in ("FS", "S"):
+                    pin_y = height - pin_y
+                if directions.get(layer) == "VERTICAL":
+                    axis, position = "X", x + round(pin_x * dbu)
+                else:
+                    axis, position = "Y", y + round(pin_y * dbu)
+                grids = placed["tracks"].get((axis, layer), [])
+                if not any(round(position - start) % round(step) == 0 for start, step in grids):
+                    off_track.append(pin)
+            missed = f" ({len(off_track)} off, such as {', '.join(off_track[:3])})" if off_track else ""
+            check(not off_track, f"{name} pins on the top's tracks{missed}")
         columns = {"west": 0, "centre": 1, "east": 2}
         rows = {"south": 0, "middle": 1, "north": 2}
         for name, (column, row, box) in boxes.items():

@@ -14,11 +14,13 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "hpcd_slice"
 lef = "build/hpcd_slice/views/hpcd_slice.lef"
+gds = "build/hpcd_slice/final.gds"
 lib = { slow = "build/hpcd_slice/views/hpcd_slice_slow.lib", typical = "build/hpcd_slice/views/hpcd_slice_typical.lib", fast = "build/hpcd_slice/views/hpcd_slice_fast.lib" }
 
 [[macro]]
 name = "hpcd_xbar"
 lef = "build/hpcd_xbar/views/hpcd_xbar.lef"
+gds = "build/hpcd_xbar/final.gds"
 lib = { slow = "build/hpcd_xbar/views/hpcd_xbar_slow.lib", typical = "build/hpcd_xbar/views/hpcd_xbar_typical.lib", fast = "build/hpcd_xbar/views/hpcd_xbar_fast.lib" }
 
 [[mode]]
