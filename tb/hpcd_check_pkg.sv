@@ -106,6 +106,75 @@ package hpcd_check_pkg;
     end
   endfunction
 
+  function automatic logic [8:0] field_multiply(logic [8:0] a, logic [8:0] b);
+    if (a == 0 || b == 0)
+      return 9'h000;
+    return gf_exp[(gf_log[a] + gf_log[b]) % 511];
+  endfunction
+
+  function automatic logic [8:0] field_power(logic [8:0] a, int n);
+    if (a == 0)
+      return 9'h000;
+    return gf_exp[(gf_log[a] * n) % 511];
+  endfunction
+
+  function automatic bit field_trace(logic [8:0] c);
+    logic [8:0] sum;
+    logic [8:0] power;
+    sum = '0;
+    power = c;
+    for (int i = 0; i < 9; i++) begin
+      sum = sum ^ power;
+      power = field_multiply(power, power);
+    end
+    return sum[0];
+  endfunction
+
+  // a root of z^2 + z = c for trace 0: c + c^4 + c^16 + c^64 + c^256
+  function automatic logic [8:0] field_half_trace(logic [8:0] c);
+    logic [8:0] sum;
+    logic [8:0] power;
+    sum = '0;
+    power = c;
+    for (int i = 0; i < 5; i++) begin
+      sum = sum ^ power;
+      power = field_power(power, 4);
+    end
+    return sum;
+  endfunction
+
+  // outcome of the component decoder: count 0 for nothing or a failure, else the positions in
+  // the order in which the lane sends them (log(S1 (z + 1)) first, z the half-trace root)
+  function automatic int component_decode(int component, logic [17:0] syndrome, output int first, output int second);
+    logic [8:0] s1;
+    logic [8:0] s3;
+    logic [8:0] c;
+    logic [8:0] root;
+    logic [8:0] locator_first;
+    logic [8:0] locator_second;
+    s1 = syndrome[8:0];
+    s3 = syndrome[17:9];
+    first = -1;
+    second = -1;
+    if (s1 == 0)
+      return 0;
+    if (s3 == field_power(s1, 3)) begin
+      first = gf_log[s1];
+      return (first < 0 || first >= 256 || first == component) ? 0 : 1;
+    end
+    c = field_multiply(s3 ^ field_power(s1, 3), field_power(s1, 508));
+    if (field_trace(c))
+      return 0;
+    root = field_half_trace(c);
+    locator_first = field_multiply(s1, root ^ 9'h001);
+    locator_second = locator_first ^ s1;
+    first = gf_log[locator_first];
+    second = gf_log[locator_second];
+    if (first < 0 || second < 0 || first >= 256 || second >= 256 || first == component || second == component)
+      return 0;
+    return 2;
+  endfunction
+
   // number of components with a nonzero syndrome
   function automatic int nonzero_components(input word_t frame [128]);
     logic [17:0] syndrome [256];

@@ -51,6 +51,9 @@ module hpcd_tb;
   localparam int EXPECT_RADIUS = 2;
   localparam int EXPECT_EXACT = 3;
 
+  // the output that the window model predicts
+  localparam int EXPECT_MODEL = 4;
+
   // ports
   logic clk;
   logic rst_n;
@@ -233,6 +236,7 @@ module hpcd_tb;
     bit sof;
     word_t data;
     word_t clean;
+    word_t expected;
     int expect_level;
     int slot;
     int offset;
@@ -253,6 +257,7 @@ module hpcd_tb;
 
   // stimulus side values that travel with each word
   word_t drive_clean;
+  word_t drive_expected;
   int drive_expect;
 
   // output side results
@@ -272,6 +277,10 @@ module hpcd_tb;
   int frames_flagged;
   longint flips_total;
 
+  // while every frame sent has at most two errors per component, each accepted correction
+  // removes one error, so CORRECTED must equal the number of bits changed
+  bit exact_count;
+
   // frame statistics
   int frames_decoded;
   int frames_broken;
@@ -281,6 +290,7 @@ module hpcd_tb;
   int frames_checked_undecoded;
   int frames_checked_codeword;
   int frames_checked_subset;
+  int frames_checked_model;
   int words_checked;
 
   // outcome of each decoded frame, by slot start
@@ -349,6 +359,7 @@ module hpcd_tb;
     record.sof = in_sof;
     record.data = in_data;
     record.clean = drive_clean;
+    record.expected = drive_expected;
     record.expect_level = drive_expect;
     record.slot = current_slot;
     record.offset = int'(offset);
@@ -451,6 +462,12 @@ module hpcd_tb;
                        record.offset, slot.start));
       if (record.offset == 0)
         frames_checked_undecoded++;
+    end else if (record.expect_level == EXPECT_MODEL) begin
+      if (out_data !== record.expected)
+        miss($sformatf("word %0d (slot start %0d) differs from the window model in %0d bits",
+                       record.offset, slot.start, popcount(out_data ^ record.expected)));
+      if (record.offset == 0)
+        frames_checked_model++;
     end else if (record.expect_level >= EXPECT_RADIUS) begin
       if (out_data !== record.clean)
         miss($sformatf("word %0d (slot start %0d) differs from the sent codeword in %0d bits",
@@ -542,6 +559,8 @@ module hpcd_tb;
       frames_returned = 0;
       frames_flagged = 0;
       flips_total = 0;
+      exact_count = 1'b1;
+      model_reset(core_accept_edge);
       config_changed();
     end
   endfunction
@@ -745,6 +764,350 @@ module hpcd_tb;
       miss($sformatf("%s: register %0h reads %0h, expected %0h", what, address, value, expected));
   endtask
 
+  // window model, cycle by cycle: decoder schedule and pipeline, correction lanes and credits,
+  // crossbar lanes, arbiters, history, fold slots and fold latency
+  localparam int LANES = 4 * DECODERS;
+  localparam int HISTORY = hpcd_pkg::HISTORY;
+  localparam int CREDITS = hpcd_pkg::CREDITS;
+  localparam int STALE_AGE = HISTORY - 2;
+  localparam int STOP_CYCLE = READ_CYCLES - 1;
+  localparam int DISCARD_CYCLE = 121;
+  localparam int FLUSH_CYCLE = 123;
+  localparam int CAPTURE_CYCLE = 127;
+  localparam int FOLD_DELAY = 4;
+
+  typedef struct {
+    int component;
+    int position;
+    int read_time;
+  } correction_t;
+
+  // the slot rotation gives bank 0 the first turn in the first cycle after the crossbar's reset,
+  // which is the cycle of the core's first sampling edge
+  longint rotation_origin;
+  bit model_trace;
+  int model_last_pick [4];
+  word_t model_flips [128];
+  bit model_flag;
+  int model_passes;
+  int model_holds;
+  int model_accepted;
+
+  function automatic void model_reset(longint release_edge);
+    rotation_origin = release_edge;
+    for (int b = 0; b < 4; b++)
+      model_last_pick[b] = -1;
+  endfunction
+
+  function automatic int model_bank(correction_t entry);
+    return position_of[entry.component][entry.position] / 64;
+  endfunction
+
+  function automatic int model_bit_id(correction_t entry);
+    return 64 * word_of[entry.component][entry.position] + position_of[entry.component][entry.position] % 64;
+  endfunction
+
+  // one window of the frame, with window cycle 0 in the given cycle
+  function automatic void model_window(input word_t frame [128], int pass_limit, longint start_cycle);
+    logic [17:0] syndrome [256];
+    correction_t fold_entry [$];
+    int fold_cycle [$];
+
+    // slices
+    int position [4][DECODERS];
+    int passes [4][DECODERS];
+    bit open [4];
+    int holds [4];
+    bit stage_valid [4][DECODERS][6];
+    correction_t stage_entry [4][DECODERS][6];
+    int stage_count [4][DECODERS][6];
+    int stage_second [4][DECODERS][6];
+    bit second [4][DECODERS];
+    int credits [4][DECODERS];
+    bit credits_open [4][DECODERS];
+    bit cor_valid [4][DECODERS];
+    correction_t cor_entry [4][DECODERS];
+    bit slice_credit [4][DECODERS];
+
+    // crossbar
+    correction_t lane_entry [LANES][CREDITS];
+    int lane_size [LANES];
+    bit xbar_credit [LANES];
+    bit winner_valid [4];
+    correction_t winner [4];
+    int winner_age [4];
+    bit history_valid [4][HISTORY];
+    int history_id [4][HISTORY];
+
+    // one cycle's values
+    bit pending [4][DECODERS];
+    bit send [4][DECODERS];
+    bit last [4][DECODERS];
+    bit advance [4][DECODERS];
+    bit read [4][DECODERS];
+    bit credit_now [4][DECODERS];
+    bit pop [LANES];
+    bit stale [LANES];
+    bit request [4];
+    bit grant [4];
+    bit free [4];
+    int chosen [4];
+    int fold_load [4];
+    int first_bank;
+    int bank;
+    int lane;
+    int count;
+    int first;
+    int second_position;
+    int component;
+    bit drop;
+    bit fits;
+    correction_t entry;
+
+    frame_syndromes(frame, syndrome);
+    for (int w = 0; w < 128; w++)
+      model_flips[w] = '0;
+    model_accepted = 0;
+    for (int s = 0; s < 4; s++) begin
+      open[s] = 1'b1;
+      holds[s] = 0;
+      for (int d = 0; d < DECODERS; d++) begin
+        position[s][d] = 0;
+        passes[s][d] = 0;
+        second[s][d] = 1'b0;
+        credits[s][d] = CREDITS;
+        credits_open[s][d] = 1'b1;
+        cor_valid[s][d] = 1'b0;
+        slice_credit[s][d] = 1'b0;
+        for (int k = 1; k <= 5; k++)
+          stage_valid[s][d][k] = 1'b0;
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      xbar_credit[l] = 1'b0;
+      lane_size[l] = 0;
+    end
+    for (int b = 0; b < 4; b++) begin
+      winner_valid[b] = 1'b0;
+      for (int k = 0; k < HISTORY; k++)
+        history_valid[b][k] = 1'b0;
+    end
+
+    for (int cycle = 0; cycle <= CAPTURE_CYCLE; cycle++) begin
+
+      // folds visible from this cycle
+      for (int n = 0; n < fold_entry.size(); n++) begin
+        if (fold_cycle[n] == cycle) begin
+          entry = fold_entry[n];
+          syndrome[entry.component] ^= syndrome_term[entry.position];
+          syndrome[entry.position] ^= syndrome_term[entry.component];
+        end
+      end
+
+      // slices: lane sends, holds and reads
+      for (int s = 0; s < 4; s++) begin
+        for (int d = 0; d < DECODERS; d++) begin
+          credit_now[s][d] = slice_credit[s][d];
+          pending[s][d] = stage_valid[s][d][5] && stage_count[s][d][5] != 0;
+          send[s][d] = pending[s][d] && (credits[s][d] != 0 || (credit_now[s][d] && credits_open[s][d]));
+          last[s][d] = second[s][d] || stage_count[s][d][5] == 1;
+          advance[s][d] = !pending[s][d] || (send[s][d] && last[s][d]);
+          read[s][d] = open[s] && advance[s][d] &&
+                       !(pass_limit != 0 && position[s][d] == 0 && passes[s][d] == pass_limit);
+        end
+      end
+
+      // crossbar: stale heads, decisions, fold slots, picks
+      for (int l = 0; l < LANES; l++) begin
+        stale[l] = 1'b0;
+        pop[l] = 1'b0;
+        if (lane_size[l] > 0)
+          stale[l] = ((cycle + 1 - lane_entry[l][0].read_time) & 127) >= STALE_AGE;
+      end
+      for (int b = 0; b < 4; b++) begin
+        request[b] = 1'b0;
+        if (winner_valid[b]) begin
+          drop = winner_age[b] >= STALE_AGE;
+          for (int k = 0; k < HISTORY; k++) begin
+            if (history_valid[b][k] && history_id[b][k] == model_bit_id(winner[b]) && k <= winner_age[b] + 2)
+              drop = 1'b1;
+          end
+          request[b] = !drop;
+        end
+      end
+      first_bank = int'((start_cycle + cycle - rotation_origin) % 4);
+      for (int s = 0; s < 4; s++)
+        fold_load[s] = 0;
+      for (int rank = 0; rank < 4; rank++) begin
+        bank = (first_bank + rank) % 4;
+        grant[bank] = 1'b0;
+        if (request[bank]) begin
+          fold_load[winner[bank].component / 64]++;
+          fold_load[winner[bank].position / 64]++;
+          fits = fold_load[winner[bank].component / 64] <= 2 && fold_load[winner[bank].position / 64] <= 2;
+          if (fits) begin
+            grant[bank] = 1'b1;
+          end else begin
+            fold_load[winner[bank].component / 64]--;
+            fold_load[winner[bank].position / 64]--;
+          end
+        end
+      end
+      for (int b = 0; b < 4; b++) begin
+        free[b] = !request[b] || grant[b];
+        chosen[b] = -1;
+        if (cycle != FLUSH_CYCLE) begin
+          for (int n = 1; n <= LANES && chosen[b] < 0; n++) begin
+            lane = (model_last_pick[b] + n) % LANES;
+            if (lane < 0)
+              lane += LANES;
+            if (lane_size[lane] > 0 && !stale[lane] && model_bank(lane_entry[lane][0]) == b)
+              chosen[b] = lane;
+          end
+        end
+        if (free[b] && chosen[b] >= 0)
+          pop[chosen[b]] = 1'b1;
+      end
+      for (int l = 0; l < LANES; l++) begin
+        pop[l] = pop[l] || stale[l];
+        if (model_trace && stale[l])
+          $display("model %0d lane %0d stale (%0d,%0d) t%0d", start_cycle + cycle, l, lane_entry[l][0].component,
+                   lane_entry[l][0].position, lane_entry[l][0].read_time);
+      end
+
+      // crossbar edge
+      for (int b = 0; b < 4; b++) begin
+        for (int k = HISTORY - 1; k > 0; k--) begin
+          history_valid[b][k] = history_valid[b][k - 1];
+          history_id[b][k] = history_id[b][k - 1];
+        end
+        history_valid[b][0] = request[b] && grant[b];
+        if (model_trace && winner_valid[b])
+          $display("model %0d w%0d bank %0d winner (%0d,%0d) t%0d age %0d request %0b grant %0b",
+                   start_cycle + cycle, cycle, b, winner[b].component, winner[b].position, winner[b].read_time,
+                   winner_age[b], request[b], grant[b]);
+        if (request[b] && grant[b]) begin
+          history_id[b][0] = model_bit_id(winner[b]);
+          model_accepted++;
+          model_flips[word_of[winner[b].component][winner[b].position]][position_of[winner[b].component][winner[b].position]] ^= 1'b1;
+          fold_entry.push_back(winner[b]);
+          fold_cycle.push_back(cycle + FOLD_DELAY);
+        end
+        if (cycle == FLUSH_CYCLE) begin
+          winner_valid[b] = 1'b0;
+        end else if (free[b]) begin
+          winner_valid[b] = chosen[b] >= 0;
+          if (chosen[b] >= 0) begin
+            winner[b] = lane_entry[chosen[b]][0];
+            model_last_pick[b] = chosen[b];
+          end
+          winner_age[b] = (cycle + 1 - winner[b].read_time) & 127;
+        end else begin
+          winner_age[b] = (cycle + 1 - winner[b].read_time) & 127;
+        end
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (pop[l]) begin
+          for (int n = 1; n < lane_size[l]; n++)
+            lane_entry[l][n - 1] = lane_entry[l][n];
+          lane_size[l]--;
+        end
+      end
+      for (int s = 0; s < 4; s++) begin
+        for (int d = 0; d < DECODERS; d++) begin
+          lane = s * DECODERS + d;
+          if (cor_valid[s][d]) begin
+            lane_entry[lane][lane_size[lane]] = cor_entry[s][d];
+            lane_size[lane]++;
+          end
+          if (cycle == FLUSH_CYCLE)
+            lane_size[lane] = 0;
+          slice_credit[s][d] = xbar_credit[lane];
+          xbar_credit[lane] = pop[lane];
+        end
+      end
+
+      // slice edge
+      for (int s = 0; s < 4; s++) begin
+        bit any_held;
+        any_held = 1'b0;
+        for (int d = 0; d < DECODERS; d++) begin
+          if (pending[s][d] && !send[s][d])
+            any_held = 1'b1;
+
+          // correction out
+          if (cycle == DISCARD_CYCLE) begin
+            cor_valid[s][d] = 1'b0;
+            second[s][d] = 1'b0;
+          end else begin
+            cor_valid[s][d] = send[s][d];
+            if (send[s][d]) begin
+              cor_entry[s][d] = stage_entry[s][d][5];
+              cor_entry[s][d].position = second[s][d] ? stage_second[s][d][5] : stage_entry[s][d][5].position;
+              second[s][d] = !last[s][d];
+              if (model_trace)
+                $display("model %0d cor %0d (%0d,%0d) t%0d", start_cycle + cycle + 1, s * DECODERS + d,
+                         cor_entry[s][d].component, cor_entry[s][d].position, cor_entry[s][d].read_time);
+            end
+          end
+
+          // credits, frozen from the discard
+          if (cycle == DISCARD_CYCLE)
+            credits_open[s][d] = 1'b0;
+          else if (credits_open[s][d])
+            credits[s][d] = credits[s][d] - int'(send[s][d]) + int'(credit_now[s][d]);
+
+          // pipeline
+          if (cycle == DISCARD_CYCLE) begin
+            for (int k = 1; k <= 5; k++)
+              stage_valid[s][d][k] = 1'b0;
+          end else if (advance[s][d]) begin
+            for (int k = 5; k > 1; k--) begin
+              stage_valid[s][d][k] = stage_valid[s][d][k - 1];
+              stage_entry[s][d][k] = stage_entry[s][d][k - 1];
+              stage_count[s][d][k] = stage_count[s][d][k - 1];
+              stage_second[s][d][k] = stage_second[s][d][k - 1];
+            end
+            stage_valid[s][d][1] = read[s][d];
+            if (read[s][d]) begin
+              component = 64 * s + d + DECODERS * position[s][d];
+              count = component_decode(component, syndrome[component], first, second_position);
+              stage_entry[s][d][1].component = component;
+              stage_entry[s][d][1].position = first;
+              stage_entry[s][d][1].read_time = cycle;
+              stage_count[s][d][1] = count;
+              stage_second[s][d][1] = second_position;
+            end
+          end
+
+          // schedule
+          if (read[s][d]) begin
+            if (position[s][d] == 0)
+              passes[s][d]++;
+            position[s][d] = (position[s][d] + 1) % ((64 - d + DECODERS - 1) / DECODERS);
+          end
+        end
+        if (any_held && holds[s] < 255)
+          holds[s]++;
+        if (cycle == STOP_CYCLE)
+          open[s] = 1'b0;
+      end
+    end
+
+    // capture
+    model_flag = 1'b0;
+    for (int c = 0; c < 256; c++) begin
+      if (syndrome[c] != '0)
+        model_flag = 1'b1;
+    end
+    model_passes = passes[0][0];
+    model_holds = 0;
+    for (int s = 0; s < 4; s++)
+      model_holds += holds[s];
+    if (model_holds > 255)
+      model_holds = 255;
+  endfunction
+
   // frame building
   word_t frame_clean [128];
   word_t frame_sent [128];
@@ -752,10 +1115,14 @@ module hpcd_tb;
   bit element_used [int];
   int error_count_of [256];
 
+  // set when the window model has predicted the frame's output
+  bit frame_modeled;
+
   function automatic void new_frame(bit zero_codeword);
     int mask;
     element_used.delete();
     frame_errors = 0;
+    frame_modeled = 1'b0;
     for (int c = 0; c < 256; c++)
       error_count_of[c] = 0;
     mask = zero_codeword ? 0 : random_range(1, 255);
@@ -808,13 +1175,34 @@ module hpcd_tb;
     end
   endfunction
 
+  // random errors, at most two in any component
+  function automatic void add_spread_errors(int count);
+    int a;
+    int b;
+    int key;
+    int placed;
+    placed = 0;
+    while (placed < count) begin
+      a = random_below(256);
+      b = random_below(256);
+      if (a == b || error_count_of[a] >= 2 || error_count_of[b] >= 2)
+        continue;
+      key = (a < b) ? a * 256 + b : b * 256 + a;
+      if (element_used.exists(key))
+        continue;
+      add_error(a, b);
+      placed++;
+    end
+  endfunction
+
   // word drivers: values change on the falling edge, the dut samples on the next rising edge
-  task automatic drive_word(bit sof, word_t data, word_t clean, int expect_level);
+  task automatic drive_word(bit sof, word_t data, word_t clean, int expect_level, word_t expected = '0);
     @(negedge clk);
     in_valid = 1'b1;
     in_sof = sof;
     in_data = data;
     drive_clean = clean;
+    drive_expected = expected;
     drive_expect = expect_level;
   endtask
 
@@ -858,9 +1246,11 @@ module hpcd_tb;
 
   task automatic send_words(int first, int last);
     int level;
-    level = frame_expectation();
+    level = frame_modeled ? EXPECT_MODEL : frame_expectation();
+    if (!two_per_component())
+      exact_count = 1'b0;
     for (int w = first; w <= last; w++)
-      drive_word(w == 0, frame_sent[w], frame_clean[w], level);
+      drive_word(w == 0, frame_sent[w], frame_clean[w], level, frame_sent[w] ^ model_flips[w]);
   endtask
 
   task automatic send_frame();
@@ -954,16 +1344,21 @@ module hpcd_tb;
     int flagged;
     int corrected;
     int difference;
+    string accounting;
     ring_read16(ADDRESS_FRAMES, frames);
     ring_read16(ADDRESS_UNCORRECTABLE, flagged);
     ring_read16(ADDRESS_CORRECTED, corrected);
-    $display("counters %s: FRAMES %0d UNCORRECTABLE %0d CORRECTED %0d (bench: %0d frames, %0d flagged, %0d bits changed)",
-             when, frames, flagged, corrected, frames_returned, frames_flagged, flips_total);
+    accounting = exact_count ? "one correction per bit" : "corrections may exceed the bits";
+    $display("counters %s: FRAMES %0d UNCORRECTABLE %0d CORRECTED %0d (bench: %0d frames, %0d flagged, %0d bits changed, %s)",
+             when, frames, flagged, corrected, frames_returned, frames_flagged, flips_total, accounting);
     if (frames != (frames_returned & 16'hffff))
       miss($sformatf("%s: FRAMES reads %0d, %0d slots returned words", when, frames, frames_returned));
     if (flagged != (frames_flagged & 16'hffff))
       miss($sformatf("%s: UNCORRECTABLE reads %0d, %0d slots returned flagged", when, flagged, frames_flagged));
     difference = (corrected - int'(flips_total & 16'hffff)) & 16'hffff;
+    if (exact_count && difference != 0)
+      miss($sformatf("%s: CORRECTED reads %0d, but %0d bits were changed by frames within two errors per component",
+                     when, corrected, flips_total));
     if (difference[0] || difference > 16'h8000)
       miss($sformatf("%s: CORRECTED reads %0d, but %0d bits were changed", when, corrected, flips_total));
   endtask
@@ -978,8 +1373,8 @@ module hpcd_tb;
   endtask
 
   function automatic void print_summary();
-    $display("run %s: %0d words checked, %0d decoded frames (%0d compared with the codeword, %0d with the errors, %0d with the input), %0d broken slots, %0d unchecked config",
-             test_name, words_checked, frames_decoded, frames_checked_codeword, frames_checked_subset,
+    $display("run %s: %0d words checked, %0d decoded frames (%0d compared with the codeword, %0d with the window model, %0d with the errors, %0d with the input), %0d broken slots, %0d unchecked config",
+             test_name, words_checked, frames_decoded, frames_checked_codeword, frames_checked_model, frames_checked_subset,
              frames_checked_undecoded, frames_broken, frames_unchecked_config);
     $display("run %s: %0d frames returned as sent with a clear flag, %0d with a clear flag but another codeword",
              test_name, frames_clean_seen, frames_miscorrected);
@@ -1019,10 +1414,10 @@ module hpcd_tb;
   int train_passes [$];
   int train_holds [$];
 
-  task automatic read_train_results(int frames);
+  task automatic read_train_results(int frames, int first = 0);
     int passes;
     int holds;
-    for (int n = 0; n < frames; n++) begin
+    for (int n = first; n < first + frames; n++) begin
       while (train_starts.size() <= n)
         @(negedge clk);
       read_frame_results(train_starts[n], passes, holds);
@@ -1077,7 +1472,7 @@ module hpcd_tb;
       begin
         for (int n = 0; n < frames; n++) begin
           new_frame(1'b0);
-          add_random_errors(random_range(5, 30));
+          add_spread_errors(random_range(5, 30));
           train_starts.push_back(next_edge());
           send_frame();
         end
@@ -1226,60 +1621,342 @@ module hpcd_tb;
     end
   endtask
 
-  task automatic run_heavy();
-    int frames;
-    int errors [$];
-    string names [$];
-    frames = 5;
-    fork
-      begin
-        for (int k = 0; k < frames; k++) begin
-          new_frame(1'b0);
-          case (k)
-            0: begin
-              // every bit in slice 0's bank, two errors in each of components 0 to 63
-              for (int a = 0; a < 64; a++) begin
-                add_error(a, 191 - a);
-                add_error(a, 254 - a);
-              end
-              names.push_back("two errors in each of components 0 to 63, all in bank 0");
-            end
-            1: begin
-              for (int p = 0; p < 64; p++) begin
-                add_error(p, 128 + p);
-                add_error(p, 128 + (p + 1) % 64);
-              end
-              names.push_back("errors at {p, 128+p} and {p, 128+(p+1 mod 64)}");
-            end
-            2: begin
-              // both components of every error fold into slice 0
-              for (int a = 0; a < 64; a++)
-                add_error(a, (a + 1) % 64);
-              names.push_back("ring of errors inside slice 0, every fold into slice 0");
-            end
-            3: begin
-              add_random_errors(60);
-              names.push_back("60 random errors");
-            end
-            default: begin
-              names.push_back("no errors, after the bursts");
-            end
-          endcase
-          errors.push_back(frame_errors);
-          train_starts.push_back(next_edge());
-          send_frame();
-        end
-        drive_idle(1);
+  // list position k of decoder d in slice s
+  function automatic int lane_component(int slice, int decoder, int position);
+    return 64 * slice + decoder + DECODERS * position;
+  endfunction
+
+  function automatic bit in_list(int decoder, int position);
+    return DECODERS * position + decoder < 64;
+  endfunction
+
+  function automatic int bank_of(int a, int b);
+    return position_of[a][b] / 64;
+  endfunction
+
+  // errors between neighbours in one decoder's list, so that only that decoder's lane corrects them
+  function automatic void add_lane_chain(int slice, int decoder, int first, int length);
+    for (int k = first; k < first + length - 1; k++)
+      add_error(lane_component(slice, decoder, k), lane_component(slice, decoder, k + 1));
+  endfunction
+
+  // per_position errors at each of the first positions of a bank, with partners in other slices
+  function automatic void add_bank_load(int bank, int positions, int per_position);
+    int p;
+    int r;
+    int w;
+    int key;
+    int placed;
+    for (int k = 0; k < positions; k++) begin
+      p = 64 * bank + k;
+      placed = 0;
+      for (int step = 0; step < 128 && placed < per_position; step++) begin
+        w = (37 * k + 53 * step) % 128;
+        r = row_of[w][p];
+        if (r < 0 || r / 64 == bank || error_count_of[r] >= 2 || error_count_of[p] >= 2)
+          continue;
+        key = (r < p) ? r * 256 + p : p * 256 + r;
+        if (element_used.exists(key))
+          continue;
+        add_error(r, p);
+        placed++;
       end
-      read_train_results(frames);
-    join
+    end
+  endfunction
+
+  // an error in the given bank, read first at list position k by a decoder of reader_slice, with
+  // exactly one of its components in fold_slice and its partner read at least 15 positions later
+  function automatic bit add_fold_error(int bank, int fold_slice, int reader_slice, int decoder, int k);
+    int reader;
+    int partner;
+    reader = lane_component(reader_slice, decoder, k);
+    if (error_count_of[reader] != 0)
+      return 1'b0;
+    for (int n = 0; n < 256; n++) begin
+      partner = (101 * n + 7 * k) % 256;
+      if (partner == reader || error_count_of[partner] != 0)
+        continue;
+      if (first_read(partner, DECODERS) < k + 15 || bank_of(reader, partner) != bank)
+        continue;
+      if ((reader / 64 == fold_slice) == (partner / 64 == fold_slice))
+        continue;
+      add_error(reader, partner);
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // every bank that can fold once into fold_slice decides a correction in one cycle, so the slice
+  // is asked for three folds, and with all_banks the fourth bank decides one as well
+  function automatic int add_fold_burst(int fold_slice, int k, bit all_banks);
+    bit lane_used [int];
+    int placed;
+    int lane;
+    placed = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int n = 0; n < LANES; n++) begin
+        lane = (n + 2 * bank + 1) % LANES;
+        if (lane_used.exists(lane))
+          continue;
+        if (add_fold_error(bank, fold_slice, lane / DECODERS, lane % DECODERS, k)) begin
+          lane_used[lane] = 1'b1;
+          placed++;
+          break;
+        end
+      end
+    end
+    if (all_banks) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int n = 0; n < LANES; n++) begin
+          lane = (n + 2 * bank + 1) % LANES;
+          if (lane_used.exists(lane) || lane / DECODERS == fold_slice)
+            continue;
+          if (add_fold_error(bank, (fold_slice + 2) % 4, lane / DECODERS, lane % DECODERS, k)) begin
+            lane_used[lane] = 1'b1;
+            placed++;
+            break;
+          end
+        end
+        if (placed == 4)
+          break;
+      end
+    end
+    return placed;
+  endfunction
+
+  // one error between the components that two lanes read at each list position, the lanes
+  // paired as in one round of a round-robin tournament, so that over all rounds every decoder
+  // decodes single errors at the positions of every other decoder's components
+  function automatic void add_lane_pairs(int round);
+    int a;
+    int b;
+    for (int k = 0; k < LIST_LENGTH; k++) begin
+      for (int i = 0; i < LANES / 2; i++) begin
+        a = (i == 0) ? LANES - 1 : (round + i) % (LANES - 1);
+        b = (i == 0) ? round : (round - i + LANES - 1) % (LANES - 1);
+        if (in_list(a % DECODERS, k) && in_list(b % DECODERS, k))
+          add_error(lane_component(a / DECODERS, a % DECODERS, k), lane_component(b / DECODERS, b % DECODERS, k));
+      end
+    end
+  endfunction
+
+  // every decoder reads a component with one error in each of the first half of its list
+  // positions, the partner a random component of the second half, so that every cycle brings a
+  // correction from every lane in a random mix of banks and slices
+  function automatic void add_dense_errors();
+    int reader;
+    int partner;
+    int key;
+    for (int k = 0; k < LIST_LENGTH / 2; k++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!in_list(lane % DECODERS, k))
+          continue;
+        reader = lane_component(lane / DECODERS, lane % DECODERS, k);
+        for (int attempt = 0; attempt < 1000; attempt++) begin
+          partner = random_below(256);
+          key = (reader < partner) ? reader * 256 + partner : partner * 256 + reader;
+          if (first_read(partner, DECODERS) < LIST_LENGTH / 2 || error_count_of[partner] >= 2 || element_used.exists(key))
+            continue;
+          add_error(reader, partner);
+          break;
+        end
+      end
+    end
+  endfunction
+
+  // heavy frames: bursts that the window cannot finish, loads that it covers, lane pairings and
+  // dense traffic, and last some covered loads again with one pass per window
+  localparam int HEAVY_BURSTS = 9;
+  localparam int HEAVY_COVERED = 8;
+  localparam int HEAVY_PAIRED = LANES - 1;
+  localparam int HEAVY_DENSE = 3;
+  localparam int HEAVY_LIMITED = 3;
+  localparam int HEAVY_FIRST_LIMITED = HEAVY_BURSTS + HEAVY_COVERED + HEAVY_PAIRED + HEAVY_DENSE;
+  localparam int HEAVY_FRAMES = HEAVY_FIRST_LIMITED + HEAVY_LIMITED;
+
+  function automatic bit heavy_covered(int k);
+    return (k >= HEAVY_BURSTS && k < HEAVY_BURSTS + HEAVY_COVERED) || k >= HEAVY_FIRST_LIMITED;
+  endfunction
+
+  // builds heavy frame k and returns its description
+  function automatic string build_heavy_frame(int k);
+    int variant;
+    new_frame(1'b0);
+
+    // bursts
+    if (k < HEAVY_BURSTS) begin
+      case (k)
+        0: begin
+          // every bit in slice 0's bank, two errors in each of components 0 to 63
+          for (int a = 0; a < 64; a++) begin
+            add_error(a, 191 - a);
+            add_error(a, 254 - a);
+          end
+          return "two errors in each of components 0 to 63, all in bank 0";
+        end
+        1: begin
+          for (int p = 0; p < 64; p++) begin
+            add_error(p, 128 + p);
+            add_error(p, 128 + (p + 1) % 64);
+          end
+          return "errors at {p, 128+p} and {p, 128+(p+1 mod 64)}";
+        end
+        2: begin
+          // both components of every error fold into slice 0
+          for (int a = 0; a < 64; a++)
+            add_error(a, (a + 1) % 64);
+          return "ring of errors inside slice 0, every fold into slice 0";
+        end
+        3: begin
+          add_spread_errors(60);
+          return "60 random errors, at most two in any component";
+        end
+        4, 5, 6: begin
+          add_bank_load(k - 3, 64, 2);
+          return $sformatf("two errors at each position of bank %0d", k - 3);
+        end
+        7: begin
+          for (int slice = 2; slice < 4; slice++) begin
+            for (int a = 0; a < 64; a++)
+              add_error(64 * slice + a, 64 * slice + (a + 1) % 64);
+          end
+          return "rings of errors inside slices 2 and 3";
+        end
+        default: begin
+          return "no errors, after the bursts";
+        end
+      endcase
+    end
+
+    // covered loads
+    variant = k - HEAVY_BURSTS;
+    if (variant < HEAVY_COVERED) begin
+      case (variant)
+        0: begin
+          for (int slice = 0; slice < 4; slice++) begin
+            for (int decoder = 0; decoder < DECODERS; decoder++)
+              add_lane_chain(slice, decoder, 0, LIST_LENGTH / 2);
+          end
+          return $sformatf("chains of %0d components in every decoder's list", LIST_LENGTH / 2);
+        end
+        1: begin
+          add_bank_load(0, 24, 1);
+          add_bank_load(2, 24, 1);
+          return "24 errors in each of banks 0 and 2";
+        end
+        2, 3, 4, 5: begin
+          int placed;
+          placed = add_fold_burst(variant - 2, 1, 1'b0) + add_fold_burst(variant - 2, 7, 1'b1);
+          return $sformatf("%0d corrections in two cycles, three folds into slice %0d each", placed, variant - 2);
+        end
+        6: begin
+          add_lane_chain(0, 0, 0, LIST_LENGTH);
+          add_lane_chain(3, DECODERS - 1, 0, LIST_LENGTH);
+          add_spread_errors(24);
+          return "two full chains and 24 random errors";
+        end
+        default: begin
+          add_bank_load(random_below(4), 32, 1);
+          add_spread_errors(20);
+          return "32 errors in one bank and 20 random errors";
+        end
+      endcase
+    end
+
+    // pairings and dense traffic
+    variant -= HEAVY_COVERED;
+    if (variant < HEAVY_PAIRED) begin
+      add_lane_pairs(variant);
+      return $sformatf("lanes paired in round %0d, one error in every component", variant);
+    end
+    variant -= HEAVY_PAIRED;
+    if (variant < HEAVY_DENSE) begin
+      add_dense_errors();
+      return "every lane with a correction in each of the first half-pass cycles";
+    end
+
+    // covered loads, one pass
+    variant -= HEAVY_DENSE;
+    case (variant)
+      0: begin
+        for (int slice = 0; slice < 4; slice++) begin
+          for (int decoder = 0; decoder < DECODERS; decoder++)
+            add_lane_chain(slice, decoder, decoder + slice, LIST_LENGTH / 2);
+        end
+        return $sformatf("chains of %0d components in every decoder's list, shifted", LIST_LENGTH / 2);
+      end
+      1: begin
+        add_bank_load(1, 24, 1);
+        add_bank_load(3, 24, 1);
+        return "24 errors in each of banks 1 and 3";
+      end
+      default: begin
+        add_bank_load(2, 20, 1);
+        add_spread_errors(8);
+        return "20 errors in bank 2 and 8 random errors";
+      end
+    endcase
+  endfunction
+
+  task automatic run_heavy();
+    string names [$];
+    int errors [$];
+    int model_passes_of [$];
+    int model_holds_of [$];
+    bit model_flag_of [$];
+
+    // early stop off, so that every window runs its full length as the model does
+    ring_write(ADDRESS_CONTROL, 1);
+    wait_edges(CONFIG_SETTLE + 8);
+    for (int train = 0; train < 2; train++) begin
+      int first;
+      int last;
+      first = (train == 0) ? 0 : HEAVY_FIRST_LIMITED;
+      last = (train == 0) ? HEAVY_FIRST_LIMITED - 1 : HEAVY_FRAMES - 1;
+
+      // one pass per window in the second train, so that a correction lost or dropped in
+      // the first pass cannot be made good by a later one
+      if (train == 1) begin
+        ring_write(ADDRESS_PASS_LIMIT, 1);
+        wait_edges(CONFIG_SETTLE + 8);
+      end
+      fork
+        begin
+          for (int k = first; k <= last; k++) begin
+            names.push_back(build_heavy_frame(k));
+            errors.push_back(frame_errors);
+            train_starts.push_back(next_edge());
+            model_window(frame_sent, train, train_starts[k] + SWAP_OFFSET + 1);
+            frame_modeled = 1'b1;
+            model_passes_of.push_back(model_passes);
+            model_holds_of.push_back(model_holds);
+            model_flag_of.push_back(model_flag);
+            send_frame();
+          end
+          drive_idle(1);
+        end
+        read_train_results(last - first + 1, first);
+      join
+    end
+
     foreach (train_starts[k]) begin
       wait_outcome(train_starts[k]);
       $display("heavy frame %0d, %s: %0d errors, %s, LAST_PASSES %0d, LAST_HOLDS %0d",
                k, names[k], errors[k], outcome_text(train_starts[k]), train_passes[k], train_holds[k]);
+      if (train_passes[k] != model_passes_of[k] || train_holds[k] != model_holds_of[k] ||
+          (outcome_flag.exists(train_starts[k]) && outcome_flag[train_starts[k]] != model_flag_of[k]))
+        miss($sformatf("heavy frame %0d: LAST_PASSES %0d, LAST_HOLDS %0d, flag %0b, but the window model gives %0d, %0d, %0b",
+                       k, train_passes[k], train_holds[k], outcome_flag[train_starts[k]], model_passes_of[k],
+                       model_holds_of[k], model_flag_of[k]));
+      if (k >= HEAVY_FIRST_LIMITED)
+        expect_passes(train_passes[k], 1, $sformatf("heavy frame %0d with pass limit 1", k));
+      if (heavy_covered(k) && outcome_text(train_starts[k]) != "returned as sent")
+        miss($sformatf("heavy frame %0d, whose load the window covers: %s", k, outcome_text(train_starts[k])));
     end
-    if (train_passes[frames - 1] < 1 || train_passes[frames - 1] > FULL_PASSES)
-      miss($sformatf("LAST_PASSES %0d after the clean frame", train_passes[frames - 1]));
+    if (train_passes[HEAVY_BURSTS - 1] < 1 || train_passes[HEAVY_BURSTS - 1] > FULL_PASSES)
+      miss($sformatf("LAST_PASSES %0d after the clean frame", train_passes[HEAVY_BURSTS - 1]));
+    ring_write(ADDRESS_CONTROL, 3);
+    ring_write(ADDRESS_PASS_LIMIT, 0);
   endtask
 
   task automatic send_fragment(int words);
@@ -1372,6 +2049,8 @@ module hpcd_tb;
         for (int n = 0; n < 8 && !stop; n++) begin
           new_frame(1'b0);
           add_random_errors(random_range(1, 12));
+          if (!two_per_component())
+            exact_count = 1'b0;
           for (int w = 0; w < 128 && !stop; w++)
             drive_word(w == 0, frame_sent[w], frame_clean[w], frame_expectation());
         end
@@ -1836,6 +2515,7 @@ module hpcd_tb;
     frames_returned = 0;
     frames_flagged = 0;
     flips_total = 0;
+    exact_count = 1'b1;
     frames_decoded = 0;
     frames_broken = 0;
     frames_clean_seen = 0;
@@ -1844,12 +2524,14 @@ module hpcd_tb;
     frames_checked_undecoded = 0;
     frames_checked_codeword = 0;
     frames_checked_subset = 0;
+    frames_checked_model = 0;
     words_checked = 0;
     out_frame_matches = 1'b0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     verbose = $test$plusargs("verbose");
+    model_trace = $test$plusargs("model_trace");
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     random_state = {32'h9e3779b9, seed} | 64'h1;
