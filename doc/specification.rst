@@ -293,7 +293,9 @@ A decoder reads one syndrome from the decoding set in cycle t, passes it
 through five pipeline stages (t+1 to t+5) and puts its first correction into
 its ``cor_`` register in t+6, so the depth from read to issue is 6. When the
 result has two corrections, the second goes out in t+7, and stage 5 holds for
-one cycle, so the decoder skips its read in cycle t+5. A decoder whose lane
+one cycle, so the decoder skips its read in cycle t+5. The first of two is
+the error at log(S1 (z + 1)) and the second the one at log(S1 z), where z is
+the half-trace root of z^2 + z = c. A decoder whose lane
 has no credit for a waiting correction holds all its stages and skips its read
 in that cycle. A correction (i, j, time) carries the global component index
 i, the position j of the error bit in component i and the window cycle of the
