@@ -892,16 +892,20 @@ entry, winner register and history in the crossbar.
 Chains never mix clocks, and a chain never ends on the first stage of a
 synchronizer, whose captured value is unpredictable.
 
-==========  ======  ============  ======================================
-level       chains  clock         top-level ports
-==========  ======  ============  ======================================
-slice       4       ``clk``       ``scan_in[4s+c]`` for slice s, chain c
-crossbar    4       ``clk``       ``scan_in[19:16]``
-top         4       ``clk``       ``scan_in[23:20]``
-top         1       ``ring_clk``  ``scan_in[24]``
-==========  ======  ============  ======================================
+==========  ======  ============  ======================================  =============
+level       chains  clock         top-level ports                         flops a chain
+==========  ======  ============  ======================================  =============
+slice       4       ``clk``       ``scan_in[4s+c]`` for slice s, chain c  937
+crossbar    4       ``clk``       ``scan_in[19:16]``                      859
+top         4       ``clk``       ``scan_in[23:20]``                      986 to 989
+top         1       ``ring_clk``  ``scan_in[24]``                         139
+==========  ======  ============  ======================================  =============
 
-The chain lengths are stated after stitching.
+The lengths are those of the stitched layouts of run r05. The longest chain
+has 989 flops, so a full load takes 9.9 us at 100 MHz. Each chain runs out
+from its ``scan_in`` pin and back to its ``scan_out`` pin, so that both ends
+sit at the partition's scan pins. No simulation has yet shifted a pattern
+through the chains.
 
 
 Floorplan
