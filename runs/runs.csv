@@ -22,3 +22,4 @@ r05,,hpcd_top,2,detailed route and fill,19284,2873.0,350.5 x 175.2,78.0,+14.8,0,
 r05,,hpcd_slice,2,sign-off slack electrical clocks,31958,4398.7,141.6 x 69.4,56.4,+32.4,0,+10.7,0,0,signoff --only slack,electrical,clocks: pass
 r05,,hpcd_xbar,2,sign-off slack electrical clocks,14279,2319.3,31.1 x 149.9,55.3,+41.6,0,+9.7,0,0,signoff --only slack,electrical,clocks: pass
 r05,,hpcd_top,2,sign-off slack electrical clocks,19284,2873.0,350.5 x 175.2,78.0,+30.5,0,+15.6,0,0,signoff --only slack,electrical,clocks: pass; partitions by their views
+r06,294145b,hpcd_slice,2,whole sign-off run,32246,4398.7,141.6 x 69.4,56.7,+32.4,0,+10.7,0,0,26 checks pass; ir 1.07%/1.21% of 0.75%; record had no csv
