@@ -22,11 +22,16 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM rails
-# The SRAMs bring their supplies out as M4 rails, which take vias up to the M5 straps over them.
+# The SRAMs bring their supplies out as M4 rails. An SRAM is narrower than two strap pitches,
+# so the core's M5 straps alone take its current through one or two straps a net. Its own
+# M5 straps at a finer pitch carry it from the rails to the M6 straps over it.
 if {[llength $MACRO_LEF_FILES]} {
   define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 \
     -halo [lrepeat 4 $MACRO_PLACE_HALO]
+  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $SRAM_STRAP_PITCH \
+    -offset [expr {$SRAM_STRAP_PITCH / 4}]
   add_pdn_connect -grid sram -layers {M4 M5}
+  add_pdn_connect -grid sram -layers {M5 M6}
 }
 
 pdngen
