@@ -15,7 +15,11 @@ set strap_offset [expr {$PDN_STRAP_PITCH / 4}]
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $PDN_STRAP_PITCH -offset $strap_offset
+if {![info exists M5_STRAP_PITCH]} {
+  set M5_STRAP_PITCH $PDN_STRAP_PITCH
+}
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $M5_STRAP_PITCH \
+  -offset [expr {$M5_STRAP_PITCH / 4}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $PDN_STRAP_PITCH -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
