@@ -10,6 +10,8 @@ EQUIV_VERSION := $(shell eqcheck --version)
 SYNTH_THREADS := 8
 LAYOUT_THREADS := 8
 EQUIV_THREADS := 8
+# Flat timing runs its four sessions side by side.
+FLAT_THREADS := 2
 
 # synthesis of level $(1)
 define run_synthesis
@@ -61,4 +63,13 @@ $(if $(word 2,$(call clock_ports,$(1))),echo 'control_rule: off' >> $(BUILD)/$(1
 cd $(realpath $(BUILD))/$(1)/equiv && eqcheck --config job.yaml > ../logs/equiv.log 2>&1 \
   || { tail -30 ../logs/equiv.log; exit 1; }
 tail -3 $(BUILD)/$(1)/logs/equiv.log
+endef
+
+# Flat timing of the top with every partition's routed netlist and parasitics, in mode $(1)
+# at corner $(2), reported in folder $(3). FLAT_BUDGET_NS replaces the partitions' port budget.
+define run_flat_timing
+mkdir -p $(3) && DESIGN_NAME=hpcd_top RESULTS_DIR=$(BUILD)/hpcd_top FLOW_SETTINGS=flow/hpcd_top.cfg \
+SDC_FILE=constraints/hpcd_top.sdc SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$(3)/$(1)_$(2).txt \
+FLAT_BUDGET_NS=$(FLAT_BUDGET_NS) laypnr -threads $(FLAT_THREADS) -no_splash -exit flow/flat_timing.tcl \
+> $(3)/$(1)_$(2).log 2>&1
 endef
