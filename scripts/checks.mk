@@ -3,8 +3,12 @@ CHECKS_OUT ?= $(BUILD)/own-checks
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SLVT_SHARE_MAX ?= 32
 IR_DROP_MAX ?= 3
+FLAT_OUT ?= $(BUILD)/flat
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+SCAN_TIMEOUT ?= 600
 OWN_LEVELS := hpcd_slice hpcd_xbar hpcd_top
-OWN_CHECKS := bus fourstate slvt ir floorplan
+OWN_CHECKS := bus fourstate slvt ir floorplan scan flat
 
 # the top's RTL, the SRAM model and the clock gate model, as the sign-off bench builds them
 bench_sources := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
@@ -47,6 +51,39 @@ own-floorplan:
 	done; \
 	if [ $$failed -ne 0 ]; then echo "FAIL floorplan and scan targets"; exit 1; fi; \
 	echo "PASS floorplan and scan targets: $(OWN_LEVELS)"
+
+# a pattern through every scan chain of each routed netlist, from an all-X start, after the
+# chains have been traced in the netlist and compared with the specification's table
+own-scan:
+	@failed=; for level in $(OWN_LEVELS); do \
+	  out=$(CHECKS_OUT)/scan/$$level; rm -rf $$out; mkdir -p $$out; result=PASS; \
+	  python3 scripts/scan_chains.py --build $(BUILD) --out $$out $$level > $$out/chains.log 2>&1 || result=FAIL; \
+	  grep -E '^(PASS|FAIL)' $$out/chains.log || { tail -3 $$out/chains.log; result=FAIL; }; \
+	  if [ -f $$out/files.f ]; then sh tools/scan_shift.sh $$out $(SCAN_TIMEOUT) || result=FAIL; fi; \
+	  [ $$result = PASS ] || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL scan shift:$$failed"; exit 1; fi; \
+	echo "PASS scan shift: $(OWN_LEVELS)"
+
+# Flat timing across the partitions, each mode at each corner in a session of its own, the
+# four side by side. A session that leaves no PASS or FAIL line fails.
+own-flat:
+	@rm -f $(FLAT_OUT)/*.txt $(FLAT_OUT)/*.rpt; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  { $(call run_flat_timing,$${mode},$${corner},$(FLAT_OUT)); } & \
+	done; done; wait; \
+	failed=; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  line=$$(tail -1 $(FLAT_OUT)/$${mode}_$${corner}.txt 2>/dev/null); \
+	  case "$$line" in \
+	    PASS*) echo "$$line";; \
+	    FAIL*) echo "$$line"; failed=1;; \
+	    *) tail -5 $(FLAT_OUT)/$${mode}_$${corner}.log; \
+	       echo "FAIL flat timing $$mode $$corner: no result, see $(FLAT_OUT)/$${mode}_$${corner}.log"; failed=1;; \
+	  esac; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "FAIL flat timing: see $(FLAT_OUT)"; exit 1; fi; \
+	echo "PASS flat timing: $(FLAT_MODES) at $(FLAT_CORNERS), reports in $(FLAT_OUT)"
 
 # Every check runs, whatever the others give, and its last PASS or FAIL line is listed.
 own-checks:
