@@ -1,4 +1,40 @@
 name,figure,value
-hpcd_slice,hold_slack_ns,0.010662
+hpcd_slice,bench_cycles,6063
+hpcd_slice,bench_frame_interval_cycles,128
+hpcd_slice,bench_hold_cycles_max,2
+hpcd_slice,bench_passes_used_max,2
+hpcd_slice,bench_traffic_end_ns,5161
+hpcd_slice,bench_traffic_start_ns,88
+hpcd_slice,bench_word_latency_cycles,270
+hpcd_slice,cell_area_um2,4438.66
+hpcd_slice,core_area_um2,9377.37
+hpcd_slice,die_area_um2,9828.54
+hpcd_slice,excepted_endpoints,5740
+hpcd_slice,exceptions,4
+hpcd_slice,hold_slack_ns,0.012792
+hpcd_slice,max_delays_ns,0.941
 hpcd_slice,period_ns,0.941
-hpcd_slice,setup_slack_ns,0.032439
+hpcd_slice,power_mw,39.9123
+hpcd_slice,setup_slack_ns,0.050293
+hpcd_slice,synth_cells,28150
+hpcd_slice,timed_endpoints,16260
+hpcd_slice,wire_length_um,224297
+hpcd_xbar,bench_cycles,6063
+hpcd_xbar,bench_frame_interval_cycles,128
+hpcd_xbar,bench_hold_cycles_max,2
+hpcd_xbar,bench_passes_used_max,2
+hpcd_xbar,bench_traffic_end_ns,5161
+hpcd_xbar,bench_traffic_start_ns,88
+hpcd_xbar,bench_word_latency_cycles,270
+hpcd_xbar,cell_area_um2,2319.3
+hpcd_xbar,core_area_um2,4266.76
+hpcd_xbar,die_area_um2,4652.84
+hpcd_xbar,excepted_endpoints,0
+hpcd_xbar,exceptions,2
+hpcd_xbar,hold_slack_ns,0.009678
+hpcd_xbar,period_ns,0.941
+hpcd_xbar,power_mw,3.06149
+hpcd_xbar,setup_slack_ns,0.041646
+hpcd_xbar,synth_cells,12425
+hpcd_xbar,timed_endpoints,14192
+hpcd_xbar,wire_length_um,71596.3
