@@ -60,3 +60,44 @@ reason = "toggles and the core's ready level cross through two-flop synchronizer
 scheme = "qualified"
 from = ["u_crossing.config_held", "u_crossing.counters_held"]
 reason = "held data, taken only after the toggle that follows it has been synchronized"
+
+# The chip's micro-bumps sit on a 43.2 um grid centred on the top, VDD and VSS in a
+# checkerboard. Each bump's pad is 16 um across and feeds every M9 strap of its rail that
+# it covers, at three points 6 um apart.
+[power]
+sources.VDD = [
+  ["M9", 21.33, 16.81], ["M9", 21.33, 22.81], ["M9", 21.33, 28.81], ["M9", 26.73, 16.81], ["M9", 26.73, 22.81], ["M9", 26.73, 28.81],
+  ["M9", 21.33, 103.21], ["M9", 21.33, 109.21], ["M9", 21.33, 115.21], ["M9", 26.73, 103.21], ["M9", 26.73, 109.21], ["M9", 26.73, 115.21],
+  ["M9", 64.53, 60.01], ["M9", 64.53, 66.01], ["M9", 64.53, 72.01], ["M9", 69.93, 60.01], ["M9", 69.93, 66.01], ["M9", 69.93, 72.01],
+  ["M9", 64.53, 146.42], ["M9", 64.53, 152.42], ["M9", 64.53, 158.42], ["M9", 69.93, 146.42], ["M9", 69.93, 152.42], ["M9", 69.93, 158.42],
+  ["M9", 107.73, 16.81], ["M9", 107.73, 22.81], ["M9", 107.73, 28.81], ["M9", 113.13, 16.81], ["M9", 113.13, 22.81], ["M9", 113.13, 28.81],
+  ["M9", 107.73, 103.21], ["M9", 107.73, 109.21], ["M9", 107.73, 115.21], ["M9", 113.13, 103.21], ["M9", 113.13, 109.21], ["M9", 113.13, 115.21],
+  ["M9", 150.93, 60.01], ["M9", 150.93, 66.01], ["M9", 150.93, 72.01], ["M9", 156.33, 60.01], ["M9", 156.33, 66.01], ["M9", 156.33, 72.01],
+  ["M9", 150.93, 146.42], ["M9", 150.93, 152.42], ["M9", 150.93, 158.42], ["M9", 156.33, 146.42], ["M9", 156.33, 152.42], ["M9", 156.33, 158.42],
+  ["M9", 194.13, 16.81], ["M9", 194.13, 22.81], ["M9", 194.13, 28.81], ["M9", 199.53, 16.81], ["M9", 199.53, 22.81], ["M9", 199.53, 28.81],
+  ["M9", 194.13, 103.21], ["M9", 194.13, 109.21], ["M9", 194.13, 115.21], ["M9", 199.53, 103.21], ["M9", 199.53, 109.21], ["M9", 199.53, 115.21],
+  ["M9", 237.33, 60.01], ["M9", 237.33, 66.01], ["M9", 237.33, 72.01], ["M9", 242.73, 60.01], ["M9", 242.73, 66.01], ["M9", 242.73, 72.01],
+  ["M9", 237.33, 146.42], ["M9", 237.33, 152.42], ["M9", 237.33, 158.42], ["M9", 242.73, 146.42], ["M9", 242.73, 152.42], ["M9", 242.73, 158.42],
+  ["M9", 280.53, 16.81], ["M9", 280.53, 22.81], ["M9", 280.53, 28.81], ["M9", 285.93, 16.81], ["M9", 285.93, 22.81], ["M9", 285.93, 28.81],
+  ["M9", 280.53, 103.21], ["M9", 280.53, 109.21], ["M9", 280.53, 115.21], ["M9", 285.93, 103.21], ["M9", 285.93, 109.21], ["M9", 285.93, 115.21],
+  ["M9", 323.73, 60.01], ["M9", 323.73, 66.01], ["M9", 323.73, 72.01], ["M9", 329.13, 60.01], ["M9", 329.13, 66.01], ["M9", 329.13, 72.01],
+  ["M9", 323.73, 146.42], ["M9", 323.73, 152.42], ["M9", 323.73, 158.42], ["M9", 329.13, 146.42], ["M9", 329.13, 152.42], ["M9", 329.13, 158.42],
+]
+sources.VSS = [
+  ["M9", 18.63, 60.01], ["M9", 18.63, 66.01], ["M9", 18.63, 72.01], ["M9", 24.03, 60.01], ["M9", 24.03, 66.01], ["M9", 24.03, 72.01], ["M9", 29.43, 60.01], ["M9", 29.43, 66.01], ["M9", 29.43, 72.01],
+  ["M9", 18.63, 146.42], ["M9", 18.63, 152.42], ["M9", 18.63, 158.42], ["M9", 24.03, 146.42], ["M9", 24.03, 152.42], ["M9", 24.03, 158.42], ["M9", 29.43, 146.42], ["M9", 29.43, 152.42], ["M9", 29.43, 158.42],
+  ["M9", 61.83, 16.81], ["M9", 61.83, 22.81], ["M9", 61.83, 28.81], ["M9", 67.23, 16.81], ["M9", 67.23, 22.81], ["M9", 67.23, 28.81], ["M9", 72.63, 16.81], ["M9", 72.63, 22.81], ["M9", 72.63, 28.81],
+  ["M9", 61.83, 103.21], ["M9", 61.83, 109.21], ["M9", 61.83, 115.21], ["M9", 67.23, 103.21], ["M9", 67.23, 109.21], ["M9", 67.23, 115.21], ["M9", 72.63, 103.21], ["M9", 72.63, 109.21], ["M9", 72.63, 115.21],
+  ["M9", 105.03, 60.01], ["M9", 105.03, 66.01], ["M9", 105.03, 72.01], ["M9", 110.43, 60.01], ["M9", 110.43, 66.01], ["M9", 110.43, 72.01], ["M9", 115.83, 60.01], ["M9", 115.83, 66.01], ["M9", 115.83, 72.01],
+  ["M9", 105.03, 146.42], ["M9", 105.03, 152.42], ["M9", 105.03, 158.42], ["M9", 110.43, 146.42], ["M9", 110.43, 152.42], ["M9", 110.43, 158.42], ["M9", 115.83, 146.42], ["M9", 115.83, 152.42], ["M9", 115.83, 158.42],
+  ["M9", 148.23, 16.81], ["M9", 148.23, 22.81], ["M9", 148.23, 28.81], ["M9", 153.63, 16.81], ["M9", 153.63, 22.81], ["M9", 153.63, 28.81], ["M9", 159.03, 16.81], ["M9", 159.03, 22.81], ["M9", 159.03, 28.81],
+  ["M9", 148.23, 103.21], ["M9", 148.23, 109.21], ["M9", 148.23, 115.21], ["M9", 153.63, 103.21], ["M9", 153.63, 109.21], ["M9", 153.63, 115.21], ["M9", 159.03, 103.21], ["M9", 159.03, 109.21], ["M9", 159.03, 115.21],
+  ["M9", 191.43, 60.01], ["M9", 191.43, 66.01], ["M9", 191.43, 72.01], ["M9", 196.83, 60.01], ["M9", 196.83, 66.01], ["M9", 196.83, 72.01], ["M9", 202.23, 60.01], ["M9", 202.23, 66.01], ["M9", 202.23, 72.01],
+  ["M9", 191.43, 146.42], ["M9", 191.43, 152.42], ["M9", 191.43, 158.42], ["M9", 196.83, 146.42], ["M9", 196.83, 152.42], ["M9", 196.83, 158.42], ["M9", 202.23, 146.42], ["M9", 202.23, 152.42], ["M9", 202.23, 158.42],
+  ["M9", 234.63, 16.81], ["M9", 234.63, 22.81], ["M9", 234.63, 28.81], ["M9", 240.03, 16.81], ["M9", 240.03, 22.81], ["M9", 240.03, 28.81], ["M9", 245.43, 16.81], ["M9", 245.43, 22.81], ["M9", 245.43, 28.81],
+  ["M9", 234.63, 103.21], ["M9", 234.63, 109.21], ["M9", 234.63, 115.21], ["M9", 240.03, 103.21], ["M9", 240.03, 109.21], ["M9", 240.03, 115.21], ["M9", 245.43, 103.21], ["M9", 245.43, 109.21], ["M9", 245.43, 115.21],
+  ["M9", 277.83, 60.01], ["M9", 277.83, 66.01], ["M9", 277.83, 72.01], ["M9", 283.23, 60.01], ["M9", 283.23, 66.01], ["M9", 283.23, 72.01], ["M9", 288.63, 60.01], ["M9", 288.63, 66.01], ["M9", 288.63, 72.01],
+  ["M9", 277.83, 146.42], ["M9", 277.83, 152.42], ["M9", 277.83, 158.42], ["M9", 283.23, 146.42], ["M9", 283.23, 152.42], ["M9", 283.23, 158.42], ["M9", 288.63, 146.42], ["M9", 288.63, 152.42], ["M9", 288.63, 158.42],
+  ["M9", 321.03, 16.81], ["M9", 321.03, 22.81], ["M9", 321.03, 28.81], ["M9", 326.43, 16.81], ["M9", 326.43, 22.81], ["M9", 326.43, 28.81], ["M9", 331.83, 16.81], ["M9", 331.83, 22.81], ["M9", 331.83, 28.81],
+  ["M9", 321.03, 103.21], ["M9", 321.03, 109.21], ["M9", 321.03, 115.21], ["M9", 326.43, 103.21], ["M9", 326.43, 109.21], ["M9", 326.43, 115.21], ["M9", 331.83, 103.21], ["M9", 331.83, 109.21], ["M9", 331.83, 115.21],
+]
