@@ -36,7 +36,7 @@ own-fourstate:
 	@sh tools/fourstate.sh hpcd_fourstate_bench $(CHECKS_OUT)/fourstate $(bench_sources) tests/fourstate_bench.sv
 
 own-slvt:
-	@python3 scripts/check_slvt.py --max $(SLVT_SHARE_MAX) $(BUILD)
+	@python3 scripts/check_slvt.py --max $(SLVT_SHARE_MAX) --stage final $(BUILD)
 
 # static IR drop of partition and top together, from each level's whole sign-off run
 own-ir:
