@@ -21,6 +21,7 @@
     "rtl/hpcd_xbar.sv",
     "rtl/hpcd_sync.sv",
     "rtl/hpcd_reset_sync.sv",
+    "rtl/hpcd_reset_bypass.sv",
     "rtl/hpcd_reset_control.sv",
     "rtl/hpcd_crossing.sv",
     "rtl/hpcd_ingress.sv",

@@ -34,7 +34,13 @@ module hpcd_reset_control (
     .data_out(core_synced)
   );
 
-  assign core_rst_n = test_mode ? rst_n : core_synced;
+  (* dont_touch = "true" *)
+  hpcd_reset_bypass u_core_bypass (
+    .test_mode(test_mode),
+    .reset_in_n(rst_n),
+    .synced_n(core_synced),
+    .reset_out_n(core_rst_n)
+  );
 
   // ring reset
   hpcd_reset_sync u_ring_reset_sync (
@@ -49,7 +55,13 @@ module hpcd_reset_control (
     .data_out(ring_synced)
   );
 
-  assign ring_domain_rst_n = test_mode ? ring_rst_n : ring_synced;
+  (* dont_touch = "true" *)
+  hpcd_reset_bypass u_ring_bypass (
+    .test_mode(test_mode),
+    .reset_in_n(ring_rst_n),
+    .synced_n(ring_synced),
+    .reset_out_n(ring_domain_rst_n)
+  );
 
   // one register for every unit and every partition (slices 0 to 3, crossbar),
   // so that all leave reset in the same cycle and no reset net is too large

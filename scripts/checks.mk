@@ -12,7 +12,7 @@ OWN_CHECKS := bus fourstate slvt ir floorplan scan flat
 
 # the top's RTL, the SRAM model and the clock gate model, as the sign-off bench builds them
 bench_sources := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-  rtl/macros/fakeregfile_128x64.sv tests/models/ICGx1_ASAP7_75t_R.sv
+  rtl/macros/fakeregfile_128x64.sv tests/models/ICGx1_ASAP7_75t_R.sv tests/models/AND2x2_ASAP7_75t_R.sv
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))
 
