@@ -23,3 +23,10 @@ r05,,hpcd_slice,2,sign-off slack electrical clocks,31958,4398.7,141.6 x 69.4,56.
 r05,,hpcd_xbar,2,sign-off slack electrical clocks,14279,2319.3,31.1 x 149.9,55.3,+41.6,0,+9.7,0,0,signoff --only slack,electrical,clocks: pass
 r05,,hpcd_top,2,sign-off slack electrical clocks,19284,2873.0,350.5 x 175.2,78.0,+30.5,0,+15.6,0,0,signoff --only slack,electrical,clocks: pass; partitions by their views
 r06,294145b,hpcd_slice,2,whole sign-off run,32246,4398.7,141.6 x 69.4,56.7,+32.4,0,+10.7,0,0,26 checks pass; ir 1.07%/1.21% of 0.75%; record had no csv
+r07,2670db9,hpcd_slice,2,global route and repair,31782,4406.6,141.6 x 69.4,56.5,+26.6,0,+10.0,47,,M5 straps at 2.7 um and SRAM straps at 1.08 um; overflow before repair
+r07,2670db9,hpcd_slice,2,detailed route and fill,32198,4438.7,141.6 x 69.4,56.9,+38.8,0,+13.2,0,0,extracted
+r07,1517905,hpcd_slice,2,whole sign-off run,32198,4438.7,141.6 x 69.4,56.9,+50.3,0,+12.8,0,0,SIGNOFF PASS (27 checks); IR 0.42% VDD and 0.34% VSS
+r07,5d5aa98,hpcd_xbar,2,whole sign-off run,14279,2319.3,31.1 x 149.9,55.3,+41.6,0,+9.7,0,0,SIGNOFF PASS (26 checks); IR 0.17% VDD and 0.17% VSS
+r07,0ad5e09,hpcd_top,2,global route and repair,20090,2947.6,350.5 x 175.2,78.1,+34.4,0,+11.8,9,,M7 and M8/M9 mesh at 5.4 um; overflow before repair
+r07,0ad5e09,hpcd_top,2,detailed route and fill,20090,2947.6,350.5 x 175.2,78.1,+57.6,0,+11.5,0,0,extracted; partitions by their routed views
+r07,0ad5e09,hpcd_top,2,sign-off power and IR,20090,2947.6,350.5 x 175.2,78.1,,,,,,fed at micro-bumps; 180.3 mW; IR 2.16% VDD and 2.00% VSS
