@@ -72,6 +72,7 @@
       "+test=single_error",
       "+test=heavy",
       "+test=fragments",
+      "+test=early_rephase",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=config",

@@ -237,6 +237,8 @@ figures come from the testbench runs of the RTL as built, at 2 decoders.
        at least 129 cycles before, so the boundary that follows finds its
        bank free. Once three slots have started, this follows from the first
        condition.
-     - No bench run yet. The fragments run sends ``in_sof`` 50 and 100
-       cycles after a frame start only in steady state, where the first
-       condition decides.
+     - bench run test=early_rephase, with ``in_sof`` 0, 50 and 100 cycles
+       after the first word after reset, and with 128 and 129 in place of
+       100, then frames every 128 cycles. The broken slots return as
+       received, the frames after them return as sent, and FRAMES and
+       UNCORRECTABLE match.

@@ -2035,6 +2035,81 @@ module hpcd_tb;
       miss($sformatf("only %0d broken slots and %0d checked frames", frames_broken, frames_checked_codeword));
   endtask
 
+  // in_sof 0, 50 and third cycles after the first word after reset, then frames every 128 cycles
+  // from the third, with the slot starts and well-formed slots that the specification derives
+  localparam int EARLY_SLOTS = 7;
+
+  task automatic early_rephase_case(int third, int starts [EARLY_SLOTS], bit whole [EARLY_SLOTS], string label);
+    int first_slot;
+    int decoded_before;
+    int decoded;
+    int flagged;
+    int frames;
+    int uncorrectable;
+    longint origin;
+    first_slot = slots.size();
+    decoded_before = frames_checked_codeword;
+    origin = next_edge();
+    new_frame(1'b0);
+    add_spread_errors(2);
+    send_words(0, 49);
+    new_frame(1'b0);
+    add_spread_errors(2);
+    send_words(0, third - 51);
+    for (int n = 0; n < EARLY_SLOTS - 2; n++) begin
+      new_frame(1'b0);
+      add_spread_errors(random_range(1, 3));
+      send_frame();
+    end
+    quiesce();
+
+    // slots as the bench tracked them against the derivation
+    decoded = 0;
+    for (int k = 0; k < EARLY_SLOTS; k++) begin
+      if (first_slot + k >= slots.size()) begin
+        miss($sformatf("%s: slot %0d never started", label, k));
+        continue;
+      end
+      if (slots[first_slot + k].start - origin != starts[k] || slot_well_formed(first_slot + k) != whole[k])
+        miss($sformatf("%s: slot %0d starts at %0d, well-formed %0b, but the specification gives %0d, %0b",
+                       label, k, slots[first_slot + k].start - origin, slot_well_formed(first_slot + k), starts[k],
+                       whole[k]));
+      if (whole[k])
+        decoded++;
+    end
+    flagged = EARLY_SLOTS - decoded;
+    if (frames_checked_codeword - decoded_before != decoded)
+      miss($sformatf("%s: %0d frames compared with their codeword, %0d expected", label,
+                     frames_checked_codeword - decoded_before, decoded));
+
+    // every slot returned words, only the broken ones flagged
+    check_counters(label);
+    ring_read16(ADDRESS_FRAMES, frames);
+    ring_read16(ADDRESS_UNCORRECTABLE, uncorrectable);
+    $display("%s: slots at %0d %0d %0d %0d %0d %0d %0d, FRAMES %0d UNCORRECTABLE %0d", label, starts[0], starts[1],
+             starts[2], starts[3], starts[4], starts[5], starts[6], frames, uncorrectable);
+    if (frames != EARLY_SLOTS || uncorrectable != flagged)
+      miss($sformatf("%s: FRAMES %0d and UNCORRECTABLE %0d, expected %0d and %0d", label, frames, uncorrectable,
+                     EARLY_SLOTS, flagged));
+  endtask
+
+  task automatic restart_core();
+    pulse_core_reset(random_range(2, 12));
+    fill_until(core_accept_edge, 1'b0);
+  endtask
+
+  task automatic run_early_rephase();
+    // the in_sof at 100 is refused because slot 0 began only 100 cycles before, so the frames from
+    // 100 and 228 each fall across two slots and the in_sof at 356 re-phases
+    early_rephase_case(100, '{0, 50, 178, 306, 356, 484, 612}, '{0, 0, 0, 0, 1, 1, 1}, "in_sof at 0, 50, 100");
+
+    // either side of the 129-cycle limit, each from the first cycle after a core reset
+    restart_core();
+    early_rephase_case(128, '{0, 50, 178, 306, 384, 512, 640}, '{0, 0, 0, 0, 1, 1, 1}, "in_sof at 0, 50, 128");
+    restart_core();
+    early_rephase_case(129, '{0, 50, 129, 257, 385, 513, 641}, '{0, 0, 1, 1, 1, 1, 1}, "in_sof at 0, 50, 129");
+  endtask
+
   // a frame in mid-traffic is cut by rst_n, then a frame and a ring read follow at once
   task automatic core_reset_case(int expected_passes, string label);
     bit stop;
@@ -2552,6 +2627,8 @@ module hpcd_tb;
       run_heavy();
     else if (test_name == "fragments")
       run_fragments();
+    else if (test_name == "early_rephase")
+      run_early_rephase();
     else if (test_name == "core_reset")
       run_core_reset();
     else if (test_name == "ring_reset")
