@@ -171,10 +171,11 @@ $(foreach level,$(PARTITIONS),$(eval $(call partition_rules,$(level))))
 
 ci-flow: check-hpcd_slice equiv-hpcd_slice
 
-# checks on every landing: model, sign-off of sources and bench, the slice's
-# flow through global placement, and the constraints of every level. The
-# sign-off runs take turns, since runs side by side lost each other's files.
-QUICK_CHECKS := lock,design,bench,mutants
+# checks on every landing: model, sign-off of sources, bench and coverage,
+# the slice's flow through global placement, and the constraints of every
+# level. The sign-off runs take turns, since runs side by side lost each
+# other's files.
+QUICK_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci model-test $(foreach level,$(LEVELS),quick-$(level) early-$(level))
 
@@ -209,5 +210,25 @@ lef lib: $(foreach level,$(PARTITIONS),views-$(level))
 
 sdc: $(foreach level,$(PARTITIONS),views-$(level))
 	@ls -l $(foreach level,$(LEVELS),constraints/$(level).sdc) $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/*.sdc)
+
+# sign-off: every level rebuilt to GDS, a whole run of the sign-off command at each level
+# in turn, then the own checks. Each run and check goes on whatever the others give. Only
+# SIGNOFF PASS at every level and a pass of the own checks end with status 0.
+SIGNOFF_CORES := 4
+
+.PHONY: signoff
+
+signoff: all $(foreach level,$(PARTITIONS),views-$(level))
+	@mkdir -p $(SIGNOFF_OUT); failed=; \
+	for level in $(LEVELS); do \
+	  signoff run -j $(SIGNOFF_CORES) signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level \
+	    > $(SIGNOFF_OUT)/$$level.log 2>&1; \
+	  verdict=$$(tail -1 $(SIGNOFF_OUT)/$$level.log); \
+	  printf '%-11s %s\n' $$level "$$verdict"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed $$level";; esac; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; \
+	echo "signed off: $(LEVELS) and the own checks"
 
 FORCE:
