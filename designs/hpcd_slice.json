@@ -38,6 +38,7 @@
       "rtl/hpcd_xbar.sv",
       "rtl/hpcd_sync.sv",
       "rtl/hpcd_reset_sync.sv",
+      "rtl/hpcd_reset_bypass.sv",
       "rtl/hpcd_reset_control.sv",
       "rtl/hpcd_crossing.sv",
       "rtl/hpcd_ingress.sv",
@@ -46,6 +47,7 @@
       "rtl/hpcd_counters.sv",
       "rtl/hpcd_ring_node.sv",
       "rtl/hpcd_top.sv",
+      "tests/models/AND2x2_ASAP7_75t_R.sv",
       "tb/hpcd_check_pkg.sv",
       "tb/hpcd_tb.sv"
     ],
