@@ -814,7 +814,12 @@ synchronously. Each passes through ``hpcd_reset_sync`` (two flops with
 asynchronous clear, the only flops without scan) and then ``hpcd_sync`` in its
 own clock domain before it drives any logic, so that reset assertion also
 reaches the synchronously reset logic as a timed signal. All other logic
-resets synchronously. In ``test_mode`` the port drives the reset directly.
+resets synchronously. In ``test_mode`` the port drives the reset directly,
+through ``hpcd_reset_bypass``, which takes the port through an AND cell of its
+own with ``test_mode``. That cell is kept through synthesis and layout, so
+that with ``test_mode`` at 0 its output is constant and no path leads from a
+reset port to the logic in functional mode. A bypass mux merged into a larger
+gate would keep such a path through one of its inputs.
 
 The core reset passes the synchronizer, ``hpcd_sync`` and one distribution
 register in front of every unit of the top and every partition. Each partition
@@ -904,8 +909,17 @@ top         1       ``ring_clk``  ``scan_in[24]``                         139
 The lengths are those of the stitched layouts of run r05. The longest chain
 has 989 flops, so a full load takes 9.9 us at 100 MHz. Each chain runs out
 from its ``scan_in`` pin and back to its ``scan_out`` pin, so that both ends
-sit at the partition's scan pins. No simulation has yet shifted a pattern
-through the chains.
+sit at the partition's scan pins.
+
+A shift simulation (``make own-scan``) runs each level's routed netlist with
+the kit's cell models from an all-unknown start, with ``scan_en`` and
+``test_mode`` at 1 and the resets released. It shifts a different
+pseudo-random pattern, longer than the longest chain, into every chain at
+once and expects it at ``scan_out`` after exactly the chain's length in
+cycles, inverted where the chain has an odd number of inverting stages, and
+never unknown once the chain is full. At the top, the partitions' chains
+are shifted through the partitions' own netlists. In run r08 every chain of the three
+levels passed. The chains hold no lockup latches.
 
 
 Floorplan
@@ -1066,10 +1080,23 @@ the slices' M6 straps free.
 Power
 =====
 
-The top's grid is a mesh of M8 and M9 straps, fed on M9 from the chip grid
-above, with via stacks through M7 down to the partitions' M6 straps. M5 and
-M6 straps cover the strip. Inside a partition, M6 straps feed the standard
-cell rails and cross the SRAMs, whose supply pins are on M4.
+The top's grid is a mesh of M8 and M9 straps, 1.6 um wide, with a strap of
+each rail every 5.4 um. M7 straps, 0.544 um wide and as dense, run north over
+the whole die and take the partitions' current from their M6 straps through
+via arrays at every crossing. M5 and M6 straps cover the strip. The mesh is
+fed at the chip's micro-bumps, which sit on a 43.2 um grid over the top with
+VDD and VSS in a checkerboard, so that the bumps of one rail are 61 um apart.
+Each bump's pad is 16 um across and centred 1.35 um east of a VDD strap, so
+that it covers three M9 straps of its rail, and the analysis feeds each of
+them at points 2 um apart along the pad.
+
+Inside a partition, M6 straps 5.4 um apart for each rail are the partition's
+supply pins. M5 straps below them feed the M2 rails of the standard cells.
+The rails are thin, so a cell at the end of a rail beside an SRAM's halo is
+fed from one side only, and in the slice the M5 straps are 2.7 um apart to
+keep such a cell within 1.4 um of a strap. Each SRAM brings its supplies out
+as M4 rails and has its own M5 straps at 1.08 um, eight for each rail, which
+join the M6 straps above it.
 
 Static IR drop is at most 3% per rail. The drops of the two levels add,
 because the current of each cell passes first through the top's mesh and
