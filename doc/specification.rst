@@ -914,11 +914,11 @@ sit at the partition's scan pins.
 A shift simulation (``make own-scan``) runs each level's routed netlist with
 the kit's cell models from an all-unknown start, with ``scan_en`` and
 ``test_mode`` at 1 and the resets released. It shifts a different
-pseudo-random pattern, longer than the longest chain, into every chain at
-once and expects it at ``scan_out`` after exactly the chain's length in
-cycles, inverted where the chain has an odd number of inverting stages, and
-never unknown once the chain is full. At the top, the partitions' chains
-are shifted through the partitions' own netlists. In run r08 every chain of the three
+pseudo-random pattern, longer than the longest chain, into every chain at once and
+expects it at ``scan_out`` after exactly the chain's length in cycles,
+inverted where the chain has an odd number of inverting stages, and never
+unknown once the chain is full. At the top, the partitions' chains are shifted
+through the partitions' own netlists. In run r08 every chain of the three
 levels passed. The chains hold no lockup latches.
 
 
