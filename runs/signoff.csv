@@ -19,6 +19,26 @@ hpcd_slice,setup_slack_ns,0.050293
 hpcd_slice,synth_cells,28150
 hpcd_slice,timed_endpoints,16260
 hpcd_slice,wire_length_um,224297
+hpcd_top,bench_cycles,6063
+hpcd_top,bench_frame_interval_cycles,128
+hpcd_top,bench_hold_cycles_max,2
+hpcd_top,bench_passes_used_max,2
+hpcd_top,bench_traffic_end_ns,5161
+hpcd_top,bench_traffic_start_ns,88
+hpcd_top,bench_word_latency_cycles,270
+hpcd_top,cell_area_um2,2929.87
+hpcd_top,core_area_um2,60280.3
+hpcd_top,die_area_um2,61411.1
+hpcd_top,excepted_endpoints,284
+hpcd_top,exceptions,11
+hpcd_top,hold_slack_ns,0.011205
+hpcd_top,max_delays_ns,4.941
+hpcd_top,period_ns,0.941
+hpcd_top,power_mw,20.4552
+hpcd_top,setup_slack_ns,0.050536
+hpcd_top,synth_cells,9557
+hpcd_top,timed_endpoints,20062
+hpcd_top,wire_length_um,245838
 hpcd_xbar,bench_cycles,6063
 hpcd_xbar,bench_frame_interval_cycles,128
 hpcd_xbar,bench_hold_cycles_max,2
