@@ -30,6 +30,6 @@ r07,5d5aa98,hpcd_xbar,2,whole sign-off run,14279,2319.3,31.1 x 149.9,55.3,+41.6,
 r07,0ad5e09,hpcd_top,2,global route and repair,20090,2947.6,350.5 x 175.2,78.1,+34.4,0,+11.8,9,,M7 and M8/M9 mesh at 5.4 um; overflow before repair
 r07,0ad5e09,hpcd_top,2,detailed route and fill,20090,2947.6,350.5 x 175.2,78.1,+57.6,0,+11.5,0,0,extracted; partitions by their routed views
 r07,0ad5e09,hpcd_top,2,sign-off power and IR,20090,2947.6,350.5 x 175.2,78.1,,,,,,fed at micro-bumps; 180.3 mW; IR 2.16% VDD and 2.00% VSS
-r08,f9c25d0,hpcd_top,2,detailed route and fill,19950,2929.9,350.5 x 175.2,78.1,+45.1,0,+11.0,0,0,reset bypass kept in its own cell; overflow 6 before repair
+r08,a82602e,hpcd_top,2,detailed route and fill,19950,2929.9,350.5 x 175.2,78.1,+45.1,0,+11.0,0,0,reset bypass kept in its own cell; overflow 6 before repair
 r08,638d55a,hpcd_slice,2,whole sign-off run,32198,4438.7,141.6 x 69.4,56.9,+50.3,0,+12.8,0,0,SIGNOFF PASS (27 checks) on the GDS merged again
-r08,0ad5e09,hpcd_top,2,whole sign-off run,19950,2929.9,350.5 x 175.2,78.1,+50.5,0,+11.2,0,0,27 pass; levels fail (partition runs not current); mutants open 24 of 30; DRC and LVS pass
+r08,a82602e,hpcd_top,2,whole sign-off run,19950,2929.9,350.5 x 175.2,78.1,+50.5,0,+11.2,0,0,27 pass; levels fail (partition runs not current); mutants open 24 of 30; DRC and LVS pass
