@@ -35,6 +35,13 @@ def drops(folder, level):
         if os.path.isfile(name) and hashlib.sha256(open(name, "rb").read()).hexdigest() != digest:
             raise NoFigure(f"{level}: the report is older than {name}")
 
+    # The top counts a partition's current only when its levels check has taken the
+    # partition's own run, and otherwise reads the partition's Liberty power alone.
+    if level == TOP:
+        levels_check = report.get("checks", {}).get("levels")
+        if levels_check is None or levels_check.get("status") != "pass":
+            raise NoFigure(f"{level}: the levels check did not pass, so the top's drop leaves the partitions' own power out")
+
     found = {}
     for item in check.get("items", []):
         if not item["name"].startswith("drop/"):
