@@ -63,6 +63,16 @@ DRC, LVS            pass        pass        pass
 The top's slack is timed against the partitions' Liberty views. Its DRC
 sampled 130 of 648 windows.
 
+The crossbar's whole run was then repeated on the frozen RTL and passed
+again (26 checks, the same figures). A run of the top's levels check alone
+(``--only levels``) then took both partitions' runs::
+
+    FAIL  levels       2 of 3 items passed
+      fail pending/*: nothing fails under the pending row hpcd_top:levels:*: remove the row
+
+so the row was removed. The top's whole run has to be repeated for its
+verdict and for an IR figure that counts the slices' own power.
+
 Own checks
 ----------
 
@@ -77,9 +87,15 @@ Every own check ran on the same layouts and passed, but for the IR sum::
     PASS four-state reset: no control output unknown after the resets acted
     FAIL static IR drop: no report for every level, so partition and top cannot be added
 
-The IR sum refuses the crossbar's report, whose design file changed after
-it, and it stays listed in ``signoff/pending``. From the runs above, the
-top and the slice add to 2.58% on VDD and 2.34% on VSS.
+The IR sum first refused the crossbar's report, whose design file changed
+after it. With the crossbar's repeated run it added the top's 0.67% and
+passed, on a top figure that leaves the slices' current out. The check now
+also refuses a top report whose levels check did not pass, and fails::
+
+    MISS  hpcd_top: the levels check did not pass, so the top's drop leaves the partitions' own power out
+
+It stays listed in ``signoff/pending``. From the power and IR run of r07,
+the top and the slice add to 2.58% on VDD and 2.34% on VSS.
 
 Not run
 -------

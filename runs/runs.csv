@@ -33,3 +33,4 @@ r07,0ad5e09,hpcd_top,2,sign-off power and IR,20090,2947.6,350.5 x 175.2,78.1,,,,
 r08,a82602e,hpcd_top,2,detailed route and fill,19950,2929.9,350.5 x 175.2,78.1,+45.1,0,+11.0,0,0,reset bypass kept in its own cell; overflow 6 before repair
 r08,638d55a,hpcd_slice,2,whole sign-off run,32198,4438.7,141.6 x 69.4,56.9,+50.3,0,+12.8,0,0,SIGNOFF PASS (27 checks) on the GDS merged again
 r08,a82602e,hpcd_top,2,whole sign-off run,19950,2929.9,350.5 x 175.2,78.1,+50.5,0,+11.2,0,0,27 pass; levels fail (partition runs not current); mutants open 24 of 30; DRC and LVS pass
+r08,794a346,hpcd_xbar,2,whole sign-off run,14279,2319.3,31.1 x 149.9,55.3,+41.6,0,+9.7,0,0,SIGNOFF PASS (26 checks) on the frozen RTL
