@@ -63,5 +63,9 @@ figure = "bench_frame_interval_cycles"
 max = 128
 
 [[goal]]
-figure = "bench_max_word_latency_cycles"
+figure = "bench_word_latency_cycles"
 max = 270
+
+[[goal]]
+figure = "die_area_um2"
+max = 61500
