@@ -31,6 +31,7 @@ stamp = mkdir -p $(dir $(1)); { echo '$(3)'; sha256sum $(2); } > $(1).new; \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
 LAYOUT_SCRIPTS := flow/common.tcl flow/asap7.tcl
+MERGE_VERSION := $(shell klayout -v)
 CORNERS := slow typical fast
 
 # The top has floorplan and grid scripts of its own, and its layout reads the partitions' views.
@@ -121,8 +122,11 @@ $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/final.inputs
 	$$(call run_layout,$(1),finish)
 
 # The SRAM has no layout, so its cell stays empty in the GDS.
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/merge_gds.py $(call level_layouts,$(1))
-	klayout -zz -rd def_file=$$< -rd output=$$@ -rd allow_empty='fakeregfile_.*' \
+$(BUILD)/$(1)/gds.inputs: $(BUILD)/$(1)/final.def $(call level_layouts,$(1)) $(call level_lefs,$(1)) FORCE
+	@$$(call stamp,$$@,$(BUILD)/$(1)/final.def $(call level_layouts,$(1)) $(call level_lefs,$(1)) $$(call settings,$(1),TECH_LEF SC_LEF MACRO_LEF_FILES CELL_GDS_FILES) flow/merge_gds.py,$(MERGE_VERSION))
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.inputs
+	klayout -zz -rd def_file=$(BUILD)/$(1)/final.def -rd output=$$@ -rd allow_empty='fakeregfile_.*' \
 	  -rd tech=$$(call settings,$(1),KLAYOUT_TECH) \
 	  -rd lef_files="$$(call settings,$(1),TECH_LEF SC_LEF MACRO_LEF_FILES) $(abspath $(call level_lefs,$(1)))" \
 	  -rd gds_files="$(call level_layouts,$(1)) $$(call settings,$(1),CELL_GDS_FILES)" \

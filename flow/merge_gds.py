@@ -36,4 +36,9 @@ for cell in layout.each_cell():
 if missing:
     raise RuntimeError("no layout for cells: " + " ".join(sorted(missing)))
 
-layout.write(output)
+# The header's dates are fixed, so that merging the same database again gives the same
+# bytes, and a sign-off run of the level stays current.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(output, save_options)
