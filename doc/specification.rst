@@ -158,6 +158,22 @@ decoders  slice        crossbar        block        passes in the window
 At 2 decoders the slice is 16% and the block 6% above the planned size, and
 the window holds 3.6 passes (see Decoders).
 
+The planned sizes are the estimates of the requirements, corrected to the
+counts that synthesis gives at 2 decoders with the frozen RTL (run r09).
+
+==========  ===============  ==============  ======================
+level       estimate         planned size    size check reference
+==========  ===============  ==============  ======================
+slice       24,000           28,150          48,000
+crossbar    18,000           12,425          36,000
+top         12,000           9,554           24,000
+block       126,000          134,579
+==========  ===============  ==============  ======================
+
+The reference of the sign-off size check (synthesized cells at most 1.5 times
+it) is twice each level's estimate. It is a ceiling, because synthesis
+settings alone move a count by half, and it does not state the planned size.
+
 
 Cycle conventions
 =================
