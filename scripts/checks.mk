@@ -42,6 +42,22 @@ own-slvt:
 own-ir:
 	@python3 scripts/check_ir_sum.py --max $(IR_DROP_MAX) $(SIGNOFF_OUT)
 
+# the top's feed points, written afresh from the bump map and the grid settings
+BUMP_MAP ?= signoff/hpcd_top.power.toml
+
+.PHONY: bump-map check-bump-map
+
+bump-map:
+	python3 scripts/bump_map.py --out $(BUMP_MAP)
+
+check-bump-map:
+	@mkdir -p $(CHECKS_OUT)
+	@python3 scripts/bump_map.py --out $(CHECKS_OUT)/bump_map.toml
+	@if ! cmp -s $(CHECKS_OUT)/bump_map.toml $(BUMP_MAP); then \
+	  diff $(BUMP_MAP) $(CHECKS_OUT)/bump_map.toml | cut -c1-160 | head -20; \
+	  echo "FAIL bump map: $(BUMP_MAP) differs from what scripts/bump_map.py writes"; exit 1; fi
+	@echo "PASS bump map: $(BUMP_MAP) as scripts/bump_map.py writes it"
+
 own-floorplan:
 	@failed=0; for level in $(OWN_LEVELS); do \
 	  if [ ! -f $(BUILD)/$$level/placed.def ]; then echo "MISS  $$level has no placed DEF"; failed=1; \
