@@ -56,7 +56,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
 place-$(1): $(BUILD)/$(1)/placed.def
 
 $(BUILD)/$(1)/floorplan.inputs: $(BUILD)/$(1)/synth.v $(call level_views,$(1)) FORCE
-	@$$(call stamp,$$@,$(BUILD)/$(1)/synth.v $(call level_views,$(1)) $(call floorplan_script,$(1)) $(LAYOUT_SCRIPTS) flow/$(1).cfg constraints/$(1).sdc,$(LAYOUT_VERSION))
+	@$$(call stamp,$$@,$(BUILD)/$(1)/synth.v $(call level_views,$(1)) $(call floorplan_script,$(1)) $(wildcard flow/$(1).pins) $(LAYOUT_SCRIPTS) flow/$(1).cfg constraints/$(1).sdc,$(LAYOUT_VERSION))
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.inputs
 	$$(call run_layout,$(1),$(basename $(notdir $(call floorplan_script,$(1)))))

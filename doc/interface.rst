@@ -23,7 +23,8 @@ Top level
 
 ``hpcd_top`` connects to the line-side DSP on the western half of its south
 edge, to the framer on the eastern half, and to the register ring, clocks,
-resets and scan on its west edge.
+resets and scan on its west edge. The floorplan places every south pin where
+the pin order ``flow/hpcd_top.pins`` lists it.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +95,8 @@ resets and scan on its west edge.
      - 256
      - ``clk``
      - The corrected word, 0 when ``out_valid`` is 0. Pins in the framer's
-       order, ascending west to east.
+       order. No specification of the framer's pins is available, so that
+       order is taken as ascending west to east.
      - 0
    * - ``ring_clk``
      - in

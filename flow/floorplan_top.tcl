@@ -150,6 +150,30 @@ foreach place $PARTITION_PLACES {
 }
 
 # pins
+# The pin order places the south pins one by one before the free groups take the rest.
+set pin_order [open $PIN_ORDER_FILE]
+foreach line [split [read $pin_order] "\n"] {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  lassign $line name edge layer position
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "$PIN_ORDER_FILE lists $name, which is no port of $design"
+  }
+  set length [expr {$edge in {bottom top} ? $die_width : $die_height}]
+  if {$position < 0 || $position > $length} {
+    error "$PIN_ORDER_FILE places $name at $position um, off the $edge edge"
+  }
+  switch $edge {
+    bottom {set location [list $position 0]}
+    top {set location [list $position $die_height]}
+    left {set location [list 0 $position]}
+    right {set location [list $die_width $position]}
+    default {error "$PIN_ORDER_FILE gives $name the edge $edge"}
+  }
+  place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+}
+close $pin_order
 place_pin_groups $PIN_GROUPS {}
 
 # taps

@@ -1,19 +1,24 @@
 #!/usr/bin/env python3
-"""Usage: check_floorplan.py LEVEL PLACED_DEF"""
+"""Usage: check_floorplan.py LEVEL PLACED_DEF [--routed DEF] [--config TOML]"""
 
+import argparse
 import fnmatch
 import os
 import re
 import subprocess
 import sys
+import tomllib
 from collections import defaultdict
 
 # targets of the requirements, by level
 TARGETS = {
-    "hpcd_slice": {"utilization": 52.0, "max_layer": "M6", "supply_layer": "M6", "macros": 3, "scan_ports": [0, 1, 2, 3]},
-    "hpcd_xbar": {"utilization": 50.0, "max_layer": "M6", "supply_layer": "M6", "macros": 0, "scan_ports": [0, 1, 2, 3]},
+    "hpcd_slice": {"utilization": 52.0, "max_layer": "M6", "supply_layer": "M6", "macros": 3, "scan_ports": [0, 1, 2, 3],
+                   "feed_points": False},
+    "hpcd_xbar": {"utilization": 50.0, "max_layer": "M6", "supply_layer": "M6", "macros": 0, "scan_ports": [0, 1, 2, 3],
+                  "feed_points": False},
     "hpcd_top": {"utilization": None, "max_layer": "M7", "supply_layer": "M9", "macros": 5,
-                 "scan_ports": [20, 21, 22, 23, 24]},
+                 "scan_ports": [20, 21, 22, 23, 24], "feed_points": True,
+                 "ingress": ["in_valid", "in_sof", "in_data*"], "egress": ["out_valid", "out_sof", "out_uncorrectable", "out_data*"]},
 }
 UTILIZATION_TOLERANCE = 0.5
 EDGE_TOLERANCE_UM = 0.5
@@ -41,6 +46,7 @@ foreach group $PIN_GROUPS {{
   puts "PIN_GROUP\\t$edge\\t$from\\t$to\\t$order\\t[join $patterns ,]"
 }}
 dict for {{clock ports}} $SCAN_CHAINS {{ puts "SCAN_CHAIN\\t$clock\\t[join $ports ,]" }}
+if {{[info exists PIN_ORDER_FILE]}} {{ puts "PIN_ORDER_FILE\\t$PIN_ORDER_FILE" }}
 puts "SCAN_SYNC_FIRST\\t[join $SCAN_SYNC_FIRST ,]"
 """
     text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
@@ -108,7 +114,7 @@ def unescape(name):
 
 def read_def(path):
     design = {"components": {}, "pins": {}, "blockages": [], "rows": [], "nets": {}, "special_layers": set(),
-              "tracks": {}}
+              "tracks": {}, "special_wires": defaultdict(list)}
     section = None
     statement = []
     for line in open(path):
@@ -166,7 +172,42 @@ def read_def(path):
             design["nets"][unescape(match.group(1))] = [(unescape(inst), pin) for inst, pin in pins]
         elif section == "SPECIALNETS":
             design["special_layers"].update(re.findall(r"(?:\+ ROUTED|NEW) (M\d+)", text))
+            net = unescape(text.split()[1])
+            for wire in re.split(r"\+ ROUTED |\+ FIXED |\+ COVER | NEW ", text)[1:]:
+                layer, width = wire.split()[:2]
+                corners = []
+                for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", wire):
+                    last = corners[-1] if corners else (0.0, 0.0)
+                    corners.append((last[0] if x == "*" else float(x), last[1] if y == "*" else float(y)))
+                # Ends are taken without extension, so that a point past the end of a strap counts as off it.
+                half = float(width) / 2
+                for (x1, y1), (x2, y2) in zip(corners, corners[1:]):
+                    across = (half, 0.0) if x1 == x2 else (0.0, half)
+                    design["special_wires"][(net, layer)].append((min(x1, x2) - across[0], min(y1, y2) - across[1],
+                                                                  max(x1, x2) + across[0], max(y1, y2) + across[1]))
     return design
+
+
+def power_sources(path):
+    config = tomllib.load(open(path, "rb"))
+    includes = config.get("include", [])
+    sources = {}
+    for include in [includes] if isinstance(includes, str) else includes:
+        for net, points in power_sources(include).items():
+            sources.setdefault(net, []).extend(points)
+    for net, points in config.get("power", {}).get("sources", {}).items():
+        sources.setdefault(net, []).extend(points)
+    return sources
+
+
+def read_pin_order(path):
+    listed = []
+    for line in open(path):
+        words = line.split("#")[0].split()
+        if words:
+            name, edge, layer, position = words
+            listed.append((name, edge, layer, float(position)))
+    return listed
 
 
 def core_box(design):
@@ -195,9 +236,15 @@ def is_macro(master):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit(__doc__)
-    level, placed_path = sys.argv[1], sys.argv[2]
+    parser = argparse.ArgumentParser(usage=__doc__)
+    parser.add_argument("level", choices=sorted(TARGETS))
+    parser.add_argument("placed")
+    parser.add_argument("--routed", help="routed DEF, by default final.def beside the placed one")
+    parser.add_argument("--config", help="sign-off configuration, by default signoff/LEVEL.toml")
+    arguments = parser.parse_args()
+    level, placed_path = arguments.level, arguments.placed
+    routed_path = arguments.routed or os.path.join(os.path.dirname(placed_path), "final.def")
+    config_path = arguments.config or f"signoff/{level}.toml"
     target = TARGETS[level]
     flow = settings(level)
     masters, routing_layers, directions = read_lef(flow["LEF"])
@@ -210,6 +257,13 @@ def main():
         print(("ok    " if condition else "MISS  ") + text)
         if not condition:
             misses.append(text)
+
+    # routed layout, for the pin order and the feed points
+    routed = None
+    if target["feed_points"] or "PIN_ORDER_FILE" in flow:
+        present = os.path.isfile(routed_path)
+        check(present, f"routed layout {routed_path}" + ("" if present else " is missing"))
+        routed = read_def(routed_path) if present else None
 
     # utilization
     core = core_box(placed)
@@ -356,6 +410,43 @@ def main():
                                                if fnmatch.fnmatchcase(name, pattern)))
             positions = [signal_pins[name]["place"][along] for name in ordered]
             check(positions == sorted(positions), f"pins {','.join(patterns)} ascend along the {edge} edge")
+
+    # pin order
+    if "PIN_ORDER_FILE" in flow:
+        order_path = flow["PIN_ORDER_FILE"]
+        listed = read_pin_order(order_path)
+        places = {(edge, position) for _, edge, _, position in listed}
+        check(listed and len({name for name, *_ in listed}) == len(listed) == len(places),
+              f"{order_path} lists {len(listed)} pins, each once and at a place of its own")
+        claimed.update(name for name, *_ in listed)
+
+        # Ingress ascends across the western half of the south edge. Egress takes the
+        # eastern half in the framer's order, which the file alone gives.
+        half = (die[0] + die[2]) / 2
+        for side, patterns in (("western", target.get("ingress", [])), ("eastern", target.get("egress", []))):
+            group = [(name, position * dbu) for name, edge, _, position in listed if edge == "bottom"
+                     and any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
+            inside = all(position < half if side == "western" else position > half for _, position in group)
+            check(group and inside, f"{len(group)} pins {','.join(patterns)} in the {side} half of the south edge")
+            if side == "western":
+                ordered = sorted((name for name, _ in group), key=lambda name: (
+                    next(index for index, pattern in enumerate(patterns) if fnmatch.fnmatchcase(name, pattern)),
+                    [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]))
+                check([name for name, _ in sorted(group, key=lambda pin: pin[1])] == ordered,
+                      f"pins {','.join(patterns)} ascend west to east")
+        if routed is not None:
+            wrong = []
+            for name, edge, layer, position in listed:
+                pin = routed["pins"].get(name)
+                if pin is None or pin["special"] or pin["place"] is None:
+                    wrong.append(f"{name} is not placed")
+                    continue
+                along = pin["place"][0 if edge in ("bottom", "top") else 1]
+                if pin["layer"] != layer or edge_of(pin["place"]) != edge or along != round(position * dbu):
+                    wrong.append(f"{name} on {pin['layer']} at {along / dbu:.3f} um of the {edge_of(pin['place'])} "
+                                 f"edge, listed on {layer} at {position:.3f} um of the {edge} edge")
+            check(not wrong, f"{len(listed) - len(wrong)} of {len(listed)} pins of {order_path} at their places "
+                  f"in the routed layout" + (f" ({len(wrong)} elsewhere, first {wrong[0]})" if wrong else ""))
     check(claimed == set(signal_pins), f"every pin has a planned side ({len(set(signal_pins) - claimed)} without)")
     for name, macro in macros.items():
         if level == "hpcd_top":
@@ -381,6 +472,23 @@ def main():
         check({"M7", "M9"} <= placed["special_layers"], f"supply straps on {straps}, M7 over the partitions and M9 on top")
     else:
         check(placed["special_layers"] and placed["special_layers"] <= set(allowed), f"supply straps on {straps}")
+
+    # feed points of the sign-off configuration, each on a top supply strap of its own net
+    if target["feed_points"]:
+        sources = power_sources(config_path)
+        supplies = {pin["net"] for pin in placed["pins"].values() if pin["special"]}
+        check(sources and set(sources) <= supplies,
+              f"feed points in {config_path} for {','.join(sorted(sources)) or 'no net'}, "
+              f"supplies {','.join(sorted(supplies))}")
+        for net in sorted(supplies) if routed is not None else []:
+            points = sources.get(net, [])
+            wires = routed["special_wires"].get((net, target["supply_layer"]), [])
+            off = [(layer, x, y) for layer, x, y in points
+                   if layer != target["supply_layer"] or not any(
+                       box[0] <= x * dbu <= box[2] and box[1] <= y * dbu <= box[3] for box in wires)]
+            check(points and not off, f"{len(points) - len(off)} of {len(points)} {net} feed points on "
+                  f"{target['supply_layer']} straps of {net} in the routed layout"
+                  + (f" ({len(off)} off, first {off[0][0]} {off[0][1]}, {off[0][2]})" if off else ""))
 
     # scan chains
     by_pin = defaultdict(list)
