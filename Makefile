@@ -113,9 +113,15 @@ $(BUILD)/$(1)/route.inputs: $(BUILD)/$(1)/global_route.odb FORCE
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.inputs
 	$$(call run_layout,$(1),detail_route)
 
+$(BUILD)/$(1)/eco.inputs: $(BUILD)/$(1)/route.odb FORCE
+	@$$(call stamp,$$@,$$< $(call level_views,$(1)) flow/eco.tcl $(LAYOUT_SCRIPTS) flow/$(1).cfg constraints/$(1).sdc,$(LAYOUT_VERSION))
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.inputs
+	$$(call run_layout,$(1),eco)
+
 final-$(1): $(BUILD)/$(1)/final.gds
 
-$(BUILD)/$(1)/final.inputs: $(BUILD)/$(1)/route.odb FORCE
+$(BUILD)/$(1)/final.inputs: $(BUILD)/$(1)/eco.odb FORCE
 	@$$(call stamp,$$@,$$< $(call level_views,$(1)) flow/finish.tcl $(LAYOUT_SCRIPTS) flow/$(1).cfg constraints/$(1).sdc,$(LAYOUT_VERSION))
 
 $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/final.inputs

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_corner_views {slow fast}
-read_db $results/route.odb
+read_db $results/eco.odb
 set ::clock_tree_built 1
 read_modes {slow fast}
 source $SET_RC_TCL
