@@ -221,23 +221,30 @@ lef lib: $(foreach level,$(PARTITIONS),views-$(level))
 sdc: $(foreach level,$(PARTITIONS),views-$(level))
 	@ls -l $(foreach level,$(LEVELS),constraints/$(level).sdc) $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/*.sdc)
 
-# sign-off: every level rebuilt to GDS, a whole run of the sign-off command at each level
-# in turn, then the own checks. Each run and check goes on whatever the others give. Only
-# SIGNOFF PASS at every level and a pass of the own checks end with status 0.
+# sign-off: every level rebuilt to GDS, a whole run of the sign-off command at each level,
+# then the own checks. The partitions' runs go side by side, and the top's run, which takes
+# their reports, goes beside the own checks that need no sign-off report. The IR sum comes
+# last. Each run and check goes on whatever the others give. Only SIGNOFF PASS at every
+# level and a pass of the own checks end with status 0. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_CORES := 4
+SIGNOFF_FLAGS ?=
+LAYOUT_CHECKS := $(filter-out ir,$(OWN_CHECKS))
 
 .PHONY: signoff
 
 signoff: all $(foreach level,$(PARTITIONS),views-$(level))
-	@mkdir -p $(SIGNOFF_OUT); failed=; \
-	for level in $(LEVELS); do \
-	  signoff run -j $(SIGNOFF_CORES) signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level \
-	    > $(SIGNOFF_OUT)/$$level.log 2>&1; \
-	  verdict=$$(tail -1 $(SIGNOFF_OUT)/$$level.log); \
-	  printf '%-11s %s\n' $$level "$$verdict"; \
-	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed $$level";; esac; \
-	done; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/*.log; failed=; \
+	run() { signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$$1.toml --out $(SIGNOFF_OUT)/$$1 \
+	  > $(SIGNOFF_OUT)/$$1.log 2>&1; }; \
+	verdict() { line=$$(tail -n 1 $(SIGNOFF_OUT)/$$1.log); printf '%-11s %s\n' $$1 "$$line"; \
+	  case "$$line" in "SIGNOFF PASS"*) ;; *) failed="$$failed $$1";; esac; }; \
+	for level in $(PARTITIONS); do run $$level & done; wait; \
+	for level in $(PARTITIONS); do verdict $$level; done; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(LAYOUT_CHECKS)" > $(SIGNOFF_OUT)/own-checks.log 2>&1 & \
+	checks=$$!; run hpcd_top; verdict hpcd_top; \
+	wait $$checks || failed="$$failed own-checks"; cat $(SIGNOFF_OUT)/own-checks.log; \
+	$(MAKE) --no-print-directory own-ir || failed="$$failed own-ir"; \
 	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; \
 	echo "signed off: $(LEVELS) and the own checks"
 
