@@ -364,6 +364,54 @@ stop, and a pass limit of 4 or more has no effect. Each two-correction result
 and each cycle held for credit costs its decoder one read, so a busy window
 holds fewer passes.
 
+Correction performance at DECODERS = 2
+--------------------------------------
+
+The window model (``model/window.py``) follows the RTL cycle by cycle, from
+the component schedule and the decoder pipelines through the lanes, credits,
+arbiters, history and fold slots to the early stop. For the figures below
+each frame is a random codeword with errors at distinct elements, drawn
+uniformly from the 32,640 bits of the triangle. Every frame is decoded from
+the crossbar's reset state in the reset configuration (early stop enabled, no
+pass limit), with the fold slots serving bank 0 first in window cycle 0. A
+frame is corrected when its output equals the codeword sent, and flagged when
+some syndrome is nonzero at the capture. It is wrong and unflagged when its
+output differs from the codeword while every syndrome is zero, which is a
+miscorrection. The passes are the ``stat_passes`` of slice 0.
+
+======  ======  ===========  =========  ==================  ===========
+errors  frames  corrected %  flagged %  wrong, unflagged %  mean passes
+======  ======  ===========  =========  ==================  ===========
+8       1000    100.0        0.0        0.0                 2.00
+16      1000    100.0        0.0        0.0                 2.00
+32      1000    100.0        0.0        0.0                 2.05
+48      1000    100.0        0.0        0.0                 2.18
+64      1000    99.9         0.1        0.0                 2.55
+======  ======  ===========  =========  ==================  ===========
+
+The table is printed by ``python3 -m model.performance --seed 2161``, which
+took about 100 s with 4 processes. Frame n with e errors draws its codeword
+and its errors from Python's ``random.Random`` seeded with
+2161 x 10^7 + e x 10^4 + n.
+
+No frame was miscorrected. The one flagged frame, frame 216 with 64 errors,
+leaves with one wrong bit after four passes. It is corrected when the fold
+slots serve any other bank first in window cycle 0, so the flagged share
+depends on the phase of that rotation, which is set by the time since the
+crossbar's reset. At these error counts a frame whose errors are all
+corrected in the first pass still counts 2 passes, because the early stop
+reaches the slices about 15 cycles after the last fold has landed and decoder
+0 begins its second pass in window cycle 32.
+
+The correction bench (``make own-correction``) drives the frames of
+``tests/cases/correction.hex`` through ``hpcd_top``, each after a core reset,
+and compares the output words, the flag and slice 0's ``stat_passes`` with
+the model. The file holds the first 10 frames of every error count and the
+flagged frame, 51 frames in all, and the bench agrees on each of them. A case
+file written with ``--case-frames 1000`` holds all 5,000 frames, and the
+bench agreed on every one, so each figure of the table has been confirmed on
+the RTL.
+
 
 Correction protocol
 ===================

@@ -8,7 +8,7 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 SCAN_TIMEOUT ?= 600
 OWN_LEVELS := hpcd_slice hpcd_xbar hpcd_top
-OWN_CHECKS := bus fourstate slvt ir floorplan scan flat
+OWN_CHECKS := bus correction fourstate slvt ir floorplan scan flat
 
 # the top's RTL, the SRAM model and the clock gate model, as the sign-off bench builds them
 bench_sources := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
@@ -30,6 +30,15 @@ own-bus: $(CHECKS_OUT)/bus/obj/bus_bench
 	grep -E '^(PASS|FAIL|ingress|egress|correction)' $(CHECKS_OUT)/bus/run.log; \
 	if [ $$status -ne 0 ] || ! tail -5 $(CHECKS_OUT)/bus/run.log | grep -q '^PASS bus bench'; then \
 	  tail -3 $(CHECKS_OUT)/bus/run.log; echo "FAIL bus bench: exit status $$status"; exit 1; fi
+
+# sample frames of the correction study, each from reset, against the window model
+CORRECTION_CASES ?= tests/cases/correction.hex
+
+.PHONY: own-correction
+
+own-correction:
+	@sh tools/correction.sh hpcd_correction_bench $(CHECKS_OUT)/correction $(CORRECTION_CASES) \
+	  $(bench_sources) tests/correction_bench.sv
 
 # no control output unknown after reset, in a four-state simulation from an all-X start
 own-fourstate:
