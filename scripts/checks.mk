@@ -31,6 +31,14 @@ own-bus: $(CHECKS_OUT)/bus/obj/bus_bench
 	if [ $$status -ne 0 ] || ! tail -5 $(CHECKS_OUT)/bus/run.log | grep -q '^PASS bus bench'; then \
 	  tail -3 $(CHECKS_OUT)/bus/run.log; echo "FAIL bus bench: exit status $$status"; exit 1; fi
 
+# tables of the bus plan, from the routed netlists, layouts and abstracts of every level
+BUS_PLAN_TABLES ?= doc/bus_plan_tables.rst
+
+.PHONY: bus-plan
+
+bus-plan:
+	@python3 scripts/bus_plan.py --build $(BUILD) --tech-lef $(call settings,hpcd_top,TECH_LEF) --out $(BUS_PLAN_TABLES)
+
 # sample frames of the correction study, each from reset, against the window model
 CORRECTION_CASES ?= tests/cases/correction.hex
 
