@@ -66,9 +66,7 @@ The S0 and S3 copies of station 3 stand in the strip below their slices. The
 S1 copy stands in the channel above S0, so the hop from station 2 to it
 crosses S0 on M7. The S2 copy is planned in the channel above S3, but most of
 its registers were placed in the strip. Those bits cross S3 on M7 between
-station 3 and the slice pins instead. Note that the specification's Buses
-section plans station 2 as one copy per column, while the RTL and the layout
-have a single copy. The timing of these hops is covered by flat timing and is
+station 3 and the slice pins instead. The timing of these hops is covered by flat timing and is
 not repeated here.
 
 Inside each partition the ``ing_`` pins enter the input registers through a

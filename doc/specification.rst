@@ -1096,10 +1096,9 @@ to the far end of S2's pin edge, would still fit in one cycle unrepeated
      - cycles (limit)
    * - ingress broadcast
      - 288 to each slice (256 data, 32 control), 2 to the crossbar
-     - ``in_reg`` along the south edge under the pins, station 1 in the
-       western strip, station 2 one copy per column (below S0 and below S3),
-       station 3 one copy per partition, for S1 and S2 in the channel above
-       S0 and S3 after an M7 flyover across them
+     - ``in_reg`` along the south edge under the pins, stations 1 and 2 in
+       the western strip, station 3 one copy per partition, for S1 and S2 in
+       the channel above S0 and S3 after an M7 flyover across them
      - ``in_reg`` k, stations k+1 to k+3, ``ing_`` register k+4
      - 4 (5)
    * - egress returns
@@ -1126,9 +1125,9 @@ to the far end of S2's pin edge, would still fit in one cycle unrepeated
 
 Ingress needs at least ``in_reg`` (the 0.376 ns input delay leaves 0.537 ns,
 so it sits at the pins), the top's boundary register and the slice's input
-register. The two stations between them split the broadcast by column and
-then by partition, so each hop carries a fan-out of two over at most about
-200 um. The fifth cycle that the specification allows stays in reserve. All
+register. The two stations between them carry the broadcast along the strip,
+and station 3 splits it by partition, so the last hop carries a fan-out of
+five over at most about 200 um. The fifth cycle that the specification allows stays in reserve. All
 partitions get the same four cycles, so the frame events reach the four
 slices and the crossbar together.
 

@@ -13,6 +13,11 @@ module hpcd_bus_bench;
   localparam int EGRESS_LIMIT = 6;
   localparam int CORRECTION_LIMIT = 8;
 
+  // planned counts, so that an added or removed station fails too
+  localparam int INGRESS_PLANNED = 4;
+  localparam int EGRESS_PLANNED = 5;
+  localparam int CORRECTION_PLANNED = 7;
+
   localparam int TAGGED_WORDS = 240;
   localparam logic [15:0] MARK = 16'hc35a;
   localparam int LANDING_WAIT = 40;
@@ -341,12 +346,12 @@ module hpcd_bus_bench;
   int worst_correction;
   int failures;
 
-  function automatic void judge(string bus, int worst, int limit, int faults);
-    if (faults == 0 && worst >= 0 && worst <= limit)
-      $display("PASS %s: %0d cycles (limit %0d)", bus, worst, limit);
+  function automatic void judge(string bus, int worst, int planned, int limit, int faults);
+    if (faults == 0 && worst == planned && worst <= limit)
+      $display("PASS %s: %0d cycles (planned %0d, limit %0d)", bus, worst, planned, limit);
     else begin
       failures++;
-      $display("FAIL %s: %0d cycles (limit %0d), %0d faults", bus, worst, limit, faults);
+      $display("FAIL %s: %0d cycles (planned %0d, limit %0d), %0d faults", bus, worst, planned, limit, faults);
     end
   endfunction
 
@@ -394,7 +399,7 @@ module hpcd_bus_bench;
       swap_faults++;
       $display("ingress: no swap reached the partitions");
     end
-    judge("ingress stations", worst_ingress, INGRESS_LIMIT, ingress_faults + swap_faults);
+    judge("ingress stations", worst_ingress, INGRESS_PLANNED, INGRESS_LIMIT, ingress_faults + swap_faults);
   endtask
 
   // The framer samples the out register one edge after it is loaded, so that edge is counted.
@@ -432,7 +437,7 @@ module hpcd_bus_bench;
                s, high - 1, low, high, latency);
       worst_egress = high > worst_egress ? high : worst_egress;
     end
-    judge("egress stations", worst_egress, EGRESS_LIMIT, egress_faults);
+    judge("egress stations", worst_egress, EGRESS_PLANNED, EGRESS_LIMIT, egress_faults);
   endtask
 
   task automatic report_corrections();
@@ -461,7 +466,7 @@ module hpcd_bus_bench;
                entry.fold_y - entry.issued, entry.flipped - entry.issued, count);
       worst_correction = count > worst_correction ? count : worst_correction;
     end
-    judge("correction path", worst_correction, CORRECTION_LIMIT, correction_faults);
+    judge("correction path", worst_correction, CORRECTION_PLANNED, CORRECTION_LIMIT, correction_faults);
   endtask
 
   // watchdog
