@@ -71,6 +71,12 @@ foreach net [$block getNets] {
   }
 }
 set dbu [$block getDefUnits]
+
+# The two clock pins of an SRAM load about 50 fF, six times a leaf's registers, so its buffer
+# is a trunk cell. A copy of the leaf's own cell gave the pins a 120 ps edge at the slow corner
+# and clocked the SRAM 40 to 60 ps after its registers, which hold repair then paid for with
+# buffers on its write pins.
+set sram_clock_buffer BUFx12f_ASAP7_75t_R
 dict for {name pins} $macro_clocks {
   lassign [lindex $pins 0] iterm root
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -97,7 +103,7 @@ dict for {name pins} $macro_clocks {
     $iterm connect $branch
     lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   }
-  insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins $loads \
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins $loads \
     -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
     -buffer_name sram_clock_buffer -net_name sram_clock
   puts "$name clocked beside [$best getName] from [$branch getName]"
