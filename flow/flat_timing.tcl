@@ -373,10 +373,20 @@ foreach key [lsort [dict keys $pairs]] {
 }
 say "  largest between top and partition registers: [ps [lindex $top_worst 0]] ps ([lindex $top_worst 1])"
 
-# worst paths, for the record
+# three worst paths of each check, each to an endpoint of its own, for the record
 set paths_file [file rootname $report_file]_paths.rpt
-report_checks -path_delay max -format full_clock_expanded -digits 1 > $paths_file
-report_checks -path_delay min -format full_clock_expanded -digits 1 >> $paths_file
+set worst_options {-sort_by_slack -group_path_count 3 -endpoint_path_count 1 -unique_paths_to_endpoint}
+say ""
+say "worst paths"
+say [format "  %-5s %9s  %s" check slack "startpoint, endpoint"]
+foreach {check path_delay} {setup max hold min} {
+  foreach end [lrange [find_timing_paths -path_delay $path_delay {*}$worst_options] 0 2] {
+    say [format "  %-5s %9s  %s" $check [ps [get_property $end slack]] [get_full_name [get_property $end startpoint]]]
+    say [format "  %-5s %9s  %s" "" "" [get_full_name [get_property $end endpoint]]]
+  }
+}
+report_checks -path_delay max {*}$worst_options -format full_clock_expanded -digits 1 > $paths_file
+report_checks -path_delay min {*}$worst_options -format full_clock_expanded -digits 1 >> $paths_file
 
 # judgement
 foreach {check slack} [list setup $worst_setup hold $worst_hold] {

@@ -98,6 +98,14 @@ own-scan:
 	if [ -n "$$failed" ]; then echo "FAIL scan shift:$$failed"; exit 1; fi; \
 	echo "PASS scan shift: $(OWN_LEVELS)"
 
+# worst paths of a routed level in both modes, setup at the slow corner and hold at the fast one
+.PHONY: $(addprefix paths-,$(OWN_LEVELS))
+
+$(addprefix paths-,$(OWN_LEVELS)): paths-%:
+	$(call run_layout,$*,report_paths,PATHS_CORNER=slow,paths_slow)
+	$(call run_layout,$*,report_paths,PATHS_CORNER=fast,paths_fast)
+	@cat $(BUILD)/$*/paths_slow.txt $(BUILD)/$*/paths_fast.txt
+
 # Flat timing across the partitions, each mode at each corner in a session of its own, the
 # four side by side. A session that leaves no PASS or FAIL line fails.
 own-flat:
