@@ -137,3 +137,20 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL own checks:$$failed"; exit 1; fi; \
 	echo "PASS own checks"
+
+# static IR drop maps of a level from its whole sign-off run, with the largest drop and
+# what each layer carries; the pictures go to doc/
+IR_MAP_LEVEL ?= hpcd_top
+IR_SUPPLY ?= 0.7
+
+.PHONY: ir-map
+
+ir-map:
+	@mkdir -p $(CHECKS_OUT); for net in VDD VSS; do \
+	  klayout -zz -rd net=$$net -rd voltage=$(SIGNOFF_OUT)/$(IR_MAP_LEVEL)/ir/$$net.voltage.csv \
+	    -rd current=$(SIGNOFF_OUT)/$(IR_MAP_LEVEL)/ir/$$net.current.csv -rd def_file=$(BUILD)/$(IR_MAP_LEVEL)/final.def \
+	    -rd lef_files="$(wildcard $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/$(partition).lef))" \
+	    -rd supply=$(IR_SUPPLY) -rd zoom=3 -rd output=doc/ir_$(IR_MAP_LEVEL)_$$net.png -r scripts/ir_map.py \
+	    > $(CHECKS_OUT)/ir_map_$$net.txt 2>&1; status=$$?; cat $(CHECKS_OUT)/ir_map_$$net.txt; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS ir map' $(CHECKS_OUT)/ir_map_$$net.txt; then exit 1; fi; \
+	done
