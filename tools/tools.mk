@@ -66,10 +66,11 @@ tail -3 $(BUILD)/$(1)/logs/equiv.log
 endef
 
 # Flat timing of the top with every partition's routed netlist and parasitics, in mode $(1)
-# at corner $(2), reported in folder $(3). FLAT_BUDGET_NS replaces the partitions' port budget.
+# at corner $(2), reported in folder $(3). FLAT_BUDGET_NS replaces the partitions' port budget,
+# and FLAT_VIEWS names a hand-off folder to read in place of the build.
 define run_flat_timing
 mkdir -p $(3) && DESIGN_NAME=hpcd_top RESULTS_DIR=$(BUILD)/hpcd_top FLOW_SETTINGS=flow/hpcd_top.cfg \
 SDC_FILE=constraints/hpcd_top.sdc SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$(3)/$(1)_$(2).txt \
-FLAT_BUDGET_NS=$(FLAT_BUDGET_NS) laypnr -threads $(FLAT_THREADS) -no_splash -exit flow/flat_timing.tcl \
+FLAT_BUDGET_NS=$(FLAT_BUDGET_NS) FLAT_VIEWS=$(FLAT_VIEWS) laypnr -threads $(FLAT_THREADS) -no_splash -exit flow/flat_timing.tcl \
 > $(3)/$(1)_$(2).log 2>&1
 endef
