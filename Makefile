@@ -221,6 +221,21 @@ lef lib: $(foreach level,$(PARTITIONS),views-$(level))
 sdc: $(foreach level,$(PARTITIONS),views-$(level))
 	@ls -l $(foreach level,$(LEVELS),constraints/$(level).sdc) $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/*.sdc)
 
+# hand-off folder for chip integration, with a manifest
+# handoff-copy builds nothing and fails on a missing file, so that it can take a finished
+# build without the risk of starting a layout.
+HANDOFF_OUT ?= $(BUILD)/handoff
+copy_handoff = python3 scripts/handoff.py --build $(BUILD) --out $(HANDOFF_OUT) --top hpcd_top \
+  $(foreach partition,$(PARTITIONS),--partition $(partition)) --corners $(CORNERS) --bus-plan doc/bus_plan_tables.rst
+
+.PHONY: handoff handoff-copy
+
+handoff: all $(foreach partition,$(PARTITIONS),views-$(partition))
+	@$(copy_handoff)
+
+handoff-copy:
+	@$(copy_handoff)
+
 # sign-off: every level rebuilt to GDS, a whole run of the sign-off command at each level,
 # then the own checks. The partitions' runs go side by side, and the top's run, which takes
 # their reports, goes beside the own checks that need no sign-off report. The IR sum comes

@@ -17,6 +17,17 @@ proc ps {value} {
   format %+.1f $value
 }
 
+# netlist, parasitics and constraints of each level, from the build or from a hand-off folder
+set views [expr {[info exists ::env(FLAT_VIEWS)] ? $::env(FLAT_VIEWS) : ""}]
+foreach level [concat $partitions $design] {
+  if {$views eq ""} {
+    set sdc [file join [file dirname $::env(SDC_FILE)] $level.sdc]
+    dict set inputs $level [list $build/$level/final.v $build/$level/final.spef $sdc]
+  } else {
+    dict set inputs $level [list $views/$level/$level.v $views/$level/$level.spef $views/$level/${level}_$mode.sdc]
+  }
+}
+
 # every level's routed netlist, linked flat
 # No LEF is read, so the design links from Liberty alone and keeps each partition as an
 # instance of the hierarchy, which read_spef -path needs.
@@ -27,28 +38,27 @@ say "flat timing of $design, $mode mode, $corner corner"
 say ""
 say "inputs"
 foreach level [concat $partitions $design] {
-  foreach kind {v spef} {
-    set file $build/$level/final.$kind
+  foreach file [dict get $inputs $level] {
     if {![file exists $file]} {
       error "$file is missing"
     }
     say [format "  %-40s %s" $file [clock format [file mtime $file] -format "%Y-%m-%d %H:%M" -gmt 1]]
   }
-  read_verilog $build/$level/final.v
+  read_verilog [lindex [dict get $inputs $level] 0]
 }
 if {![link_design -no_black_boxes $design]} {
   error "$design does not link: a cell has no Liberty view"
 }
 
 # parasitics of the top and of each partition instance
-read_spef $results/final.spef
+read_spef [lindex [dict get $inputs $design] 1]
 foreach instance $instances {
   set module [get_property [get_cells $instance] ref_name]
   if {$module ni $partitions} {
     error "$instance is a $module, not one of the partitions $partitions"
   }
   dict set module_of $instance $module
-  read_spef -path $instance $build/$module/final.spef
+  read_spef -path $instance [lindex [dict get $inputs $module] 1]
 }
 
 # Drivers without parasitics are allowed only on nets that reach nothing, such as an
@@ -77,7 +87,7 @@ say "parasitics on every driver with a load; $bare drivers without a load have n
 
 # constraints of the top, behind the tree
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
+read_constraints [lindex [dict get $inputs $design] 2]
 # The slice's constraints take twice the derate on the SRAM, which has a typical view only,
 # and the top's constraints don't name it, so it is set again here.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$SRAM_CELL]
@@ -129,11 +139,11 @@ if {abs([tcl::mathfunc::min {*}[dict values $setup]] - $worst_setup) > 0.01
   error "the worst endpoint is not among the register data pins and output ports"
 }
 
-# the level's own routed figures at this corner and mode
+# the level's own routed figures at this corner and mode, which a hand-off folder does not hold
 proc own_figures {level} {
   set figures {}
   set file $::build/$level/final.figures
-  if {[file exists $file]} {
+  if {$::views eq "" && [file exists $file]} {
     set channel [open $file]
     foreach line [split [read $channel] \n] {
       if {[regexp {^(\w+): (.*)$} $line -> key value]} {
@@ -221,54 +231,214 @@ foreach name $owners {
 }
 say "  a partition's pin is taken at the cells inside that its clock net reaches first"
 
-# Port budgets as the partitions' constraints set them, counted from the mean clock arrival L
+# Port budgets as each partition's constraints set them, counted from the mean clock arrival L
 # at the partition's registers (midway between early and late, like sign-off's at_mean_arrival).
-# With budget B, period T and the uncertainties U of the partitions' constraints:
+# With the late and early delays B and b of a port group, period T and the uncertainties U of
+# the partition's constraints:
 #   input, late      arrival at the pin <= L + B
-#   input, early     arrival at the pin >= L
+#   input, early     arrival at the pin >= L + b
 #   output, late     arrival at the pin <= T + L - B - U_setup
-#   output, early    arrival at the pin >= L + U_hold
-# An input is taken at the cells that it reaches first inside the partition, and an output
-# at the cell that drives it, so both include the top's wire and neither the pin's own stub.
-set period [get_property [get_clocks clk] period]
-set setup_uncertainty 28
-set hold_uncertainty 8
-set budget [expr {$mode eq "shift" ? 2500 : 600}]
-if {[info exists ::env(FLAT_BUDGET_NS)] && $::env(FLAT_BUDGET_NS) ne ""} {
-  set budget [expr {1000 * $::env(FLAT_BUDGET_NS)}]
+#   output, early    arrival at the pin >= L + U_hold - b
+# The partition keeps T - B - U_setup between its pin and its port register. An input is
+# taken at the cells that it reaches first inside the partition, and an output at the cell
+# that drives it, so both include the top's wire and neither the pin's own stub.
+
+# The constraints are evaluated in an interpreter of their own, in which the timing commands
+# only record their ports and figures. Files that they source are skipped, so at_mean_arrival
+# stands for its clock alone.
+proc read_budgets {file} {
+  set reader [interp create]
+  interp eval $reader [list set ::SIGNOFF_MODE $::mode]
+  interp eval $reader {
+    foreach name {periods clock_ports uncertainties delays excepted held} {
+      set ::$name {}
+    }
+    proc unknown {args} {}
+    proc source {args} {}
+    proc get_ports {patterns} {return $patterns}
+    proc get_clocks {names} {return $names}
+    proc at_mean_arrival {clock} {list -clock $clock}
+
+    # options with their values, the other words under rest
+    proc parse {words} {
+      set parsed {rest {}}
+      for {set index 0} {$index < [llength $words]} {incr index} {
+        set word [lindex $words $index]
+        if {$word in {-name -period -waveform -clock -reference_pin -from -to -through}} {
+          dict set parsed $word [lindex $words [incr index]]
+        } elseif {[string match -* $word] && ![string is double -strict $word]} {
+          dict set parsed $word 1
+        } else {
+          dict lappend parsed rest $word
+        }
+      }
+      return $parsed
+    }
+
+    proc create_clock {args} {
+      set parsed [parse $args]
+      set ports [lindex [dict get $parsed rest] 0]
+      set name [expr {[dict exists $parsed -name] ? [dict get $parsed -name] : [lindex $ports 0]}]
+      dict set ::periods $name [dict get $parsed -period]
+      lappend ::clock_ports {*}$ports
+    }
+
+    proc set_clock_uncertainty {args} {
+      set parsed [parse $args]
+      lassign [dict get $parsed rest] value clocks
+      set both [expr {![dict exists $parsed -setup] && ![dict exists $parsed -hold]}]
+      foreach check {setup hold} {
+        if {$both || [dict exists $parsed -$check]} {
+          foreach clock $clocks {
+            dict set ::uncertainties $clock $check $value
+          }
+        }
+      }
+    }
+
+    proc port_delay {direction words} {
+      set parsed [parse $words]
+      lassign [dict get $parsed rest] value ports
+      set key [list $direction $ports]
+      dict set ::delays $key clock [expr {[dict exists $parsed -clock] ? [dict get $parsed -clock] : ""}]
+      set both [expr {![dict exists $parsed -max] && ![dict exists $parsed -min]}]
+      foreach bound {max min} {
+        if {$both || [dict exists $parsed -$bound]} {
+          dict set ::delays $key $bound $value
+        }
+      }
+    }
+    proc set_input_delay {args} {port_delay input $args}
+    proc set_output_delay {args} {port_delay output $args}
+
+    proc exception {words} {
+      set parsed [parse $words]
+      if {[dict exists $parsed -from]} {
+        lappend ::excepted {*}[dict get $parsed -from]
+      }
+    }
+    proc set_max_delay {args} {exception $args}
+    proc set_min_delay {args} {exception $args}
+    proc set_false_path {args} {exception $args}
+    proc set_multicycle_path {args} {exception $args}
+
+    proc set_case_analysis {value ports} {
+      lappend ::held {*}$ports
+    }
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {[catch {interp eval $reader $text} message]} {
+    error "$file: $message"
+  }
+  set budgets [interp eval $reader {
+    dict create periods $::periods clock_ports $::clock_ports uncertainties $::uncertainties \
+      delays $::delays excepted $::excepted held $::held
+  }]
+  interp delete $reader
+  return $budgets
 }
-# the ports that the specification leaves unregistered
-set skipped {clk ring_clk scan_en scan_in* scan_out* slice_id*}
+
+proc matches {patterns name} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the scan ports, which the specification leaves unregistered
+set unregistered {scan_in* scan_out*}
 
 set failures {}
 set worst_margin Inf
+set budgets_of {}
 say ""
-say "port budgets (ps): [format %.0f $budget] in and out of a [format %.0f $period] period, margins at the worst port"
-say [format "  %-10s %-4s %5s %8s %-24s %8s %-24s" instance dir ports late port early port]
+say "port budgets (ps) of each partition's constraints; inside is the period less the budget and the setup uncertainty"
+say [format "  %-10s %-3s %-8s %5s %7s %7s %8s %-22s %8s %-22s %s" \
+  instance dir clock ports budget inside late port early port group]
 foreach name $instances {
-  set middles [dict get $arrivals clk,$name,flops]
-  set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+  set module [dict get $module_of $name]
+  if {![dict exists $budgets_of $module]} {
+    dict set budgets_of $module [read_budgets [lindex [dict get $inputs $module] 2]]
+  }
+  set budgets [dict get $budgets_of $module]
+  set groups [dict get $budgets delays]
+  set skipped [concat [dict get $budgets clock_ports] [dict get $budgets held] [dict get $budgets excepted] $unregistered]
+
+  # A pin belongs to the last group of its direction that names it, since a later delay on a
+  # port replaces an earlier one.
+  set members {}
+  set unbudgeted {}
+  foreach pin [get_pins $name/*] {
+    set port [get_property $pin name]
+    set direction [get_property $pin direction]
+    if {[matches $skipped $port]} {
+      continue
+    }
+    set found {}
+    foreach key [dict keys $groups] {
+      lassign $key group_direction patterns
+      if {$group_direction eq $direction && [matches $patterns $port]} {
+        set found $key
+      }
+    }
+    if {$found eq ""} {
+      lappend unbudgeted $port
+    } else {
+      dict lappend members $found $pin
+    }
+  }
+  if {[llength $unbudgeted]} {
+    lappend failures "$name has [llength $unbudgeted] ports without a budget ([lrange $unbudgeted 0 4])"
+  }
+
   set crossing($name,input) {}
   set crossing($name,output) {}
-  foreach direction {input output} {
+  set means {}
+  foreach key [dict keys $groups] {
+    if {![dict exists $members $key]} {
+      continue
+    }
+    lassign $key direction patterns
+    set group [dict get $groups $key]
+    set clock_name [dict get $group clock]
+    if {![dict exists $group max] || ![dict exists $group min]} {
+      lappend failures "$name $direction group $patterns has no late or no early delay"
+      continue
+    }
+    if {![dict exists $budgets periods $clock_name] || ![dict exists $arrivals $clock_name,$name,flops]} {
+      lappend failures "$name $direction group $patterns counts from clock '$clock_name', which does not clock $name"
+      continue
+    }
+    set period [dict get $budgets periods $clock_name]
+    set top_period [get_property [get_clocks $clock_name] period]
+    if {abs($period - $top_period) > 0.5} {
+      lappend failures "$module takes $clock_name at a period of $period ps, the top at $top_period ps"
+    }
+    foreach check {setup hold} {
+      set ${check}_uncertainty 0
+      if {[dict exists $budgets uncertainties $clock_name $check]} {
+        set ${check}_uncertainty [dict get $budgets uncertainties $clock_name $check]
+      }
+    }
+    set budget [dict get $group max]
+    if {[info exists ::env(FLAT_BUDGET_NS)] && $::env(FLAT_BUDGET_NS) ne ""} {
+      set budget [expr {1000 * $::env(FLAT_BUDGET_NS)}]
+    }
+    set early_budget [dict get $group min]
+    set middles [dict get $arrivals $clock_name,$name,flops]
+    set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+    dict set means $clock_name $mean
+
     set late_worst {Inf -}
     set early_worst {Inf -}
     set untimed {}
     set count 0
-    foreach pin [get_pins $name/*] {
+    foreach pin [dict get $members $key] {
       set port [get_property $pin name]
-      if {[get_property $pin direction] ne $direction} {
-        continue
-      }
-      set skip 0
-      foreach pattern $skipped {
-        if {[string match $pattern $port]} {
-          set skip 1
-        }
-      }
-      if {$skip} {
-        continue
-      }
       set late -Inf
       set early Inf
       foreach leaf [get_pins -quiet -of_objects [get_nets $name/$port]] {
@@ -294,10 +464,10 @@ foreach name $instances {
       lappend crossing($name,$direction) $pin
       if {$direction eq "input"} {
         set late_margin [expr {$mean + $budget - $late}]
-        set early_margin [expr {$early - $mean}]
+        set early_margin [expr {$early - $mean - $early_budget}]
       } else {
         set late_margin [expr {$period + $mean - $budget - $setup_uncertainty - $late}]
-        set early_margin [expr {$early - $mean - $hold_uncertainty}]
+        set early_margin [expr {$early - $mean - $hold_uncertainty + $early_budget}]
       }
       if {$late_margin < [lindex $late_worst 0]} {
         set late_worst [list $late_margin $port]
@@ -306,23 +476,35 @@ foreach name $instances {
         set early_worst [list $early_margin $port]
       }
     }
-    if {!$count} {
-      error "$name has no timed $direction port"
-    }
-    say [format "  %-10s %-4s %5d %8s %-24s %8s %-24s" $name [expr {$direction eq "input" ? "in" : "out"}] $count \
-      [ps [lindex $late_worst 0]] [lindex $late_worst 1] [ps [lindex $early_worst 0]] [lindex $early_worst 1]]
+    set inside [expr {$period - $budget - $setup_uncertainty}]
+    say [format "  %-10s %-3s %-8s %5d %7.1f %7.1f %8s %-22s %8s %-22s %s" \
+      $name [expr {$direction eq "input" ? "in" : "out"}] $clock_name $count $budget $inside \
+      [ps [lindex $late_worst 0]] [lindex $late_worst 1] [ps [lindex $early_worst 0]] [lindex $early_worst 1] $patterns]
     foreach worst [list $late_worst $early_worst] {
-      set worst_margin [expr {min($worst_margin, [lindex $worst 0])}]
-      if {[lindex $worst 0] < 0} {
-        lappend failures "$name $direction budget [ps [lindex $worst 0]] ps at [lindex $worst 1]"
+      if {$count} {
+        set worst_margin [expr {min($worst_margin, [lindex $worst 0])}]
+      }
+      if {$count && [lindex $worst 0] < 0} {
+        lappend failures "$name $direction group $patterns budget [ps [lindex $worst 0]] ps at [lindex $worst 1]"
       }
     }
     if {[llength $untimed]} {
       say "    untimed: [llength $untimed] ([lrange $untimed 0 4])"
-      lappend failures "$name has [llength $untimed] untimed $direction ports"
+      lappend failures "$name has [llength $untimed] untimed $direction ports in group $patterns"
     }
   }
-  say [format "    mean clock arrival %.1f" $mean]
+  foreach direction {input output} {
+    if {![llength $crossing($name,$direction)]} {
+      error "$name has no timed $direction port"
+    }
+  }
+  dict for {clock_name mean} $means {
+    say [format "    mean %s arrival %.1f" $clock_name $mean]
+  }
+}
+dict for {module budgets} $budgets_of {
+  set skipped [lsort -unique [concat [dict get $budgets clock_ports] [dict get $budgets held] [dict get $budgets excepted]]]
+  say "  $module holds no budget on its clock, case analysis and exception ports ($skipped), nor on $unregistered"
 }
 
 # skew on the paths that cross a partition pin: capture less launch arrival, each midway

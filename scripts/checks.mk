@@ -126,6 +126,14 @@ own-flat:
 	if [ -n "$$failed" ]; then echo "FAIL flat timing: see $(FLAT_OUT)"; exit 1; fi; \
 	echo "PASS flat timing: $(FLAT_MODES) at $(FLAT_CORNERS), reports in $(FLAT_OUT)"
 
+# the same sessions on the netlists, parasitics and constraints of a hand-off folder alone
+HANDOFF_FLAT_OUT ?= $(BUILD)/handoff-flat
+
+.PHONY: handoff-flat
+
+handoff-flat:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-flat FLAT_VIEWS=$(HANDOFF_OUT) FLAT_OUT=$(HANDOFF_FLAT_OUT)
+
 # Every check runs, whatever the others give, and its last PASS or FAIL line is listed.
 own-checks:
 	@mkdir -p $(CHECKS_OUT); failed=; \

@@ -1,0 +1,653 @@
+================================
+Stralsund-HPCD integration notes
+================================
+
+Stralsund-HPCD is handed to chip integration as the routed hard macro
+``hpcd_top``, the half-product-code decoder of one lane, built in ASAP7 for a
+core clock ``clk`` of 1.0625 GHz (0.941 ns). Its GDS contains the four slices
+(``hpcd_slice``) and the fold crossbar (``hpcd_xbar``), which are hardened
+partitions with layouts of their own. Their abstracts, timing views and port
+budgets are handed over with the top, so that timing can be repeated flat
+across both levels. The function, the ports and the registers are specified
+in the Stralsund-HPCD specification and the Stralsund-HPCD interface.
+
+The design is not signed off. What each level's sign-off runs have passed is
+stated in the Status section of the project's README.
+
+
+Outline and placement
+=====================
+
+The outline is 350.46 x 175.23 um, a 2:1 rectangle that is placed with its
+long edge to the south (R0). The line-side DSP abuts the south edge, and the
+host-side framer faces it across a channel. Signals route on M1 to M7 and the
+power mesh takes M8 and M9, all over the whole outline, so chip wiring cannot
+cross the macro. The bumps that feed the mesh are described under Power.
+
+A strip 22.1 um high along the south edge holds the top's own logic, with
+the ring node at its west end. The partitions stand above it in two columns
+of slices, one on each side of the crossbar, with 12 um channels between
+them (Stralsund-HPCD specification, section Floorplan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - partition
+     - size (um)
+     - lower left corner (um)
+     - orientation
+   * - ``u_slice0``
+     - ``hpcd_slice``
+     - 141.6 x 69.4
+     - 6.048, 22.128
+     - R0
+   * - ``u_slice1``
+     - ``hpcd_slice``
+     - 141.6 x 69.4
+     - 6.048, 103.488
+     - R0
+   * - ``u_xbar``
+     - ``hpcd_xbar``
+     - 31.1 x 149.9
+     - 159.648, 22.560
+     - R0
+   * - ``u_slice2``
+     - ``hpcd_slice``
+     - 141.6 x 69.4
+     - 202.638, 103.488
+     - MY
+   * - ``u_slice3``
+     - ``hpcd_slice``
+     - 141.6 x 69.4
+     - 202.638, 22.128
+     - MY
+
+
+Pins
+====
+
+Every signal pin is on the south or the west edge. The north and east edges
+have none. The supply pins are the M9 straps of the mesh.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 8 28
+
+   * - edge
+     - ports
+     - layer
+     - centres along the edge (um)
+   * - south, western half
+     - ``in_valid``, ``in_sof``, ``in_data[0]`` to ``in_data[255]``, bits
+       ascending west to east
+     - M5
+     - 1.404 to 174.876
+   * - south, eastern half
+     - ``out_valid``, ``out_sof``, ``out_uncorrectable``, ``out_data[0]`` to
+       ``out_data[255]`` in the framer's order
+     - M5
+     - 175.548 to 349.068
+   * - west, southern end
+     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``test_mode``,
+       ``scan_en``, ``scan_in[24:0]``, ``scan_out[24:0]``, ``ring_in_*``,
+       ``ring_out_*``
+     - M4
+     - 0.780 to 15.756
+
+The pin-order file ``flow/hpcd_top.pins`` holds one line for each south pin
+with its port, edge, layer and centre along the edge in um. The floorplan
+places every south pin there, and the floorplan check holds the routed top to
+the file. The neighbours' pins must follow the same order. No pin
+specification of the framer was available, so ``out_data`` is taken as
+ascending west to east. The west pins are placed by the floorplan within their
+span, and their places are those of the GDS.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 18 14 32
+
+   * - clock
+     - pin (west edge)
+     - functional period
+     - shift period
+     - clocks
+   * - ``clk``
+     - y = 9.324 um
+     - 0.941 ns
+     - 10 ns
+     - the top's registers and all five partitions
+   * - ``ring_clk``
+     - y = 9.228 um
+     - 4.0 ns
+     - 10 ns
+     - the ring node alone
+
+The two clocks are asynchronous. ``ring_clk`` may run slower, up to 30 ns,
+when every core reset holds ``rst_n`` low for at least one ring period
+(Stralsund-HPCD interface, section Top level). ``clk`` runs east
+along the south strip to the die centre, where it branches to the partitions'
+clock pins and the top's register groups. Each partition builds its own tree
+from its pin, and the top's branches are matched to the partitions' insertion
+delays (Stralsund-HPCD specification, section Clock trees).
+
+The insertion delays below were measured by flat timing with extracted
+parasitics across both levels in run r09. Each arrival is midway between
+early and late and counts from the top's clock pin, without source latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock arrival
+     - SS (ps)
+     - FF (ps)
+   * - ``clk`` at the top's registers
+     - 467.7 to 490.7
+     - 252.9 to 275.0
+   * - ``clk`` at the partitions' clock pins
+     - 227.4 to 274.1
+     - 132.1 to 154.9
+   * - ``clk`` at the slices' registers
+     - 445.5 to 462.5
+     - 245.7 to 263.1
+   * - ``clk`` at the crossbar's registers
+     - 482.6 to 496.4
+     - 264.2 to 272.5
+   * - ``clk`` at the SRAMs' clock pins
+     - 492.8 to 516.4
+     - 270.3 to 284.9
+   * - ``ring_clk`` at the ring node's registers
+     - 119.7 to 121.7
+     - 61.7 to 64.5
+
+On the paths that cross a partition pin, the capture arrival less the launch
+arrival lay between −37.2 and +42.6 ps at SS and between −20.6 and +22.1 ps
+at FF. Between the top's registers and a partition's it was at most 32.9 ps
+at SS and 20.1 ps at FF.
+
+The budgets of ``in_*`` and ``out_*`` count from the mean clock arrival at
+the top's registers. They assume that the DSP's launching registers and the
+framer's capturing registers are clocked at that arrival, which lay 468 to
+491 ps after the macro's ``clk`` pin at SS in run r09.
+
+
+Resets
+======
+
+``rst_n`` resets the core (the top's ``clk`` logic and all five partitions)
+and ``ring_rst_n`` resets the ring node. Both are active low, asserted
+asynchronously and released synchronously, each through two flops with
+asynchronous clear and a two-flop synchronizer in its own clock domain. In
+``test_mode`` both ports drive the resets directly, around the
+synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - logic in reset from
+     - inputs first sampled at
+   * - ``rst_n``
+     - the fourth ``clk`` edge after the fall
+     - ``in_*`` at the sixth ``clk`` edge after the rise, or the seventh
+       when the first synchronizer stage resolves late
+   * - ``ring_rst_n``
+     - the third ``ring_clk`` edge after the fall
+     - ``ring_in_*`` at the fifth ``ring_clk`` edge after the rise
+
+The five partitions enter and leave reset together, one cycle after the top's
+units. No port accepts a transfer while the logic behind it is in reset. A
+reset of one domain clears only that domain and drops its traffic in flight
+(Stralsund-HPCD specification, section Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reset alone
+     - effect
+   * - ``rst_n``
+     - Words and corrections in flight are lost and do not leave. ``out_*``
+       are 0 until the first word sampled after the reset leaves. Counters
+       restart from 0. The core uses the reset values of CONTROL and
+       PASS_LIMIT until the ring node resends the ring's values, which it
+       does after ``core_ready`` rises at the 20th ``clk`` edge after
+       ``rst_n`` rises. The ring keeps its registers and goes on forwarding
+       bytes.
+   * - ``ring_rst_n``
+     - CONTROL and PASS_LIMIT return to 0x03 and 0x00 and are sent to the
+       core, which uses them from its next slot start. The counter copies
+       read 0 until the next copy from the core. Bytes in the ring node's
+       two registers are lost. Frames are not disturbed.
+
+
+Scan
+====
+
+The design has full scan with SDFH flops and no lockup latches, and no chain
+mixes clocks. Clock gates take ``scan_en`` as their test enable. In shift mode
+``scan_en`` and ``test_mode`` are held at 1 and both clocks run at 100 MHz.
+The longest chain has 988 flops, so a full load takes 9.88 us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in``, ``scan_out`` bits
+     - chains
+     - clock
+     - flops a chain
+     - ``scan_out`` inverted
+   * - 4s+c (0 to 15)
+     - slice s, chain c
+     - ``clk``
+     - 937
+     - yes
+   * - 16 to 19
+     - crossbar, chains 0 to 3
+     - ``clk``
+     - 859
+     - yes
+   * - 20 to 22
+     - top
+     - ``clk``
+     - 987, 988, 987
+     - yes
+   * - 23
+     - top
+     - ``clk``
+     - 987
+     - no
+   * - 24
+     - top, ring node
+     - ``ring_clk``
+     - 139
+     - no
+
+The lengths and inversions were traced by ``scripts/scan_chains.py`` in the
+routed netlists of the hand-off. The shift simulation through every chain
+(``make own-scan``) passed on the layouts of run r08 and has not been repeated
+on these.
+
+
+Power
+=====
+
+The macro has one supply, VDD and VSS. Its grid is fed from above, at the
+chip's micro-bumps, through the M9 straps of a mesh of M8 and M9. M7 straps
+run north over the whole die and take each partition's current from its M6
+straps through via arrays at every crossing. Straps of each rail alternate,
+so a strap of every rail repeats at the pitch below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - where
+   * - M8, M9
+     - 1.6
+     - 5.4
+     - the whole top, M9 being the supply pins
+   * - M7
+     - 0.544
+     - 5.4
+     - the whole top
+   * - M5, M6
+     - 0.12, 0.288
+     - 5.4
+     - the south strip and the channels
+   * - M6
+     - 0.288
+     - 5.4
+     - each partition, as its supply pins
+   * - M5
+     - 0.12
+     - 2.7 in a slice, 5.4 in the crossbar
+     - each partition
+   * - M5
+     - 0.12
+     - 1.08
+     - over each SRAM, from its M4 rails
+   * - M1, M2
+     - 0.018
+     - rows
+     - standard cell rails
+
+The bumps stand on a 43.2 um grid of 8 columns and 4 rows, 16 for each rail
+in a checkerboard, with a VDD bump at the south-west corner centred at
+(22.68, 22.81) um. Each pad is 16 um across and centred 1.35 um east of a VDD
+M9 strap, so it covers three M9 straps of its rail. The static IR analysis
+feeds each of them at points 2 um apart along the pad. These feed points stand
+in ``signoff/hpcd_top.power.toml``, which ``scripts/bump_map.py`` writes from
+the bump grid and the top's grid settings (``make bump-map``), and
+``make check-bump-map`` compares it with a fresh copy.
+
+Static IR drop is limited to 3% of each rail. The drops of the two levels
+add, so the limit is shared out as 2.25% for the top and 0.75% for each
+partition, with each SRAM taken at 4 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - VDD
+     - VSS
+     - run
+   * - slice
+     - 0.75%
+     - 0.42%
+     - 0.34%
+     - r09
+   * - crossbar
+     - 0.75%
+     - 0.17%
+     - 0.17%
+     - r09
+   * - top
+     - 2.25%
+     - to follow
+     - to follow
+     - r10
+
+The top drew 180.3 mW at its sign-off power check of run r07.
+
+
+Timing
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``ring_clk``
+     - ``scan_en``
+     - ``test_mode``
+   * - ``func``
+     - 0.941 ns
+     - 4.0 ns
+     - 0
+     - 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1
+     - 1
+
+Setup is timed at SS (0.63 V, 100 C) and hold at FF, with propagated clocks,
+5% early and late derates on cells and nets, and an uncertainty of 28 ps for
+setup and 8 ps for hold. Inputs are driven by a BUFx4_ASAP7_75t_R, and
+outputs are loaded with 4 fF (``out_*`` with 8 fF).
+
+Every word leaves exactly 270 cycles after it arrived. The out register holds
+the word sampled at edge k in cycle 269+k. A frame of 128 words enters and
+one leaves every 128 cycles (Stralsund-HPCD interface, section Top level).
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the registers of the level
+that the port belongs to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - delay (ns)
+     - period (ns)
+   * - ``in_*``
+     - ``clk``
+     - 0.376 in
+     - 0.941
+   * - ``out_*``
+     - ``clk``
+     - 0.424 out
+     - 0.941
+   * - ``ring_*``
+     - ``ring_clk``
+     - 1.8 in, out
+     - 4.0
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - as the data ports of their clock
+     - 0.376 in, 0.424 out, or 1.8 for chain 24
+     -
+   * - partition ports
+     - ``clk``
+     - 0.6 in, out
+     - 0.941
+   * - all ports in ``shift``
+     - both
+     - 2.5 in, out
+     - 10.0
+
+Each partition port keeps 0.941 − 0.6 − 0.028 = 0.313 ns inside its
+partition, and 0.287 ns are left for the top's wire between two partition
+pins (Stralsund-HPCD specification, section Port budgets). Flat timing
+(``flow/flat_timing.tcl``) reads every level's netlist and parasitics
+together, takes each partition's groups of ports from the partition's own
+constraints, and measures at each pin how much of its budget the top leaves.
+A late margin is counted against the input or output delay, and an early
+margin against the arrival of the partition's registers (plus the hold
+uncertainty at an output). A negative margin in any group fails the session.
+The table gives the worst of the four slices for each slice group. In
+``shift`` every budget is 2.5 ns of 10 ns, and the late margins exceed 2 ns
+while the early margins are those of ``func``.
+
+.. list-table:: Port groups in ``func``, margins late / early (ps)
+   :header-rows: 1
+   :widths: 10 36 6 9 9 15 15
+
+   * - partition
+     - group
+     - dir
+     - delay (ps)
+     - inside (ps)
+     - SS
+     - FF
+   * - slice
+     - ``rst_n``
+     - in
+     - 600
+     - 313
+     - +438.3 / +61.2
+     - +530.7 / +18.8
+   * - slice
+     - ``ing_*``
+     - in
+     - 600
+     - 313
+     - +149.6 / +36.8
+     - +385.4 / +6.3
+   * - slice
+     - ``cor_credit*``
+     - in
+     - 600
+     - 313
+     - +368.8 / +96.0
+     - +487.8 / +40.7
+   * - slice
+     - ``fold_* flip_*``
+     - in
+     - 600
+     - 313
+     - +245.7 / +64.8
+     - +426.8 / +24.3
+   * - slice
+     - ``egr_*``
+     - out
+     - 600
+     - 313
+     - +145.5 / +30.6
+     - +226.5 / +11.6
+   * - slice
+     - ``cor_valid* cor_component* cor_position* cor_time*``
+     - out
+     - 600
+     - 313
+     - +130.8 / +24.8
+     - +219.2 / +8.2
+   * - slice
+     - ``stat_*``
+     - out
+     - 600
+     - 313
+     - +174.2 / +29.3
+     - +240.6 / +10.6
+   * - crossbar
+     - ``rst_n ing_swap ing_flush``
+     - in
+     - 600
+     - 313
+     - +477.5 / +35.8
+     - +552.3 / +6.3
+   * - crossbar
+     - ``s*_cor_valid* s*_cor_component* s*_cor_position* s*_cor_time*``
+     - in
+     - 600
+     - 313
+     - +350.5 / +17.6
+     - +466.6 / +12.5
+   * - crossbar
+     - ``s*_cor_credit*``
+     - out
+     - 600
+     - 313
+     - +144.2 / +44.4
+     - +231.5 / +18.0
+   * - crossbar
+     - ``s*_fold_* s*_flip_*``
+     - out
+     - 600
+     - 313
+     - +123.0 / +30.5
+     - +217.7 / +10.2
+   * - crossbar
+     - ``stat_*``
+     - out
+     - 600
+     - 313
+     - +167.7 / +46.1
+     - +238.9 / +19.3
+
+These margins come from ``make handoff-flat`` on a hand-off folder of the
+layouts built at commit 3784fed, which also gave setup slack of +36.0 ps and
+hold slack of +2.5 ps (the top's ``out_data[188]`` at FF). Run r09 gave
++33.6 ps, +10.1 ps and a worst port margin of +6.4 ps. The ``clk`` pins,
+``scan_en``, ``scan_in``, ``scan_out`` and the static ``slice_id`` hold no
+budget, because they are not registered at the pin or are bounded by an
+exception. Flat timing covers their paths whole.
+
+Timing exceptions
+-----------------
+
+Every exception of the constraints is listed here with the reason that the
+constraints give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - level
+     - exception
+     - reason
+   * - every level
+     - ``scan_en`` held at 0 in ``func`` and at 1 in ``shift``
+     - Functional mode holds ``scan_en`` low, so the flops take their data
+       inputs. Shift mode holds it high, as the tester does while it shifts
+       the chains.
+   * - top
+     - ``test_mode`` held at 0 in ``func`` and at 1 in ``shift``
+     - Functional mode takes both resets through their synchronizers. Test
+       mode passes both reset ports straight to the logic.
+   * - top
+     - paths between ``clk`` and ``ring_clk`` bounded to 0.941 ns without
+       clock latency, with no hold check
+     - Configuration and counters cross as held data behind a toggle that
+       passes two synchronizer flops, so a crossing path only has to settle
+       within one core period.
+   * - top, ``func``
+     - paths from ``rst_n`` and ``ring_rst_n`` bounded to 0.941 ns and
+       4.0 ns without clock latency, with no hold check, their input delays
+       taken at the clock edge
+     - Both resets assert asynchronously at their synchronizers and are
+       released through two flops, so the paths need only a bound of one
+       period of their clock and have no removal requirement.
+   * - slice
+     - paths from ``slice_id`` bounded to 0.941 ns without clock latency,
+       with no hold check
+     - ``slice_id`` is tied at the top and never changes while the clock
+       runs, so it has no port budget.
+   * - slice, flat timing
+     - 10% early and late derates on the SRAM's cell delays
+     - The SRAM has a typical view only, so its delays take twice the
+       margin of the cells.
+
+
+Hand-off views
+==============
+
+``make handoff`` builds every level to GDS and the partitions' views where
+their inputs have changed (the targets of ``make all`` and
+``make views-LEVEL``) and then copies the results into one folder,
+``build/handoff`` unless ``HANDOFF_OUT`` names another. ``make handoff-copy``
+copies a finished build without building anything and fails on any missing
+file. Both run ``scripts/handoff.py``, which also writes ``MANIFEST.txt`` with
+the path, size and sha256 of every file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - content
+   * - ``hpcd_top/hpcd_top.gds``
+     - the top's layout, with the partitions' layouts merged in
+   * - ``LEVEL/LEVEL.v``, ``LEVEL/LEVEL.spef``
+     - every level's routed netlist and parasitics
+   * - ``LEVEL/LEVEL_func.sdc``, ``LEVEL/LEVEL_shift.sdc``
+     - every level's constraints in each mode, the partitions' being their
+       port budgets
+   * - ``PARTITION/PARTITION.lef``
+     - the partition's abstract, with its pins as routed and every used
+       layer blocked over its outline
+   * - ``PARTITION/PARTITION_CORNER.lib``
+     - the partition's timing view at the slow, typical and fast corners
+   * - ``bus_plan_tables.rst``
+     - the bus plan's tables (Stralsund-HPCD bus plan, section Tables)
+
+The constraints of a mode are the level's committed constraints behind two
+lines that select the mode, as the level's sign-off configuration names it,
+and propagate the clocks. They source the sign-off command's SDC helpers for
+the mean clock arrival, so reading them needs that command installed. The
+timing views were written from each partition's routed layout and
+parasitics, one corner in each session, with the functional constraints less
+their driving cells, because the parent level drives the pins with its own
+cells.
+
+``make handoff-flat`` runs flat timing on such a folder alone, with the
+platform's cell libraries, in both modes at SS and FF, and passes only when
+all four sessions pass. ``HANDOFF_FLAT_OUT`` names the folder of its reports.
+
+
+Estimates and open items
+========================
+
+The SRAM ``fakeregfile_128x64`` has a typical view only, which is used at
+every corner with doubled derates, so every timing and power figure that
+involves it is an estimate. It has no layout, so its cells are empty in the
+GDS and must be filled in by the chip's SRAM.
+
+The hand-off holds no abstract or timing view of ``hpcd_top`` itself. The
+chip times it flat from the netlists and parasitics of the three levels.
+
+The figures in the port group table were measured on the hand-off folder
+written by ``make handoff-copy``, not by ``make handoff``. The whole sign-off
+runs of r10, which judge these layouts and give the top's IR drop, and the
+shift simulation on them have not been run yet.
