@@ -19,8 +19,20 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # repair on the global routes
+# Both modes hold scan_en constant, so timing gives its tree no slew and repair would leave
+# a weak driver on it, while sign-off holds its pins to the slew limit all the same. The
+# constant is released for the design repair and set again after it.
 global_route -start_incremental
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
+set_mode func
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_mode shift
+set_case_analysis 1 [get_ports scan_en]
+set_mode func
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 # Repair can hang logic on a port again, so the inputs are checked once more.
