@@ -183,19 +183,25 @@ ci-flow: check-hpcd_slice equiv-hpcd_slice
 
 # checks on every landing: model, sign-off of sources, bench and coverage,
 # the slice's flow through global placement, and the constraints of every
-# level. The sign-off runs take turns, since runs side by side lost each
-# other's files.
+# level. The parts go side by side (make -j6 ci), and each sign-off run
+# writes only into its own folder under $(BUILD)/checks.
 QUICK_CHECKS := lock,design,bench,coverage,mutants
+EARLY_CORES := 2
+
+# The top's quick run is the longest part. Its mutant proofs wait for a free core
+# behind the bench builds, so it keeps 8 cores and starts first.
+quick_cores = $(if $(filter hpcd_top,$(1)),8,4)
 
 .PHONY: ci model-test $(foreach level,$(LEVELS),quick-$(level) early-$(level))
 
-ci: model-test $(foreach level,$(LEVELS),quick-$(level)) ci-flow $(foreach level,$(LEVELS),early-$(level)) own-bus own-fourstate
+ci: quick-hpcd_top $(foreach level,$(PARTITIONS),quick-$(level)) ci-flow \
+  $(foreach level,$(LEVELS),early-$(level)) model-test own-bus own-fourstate check-bump-map
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
-$(foreach level,$(LEVELS),quick-$(level)):
-	mkdir -p $(BUILD)/checks && flock $(BUILD)/checks/.lock signoff run -j 8 signoff/$(patsubst quick-%,%,$@).toml --only $(QUICK_CHECKS) --out $(BUILD)/checks/$@
+$(foreach level,$(LEVELS),quick-$(level)): quick-%:
+	signoff run -j $(call quick_cores,$*) signoff/$*.toml --only $(QUICK_CHECKS) --out $(BUILD)/checks/$@
 
 # Each level's early run takes its placed layout where the flow has placed it, and else its
 # synthesized netlist. CI places only the slice.
@@ -203,7 +209,7 @@ early_input = $(BUILD)/$(1)/$(if $(or $(filter hpcd_slice,$(1)),$(wildcard $(BUI
 
 define early_rules
 early-$(1): $(call early_input,$(1))
-	mkdir -p $(BUILD)/checks && flock $(BUILD)/checks/.lock signoff run -j 8 signoff/$(1).toml --early $$< --out $(BUILD)/checks/early-$(1)
+	signoff run -j $(EARLY_CORES) signoff/$(1).toml --early $$< --out $(BUILD)/checks/early-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
