@@ -77,7 +77,8 @@
       "+test=ring_reset",
       "+test=config",
       "+test=radius",
-      "+test=random"
+      "+test=random",
+      "+test=resend +ring_period_ns=30"
     ]
   },
   "spec": "doc/specification.rst",

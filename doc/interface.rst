@@ -47,8 +47,9 @@ the pin order ``flow/hpcd_top.pins`` lists it.
      - 1
      - async
      - Active low. The top's logic is in reset from the fourth ``clk`` edge
-       after it falls, and ``in_*`` is first sampled at the sixth edge after
-       it rises.
+       after it falls, so the out register holds its last word in the cycle
+       after the third edge. ``in_*`` is first sampled at the sixth edge
+       after it rises.
      -
    * - ``in_valid``
      - in
@@ -102,15 +103,18 @@ the pin order ``flow/hpcd_top.pins`` lists it.
      - in
      - 1
      -
-     - 4.0 ns functional, 10 ns in shift mode
+     - 4.0 ns functional, 10 ns in shift mode. It may run slower, up to
+       30 ns, when every core reset holds ``rst_n`` low for at least one ring
+       period.
      -
    * - ``ring_rst_n``
      - in
      - 1
      - async
      - Active low. The ring node is in reset from the third ``ring_clk``
-       edge after it falls, and ``ring_in_*`` is first sampled at the fifth
-       edge after it rises.
+       edge after it falls, so the last byte it returns is the one sampled at
+       the first edge after the fall. ``ring_in_*`` is first sampled at the
+       fifth edge after it rises.
      -
    * - ``ring_in_valid``
      - in
@@ -598,9 +602,20 @@ copies, refreshed from the core at the capture of every slot that runs to its
 boundary and once after a core reset. The rules for counting are in the
 specification's section on counters.
 
-A write to CONTROL or PASS_LIMIT reaches the core within 16 ns of the edge
-that samples its data byte and takes effect at the core's next slot start, for
-the window that opens 5 cycles later.
+A write to CONTROL or PASS_LIMIT reaches the core within four ``ring_clk``
+periods (16 ns) of the edge that samples its data byte and takes effect at the
+core's next slot start, for the window that opens 5 cycles later.
+
+After a core reset the core uses the reset values of CONTROL and PASS_LIMIT
+until the ring node resends the ring's values. ``core_ready`` rises at the 20th
+``clk`` edge after ``rst_n`` rises. The ring node samples it at its first edge
+after that and loads the held configuration three edges later, and the core
+takes it at its third ``clk`` edge after the load. A slot whose first word is
+sampled at that edge or later latches the ring's values. At 4.0 ns the resend
+lands long before the first boundary. With a slower ring clock it can land
+after it, and the first window after the reset then uses the reset values. The
+resend crosses inside the top and puts no byte on ``ring_out_*``, which goes on
+forwarding through a core reset.
 
 
 Requests that meet

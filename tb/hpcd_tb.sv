@@ -21,15 +21,19 @@ module hpcd_tb;
   localparam int CORE_RESET_ACCEPT = 6;
   localparam int RING_RESET_ACCEPT = 5;
 
-  // reset assertion after edge e: outputs up to edge e + ..._LOSS may still carry old words
+  // reset assertion after edge e: outputs at edges up to e + ..._LOSS carry the last words, and
+  // from the next edge on the reset values
   localparam int CORE_RESET_LOSS = 4;
   localparam int RING_RESET_LOSS = 3;
 
   // ring node: a byte sampled at ring edge r is sampled back at edge r + RING_DELAY
   localparam int RING_DELAY = 2;
 
-  // core config follows a ring write within this many clk cycles
+  // core config follows a ring write within this many clk cycles at the nominal ring period
   localparam int CONFIG_SETTLE = 48;
+
+  // core_ready rises this many edges after the first sampling edge that follows a core reset
+  localparam int READY_DELAY = 14;
 
   localparam int ADDRESS_CONTROL = 0;
   localparam int ADDRESS_PASS_LIMIT = 1;
@@ -97,18 +101,22 @@ module hpcd_tb;
     .scan_out(scan_out)
   );
 
-  // clocks
+  // clocks, whose edge times the resend model needs in whole picoseconds
+  int clk_period_ps;
   int clk_high_ps;
   int clk_low_ps;
+  int ring_period_ps;
+  int ring_high_ps;
+  int ring_low_ps;
+  longint ring_first_rise_ps;
 
   initial begin
     real period_ns;
-    int period_ps;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.941;
-    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
-    clk_high_ps = period_ps / 2;
-    clk_low_ps = period_ps - clk_high_ps;
+    clk_period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    clk_high_ps = clk_period_ps / 2;
+    clk_low_ps = clk_period_ps - clk_high_ps;
     clk = 1'b0;
     forever begin
       #(clk_low_ps / 1000.0);
@@ -118,13 +126,21 @@ module hpcd_tb;
     end
   end
 
+  // the ring clock may run slower than its nominal period in a run of its own
   initial begin
+    real period_ns;
+    if (!$value$plusargs("ring_period_ns=%f", period_ns))
+      period_ns = RING_PERIOD_NS;
+    ring_period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    ring_high_ps = ring_period_ps / 2;
+    ring_low_ps = ring_period_ps - ring_high_ps;
+    ring_first_rise_ps = 1300 + ring_low_ps;
     ring_clk = 1'b0;
     #1.3;
     forever begin
-      #(RING_PERIOD_NS / 2.0);
+      #(ring_low_ps / 1000.0);
       ring_clk = 1'b1;
-      #(RING_PERIOD_NS / 2.0);
+      #(ring_high_ps / 1000.0);
       ring_clk = 1'b0;
     end
   end
@@ -137,7 +153,7 @@ module hpcd_tb;
   longint edge_count;
   longint ring_edge;
   longint watchdog_edges;
-  bit output_checks;
+  longint output_checks_from;
   bit verbose;
 
   function automatic logic [31:0] random_word();
@@ -205,19 +221,69 @@ module hpcd_tb;
   bit config_pending;
   longint config_settle_edge;
   bit config_settle_scheduled;
+  int config_settle;
+  bit ring_accepting;
+  bit resend_scheduled;
+  longint resend_from_edge;
+  longint resend_until_edge;
 
   function automatic void config_changed();
     config_pending = 1'b1;
     config_settle_scheduled = 1'b1;
-    config_settle_edge = edge_count + CONFIG_SETTLE;
+    if (config_settle_edge < edge_count + config_settle)
+      config_settle_edge = edge_count + config_settle;
   endfunction
 
+  // slot starts are unchecked while the resend may be landing, and use the ring's values after it
   function automatic void config_follow();
+    if (resend_scheduled && edge_count >= resend_from_edge) begin
+      resend_scheduled = 1'b0;
+      if (ring_rst_n === 1'b1 && ring_accepting) begin
+        config_pending = 1'b1;
+        config_settle_scheduled = 1'b1;
+        if (config_settle_edge < resend_until_edge)
+          config_settle_edge = resend_until_edge;
+      end
+    end
     if (config_pending && config_settle_scheduled && edge_count >= config_settle_edge) begin
       core_decode = reg_control[0];
       config_pending = 1'b0;
       config_settle_scheduled = 1'b0;
     end
+  endfunction
+
+  function automatic longint clk_edge_ps(longint index);
+    return clk_low_ps + (index - 1) * clk_period_ps;
+  endfunction
+
+  // index of the first clk edge after the given time
+  function automatic longint clk_edge_after(longint time_ps);
+    if (time_ps < clk_low_ps)
+      return 1;
+    return (time_ps - clk_low_ps) / clk_period_ps + 2;
+  endfunction
+
+  // time of the first ring_clk edge after the given time
+  function automatic longint ring_edge_after(longint time_ps);
+    if (time_ps < ring_first_rise_ps)
+      return ring_first_rise_ps;
+    return ring_first_rise_ps + ((time_ps - ring_first_rise_ps) / ring_period_ps + 1) * ring_period_ps;
+  endfunction
+
+  // The ring node samples core_ready at its first edge after the rise, sends two edges later and
+  // loads the held data at the edge after that, and the core takes it at its third edge after the
+  // load. A slot that starts at edge s then uses the ring's values from s = taken on. Edges that
+  // nearly meet are taken either way.
+  function automatic void schedule_resend(longint ready_edge);
+    longint ready_ps;
+    longint early;
+    longint late;
+    ready_ps = clk_edge_ps(ready_edge);
+    early = clk_edge_after(ring_edge_after(ready_ps - 20) + 3 * ring_period_ps - 20) + 2;
+    late = clk_edge_after(ring_edge_after(ready_ps + 20) + 3 * ring_period_ps + 20) + 2;
+    resend_from_edge = early - 1;
+    resend_until_edge = late + 1;
+    resend_scheduled = 1'b1;
   endfunction
 
   // frame slots as the scheduler must see them
@@ -240,7 +306,6 @@ module hpcd_tb;
     int expect_level;
     int slot;
     int offset;
-    bit optional;
   } word_record_t;
 
   slot_t slots [$];
@@ -254,6 +319,7 @@ module hpcd_tb;
   bit core_accepting;
   bit core_release_scheduled;
   longint core_accept_edge;
+  longint core_ready_low_edge;
 
   // stimulus side values that travel with each word
   word_t drive_clean;
@@ -363,7 +429,6 @@ module hpcd_tb;
     record.expect_level = drive_expect;
     record.slot = current_slot;
     record.offset = int'(offset);
-    record.optional = 1'b0;
     pending.push_back(record);
   endfunction
 
@@ -491,7 +556,7 @@ module hpcd_tb;
   function automatic void check_output();
     word_record_t record;
     longint latency;
-    if (!output_checks)
+    if (edge_count < output_checks_from)
       return;
     if (out_valid === 1'b1) begin
       if (out_sof === 1'b1) begin
@@ -528,20 +593,18 @@ module hpcd_tb;
                        out_valid, out_sof, out_uncorrectable, out_data !== '0));
     end
     while (pending.size() > 0 && pending[0].sampled + LATENCY <= edge_count) begin
-      if (!pending[0].optional)
-        miss($sformatf("word sampled at edge %0d (slot offset %0d) did not leave at edge %0d",
-                       pending[0].sampled, pending[0].offset, pending[0].sampled + LATENCY));
+      miss($sformatf("word sampled at edge %0d (slot offset %0d) did not leave at edge %0d",
+                     pending[0].sampled, pending[0].offset, pending[0].sampled + LATENCY));
       void'(pending.pop_front());
     end
   endfunction
 
+  // words due up to the loss edge still leave whole, and later ones are lost
   function automatic void core_reset_asserted(longint last_edge);
     word_record_t kept [$];
     foreach (pending[k]) begin
-      if (pending[k].sampled + LATENCY <= last_edge + CORE_RESET_LOSS) begin
+      if (pending[k].sampled + LATENCY <= last_edge + CORE_RESET_LOSS)
         kept.push_back(pending[k]);
-        kept[kept.size() - 1].optional = 1'b1;
-      end
     end
     pending = kept;
     core_accepting = 1'b0;
@@ -549,7 +612,22 @@ module hpcd_tb;
     slot_running = 1'b0;
     break_next = 1'b0;
     config_pending = 1'b1;
-    config_settle_scheduled = 1'b0;
+    resend_scheduled = 1'b0;
+    core_ready_low_edge = last_edge + 3;
+  endfunction
+
+  // The core's copy takes the reset values, unless a ring write may still be crossing. The resend
+  // follows only if the ring node can have seen core_ready low at one of its edges.
+  function automatic void core_config_reset();
+    if (ring_rst_n === 1'b1 && ring_accepting && !(config_settle_scheduled && config_settle_edge > edge_count)) begin
+      core_decode = 1'b1;
+      config_pending = 1'b0;
+      config_settle_scheduled = 1'b0;
+    end
+    if ((core_accept_edge + READY_DELAY - core_ready_low_edge) * clk_period_ps > ring_period_ps + clk_period_ps)
+      schedule_resend(core_accept_edge + READY_DELAY);
+    else
+      config_pending = 1'b1;
   endfunction
 
   function automatic void core_release_check();
@@ -561,7 +639,7 @@ module hpcd_tb;
       flips_total = 0;
       exact_count = 1'b1;
       model_reset(core_accept_edge);
-      config_changed();
+      core_config_reset();
     end
   endfunction
 
@@ -588,16 +666,15 @@ module hpcd_tb;
   typedef struct {
     bit valid;
     logic [7:0] data;
-    bit check;
     bit check_data;
   } ring_expect_t;
 
   ring_expect_t ring_expect [$];
-  bit ring_accepting;
   bit ring_release_scheduled;
   longint ring_accept_edge;
-  bit ring_stale;
-  longint ring_stale_until;
+  bit ring_reset_scheduled;
+  longint ring_reset_edge;
+  longint ring_checks_from;
   int run_length;
   logic [7:0] run_header;
   logic [7:0] run_address;
@@ -628,11 +705,9 @@ module hpcd_tb;
     bit known;
     expect_byte.valid = 1'b0;
     expect_byte.data = 8'h00;
-    expect_byte.check = 1'b1;
     expect_byte.check_data = 1'b1;
     if (!ring_accepting) begin
       run_length = 0;
-      expect_byte.check = ring_stale ? 1'b0 : 1'b1;
       return expect_byte;
     end
     if (!valid) begin
@@ -669,24 +744,32 @@ module hpcd_tb;
   always @(posedge ring_clk) begin
     ring_expect_t expect_byte;
     ring_edge++;
+
+    // bytes sampled from the second edge after ring_rst_n falls are lost, and the registers reset
+    if (ring_reset_scheduled && ring_edge >= ring_reset_edge + RING_RESET_LOSS - 1) begin
+      ring_reset_scheduled = 1'b0;
+      ring_accepting = 1'b0;
+      run_length = 0;
+      ring_defaults();
+      config_pending = 1'b1;
+      config_settle_scheduled = 1'b0;
+    end
     if (!ring_accepting && ring_release_scheduled && ring_edge >= ring_accept_edge) begin
       ring_accepting = 1'b1;
       ring_release_scheduled = 1'b0;
-      ring_stale = 1'b0;
       run_length = 0;
       config_changed();
     end
-    if (ring_stale && ring_edge > ring_stale_until)
-      ring_stale = 1'b0;
 
-    // output against the model
+    // output against the model, in reset too
     ring_out_log_valid[ring_edge % 256] = (ring_out_valid === 1'b1);
     ring_out_log_data[ring_edge % 256] = ring_out_data;
     if (ring_expect.size() >= RING_DELAY) begin
       expect_byte = ring_expect.pop_front();
-      if (!ring_stale && ring_out_valid !== 1'b1 && ring_out_data !== 8'h00)
-        miss($sformatf("ring_out_data %h while ring_out_valid is %b", ring_out_data, ring_out_valid));
-      if (expect_byte.check) begin
+      if (ring_edge >= ring_checks_from) begin
+        if (ring_out_valid !== 1'b1 && ring_out_data !== 8'h00)
+          miss($sformatf("ring edge %0d: ring_out_data %h while ring_out_valid is %b", ring_edge, ring_out_data,
+                         ring_out_valid));
         if (ring_out_valid !== expect_byte.valid)
           miss($sformatf("ring edge %0d: ring_out_valid %b, expected %b", ring_edge, ring_out_valid, expect_byte.valid));
         else if (expect_byte.valid && expect_byte.check_data && ring_out_data !== expect_byte.data)
@@ -762,6 +845,26 @@ module hpcd_tb;
     ring_read(address, value);
     if (value != expected)
       miss($sformatf("%s: register %0h reads %0h, expected %0h", what, address, value, expected));
+  endtask
+
+  // packets for other nodes and reads of the configuration, whose bytes the ring model checks
+  bit ring_traffic_on;
+  bit ring_traffic_done;
+
+  task automatic ring_pass_through();
+    case (random_below(3))
+      0: ring_packet(1'b1, random_range(1, 127), random_below(256), random_below(256));
+      1: ring_packet(1'b0, random_range(1, 127), random_below(256), random_below(256));
+      default: ring_packet(1'b0, 0, random_below(2), random_below(256));
+    endcase
+    ring_idle(random_below(2));
+  endtask
+
+  task automatic ring_background();
+    ring_traffic_done = 1'b0;
+    while (ring_traffic_on)
+      ring_pass_through();
+    ring_traffic_done = 1'b1;
   endtask
 
   // window model, cycle by cycle: decoder schedule and pipeline, correction lanes and credits,
@@ -1274,14 +1377,24 @@ module hpcd_tb;
       miss($sformatf("bench missed its own sample edge %0d", sample_edge));
   endtask
 
+  // core_ready rises less than a clk period after a ring edge, so that the ring node samples it
+  // almost a whole ring period later and the resend lands as late as it can
+  function automatic bit ready_after_ring_edge(longint last_low_edge);
+    longint since_ps;
+    since_ps = (clk_edge_ps(last_low_edge + CORE_RESET_ACCEPT + READY_DELAY) - ring_first_rise_ps) % ring_period_ps;
+    return since_ps >= 50 && since_ps < clk_period_ps;
+  endfunction
+
   // resets
-  task automatic pulse_core_reset(int cycles_low);
+  task automatic pulse_core_reset(int cycles_low, bit late_resend = 1'b0);
     longint last_edge;
     @(negedge clk);
     last_edge = edge_count;
     rst_n = 1'b0;
     core_reset_asserted(last_edge);
     repeat (cycles_low) @(negedge clk);
+    while (late_resend && !ready_after_ring_edge(edge_count))
+      @(negedge clk);
     rst_n = 1'b1;
     core_accept_edge = edge_count + CORE_RESET_ACCEPT;
     core_release_scheduled = 1'b1;
@@ -1292,15 +1405,12 @@ module hpcd_tb;
   // asserts ring_rst_n at once, on a falling edge of ring_clk
   function automatic void ring_reset_now();
     ring_rst_n = 1'b0;
-    ring_accepting = 1'b0;
     ring_release_scheduled = 1'b0;
-    ring_stale = 1'b1;
-    ring_stale_until = ring_edge + RING_RESET_LOSS;
-    foreach (ring_expect[k])
-      ring_expect[k].check = 1'b0;
-    ring_defaults();
+    ring_reset_scheduled = 1'b1;
+    ring_reset_edge = ring_edge;
     config_pending = 1'b1;
     config_settle_scheduled = 1'b0;
+    resend_scheduled = 1'b0;
   endfunction
 
   task automatic assert_ring_reset();
@@ -1308,14 +1418,20 @@ module hpcd_tb;
     ring_reset_now();
   endtask
 
-  // returns when the next byte driven is sampled in the first cycle after the reset
+  // drives valid bytes, which the node must ignore, until it leaves reset, and returns when the next
+  // byte driven is sampled in the first cycle after the reset
   task automatic release_ring_reset();
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     ring_accept_edge = ring_edge + RING_RESET_ACCEPT;
     ring_release_scheduled = 1'b1;
-    while (ring_edge < ring_accept_edge - 2)
+    ring_in_valid = 1'b1;
+    ring_in_data = 8'(random_word());
+    while (ring_edge < ring_accept_edge - 2) begin
       @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = 8'(random_word());
+    end
   endtask
 
   task automatic wait_edges(int cycles);
@@ -1397,13 +1513,17 @@ module hpcd_tb;
     #0.2;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    core_reset_asserted(0);
+    config_settle = (CONFIG_SETTLE * ring_period_ps + 3999) / 4000;
     wait_edges(24);
     release_ring_reset();
+    ring_idle(1);
     @(negedge clk);
     rst_n = 1'b1;
     core_accept_edge = edge_count + CORE_RESET_ACCEPT;
     core_release_scheduled = 1'b1;
-    output_checks = 1'b1;
+    fill_until(core_accept_edge, 1'b1);
+    drive_idle(1);
     wait_until_edge(core_accept_edge + 8);
     while (config_pending)
       @(negedge clk);
@@ -1443,7 +1563,7 @@ module hpcd_tb;
 
   // waits for the config to settle, then sends one frame alone and reads its passes and holds
   task automatic probe_frame(output longint start, output int passes, output int holds);
-    wait_edges(CONFIG_SETTLE + 8);
+    wait_edges(config_settle + 8);
     start = next_edge();
     fork
       begin
@@ -1907,7 +2027,7 @@ module hpcd_tb;
 
     // early stop off, so that every window runs its full length as the model does
     ring_write(ADDRESS_CONTROL, 1);
-    wait_edges(CONFIG_SETTLE + 8);
+    wait_edges(config_settle + 8);
     for (int train = 0; train < 2; train++) begin
       int first;
       int last;
@@ -1918,7 +2038,7 @@ module hpcd_tb;
       // the first pass cannot be made good by a later one
       if (train == 1) begin
         ring_write(ADDRESS_PASS_LIMIT, 1);
-        wait_edges(CONFIG_SETTLE + 8);
+        wait_edges(config_settle + 8);
       end
       fork
         begin
@@ -2095,7 +2215,7 @@ module hpcd_tb;
 
   task automatic restart_core();
     pulse_core_reset(random_range(2, 12));
-    fill_until(core_accept_edge, 1'b0);
+    fill_until(core_accept_edge, 1'b1);
   endtask
 
   task automatic run_early_rephase();
@@ -2110,7 +2230,8 @@ module hpcd_tb;
     early_rephase_case(129, '{0, 50, 129, 257, 385, 513, 641}, '{0, 0, 1, 1, 1, 1, 1}, "in_sof at 0, 50, 129");
   endtask
 
-  // a frame in mid-traffic is cut by rst_n, then a frame and a ring read follow at once
+  // A frame in mid-traffic is cut by rst_n, then a frame and a ring read follow at once. The ring
+  // carries packets throughout, and the core reset must leave them as they are.
   task automatic core_reset_case(int expected_passes, string label);
     bit stop;
     int counters_after_reset;
@@ -2118,7 +2239,11 @@ module hpcd_tb;
     int passes;
     int holds;
     stop = 1'b0;
-    wait_edges(CONFIG_SETTLE + 8);
+    wait_edges(config_settle + 8);
+    ring_traffic_on = 1'b1;
+    fork
+      ring_background();
+    join_none
     fork
       begin
         for (int n = 0; n < 8 && !stop; n++) begin
@@ -2134,6 +2259,7 @@ module hpcd_tb;
         wait_edges(3 * SLOT + random_range(10, 110));
         pulse_core_reset(random_range(2, 12));
         stop = 1'b1;
+        ring_traffic_on = 1'b0;
       end
     join
 
@@ -2152,8 +2278,8 @@ module hpcd_tb;
       begin
         int frames;
         int corrected;
-        @(negedge ring_clk);
-        expect_register(ADDRESS_CONTROL, reg_control, {label, ", first ring cycle after the core reset"});
+        wait (ring_traffic_done);
+        expect_register(ADDRESS_CONTROL, reg_control, {label, ", first packet after the core reset"});
         expect_register(ADDRESS_PASS_LIMIT, reg_pass_limit, label);
         wait_until_edge(start + 40);
         ring_read16(ADDRESS_FRAMES, frames);
@@ -2188,7 +2314,7 @@ module hpcd_tb;
 
     ring_write(ADDRESS_CONTROL, 3);
     ring_write(ADDRESS_PASS_LIMIT, 0);
-    wait_edges(CONFIG_SETTLE + 8);
+    wait_edges(config_settle + 8);
     repeat (3)
       send_radius_frame();
   endtask
@@ -2446,7 +2572,7 @@ module hpcd_tb;
     // pass limit changed while a window runs and the next frame arrives
     ring_write(ADDRESS_CONTROL, 1);
     ring_write(ADDRESS_PASS_LIMIT, 2);
-    wait_edges(CONFIG_SETTLE + 8);
+    wait_edges(config_settle + 8);
     fork
       begin
         for (int n = 0; n < 4; n++) begin
@@ -2472,7 +2598,65 @@ module hpcd_tb;
 
     ring_write(ADDRESS_CONTROL, 3);
     ring_write(ADDRESS_PASS_LIMIT, 0);
-    wait_edges(CONFIG_SETTLE + 8);
+    wait_edges(config_settle + 8);
+    send_radius_frame();
+  endtask
+
+  // The ring clock runs slow enough that the first window after a core reset is latched before the
+  // resend lands. That window must use the reset values and the next one the ring's values.
+  task automatic run_resend();
+    bit stop;
+    longint start;
+    int codeword_before;
+    int undecoded_before;
+    stop = 1'b0;
+    ring_write(ADDRESS_CONTROL, 0);
+    wait_edges(config_settle + 8);
+    ring_traffic_on = 1'b1;
+    fork
+      ring_background();
+    join_none
+
+    fork
+      begin
+        while (!stop) begin
+          new_frame(1'b0);
+          add_random_errors(random_below(4));
+          for (int w = 0; w < 128 && !stop; w++)
+            drive_word(w == 0, frame_sent[w], frame_clean[w], frame_expectation());
+        end
+      end
+      begin
+        wait_edges(2 * SLOT + random_range(10, 110));
+
+        // the ring node sees core_ready low only if it stays low for a ring period
+        pulse_core_reset(3 * ring_period_ps / clk_period_ps, 1'b1);
+        stop = 1'b1;
+        ring_traffic_on = 1'b0;
+      end
+    join
+    start = core_accept_edge;
+    fill_until(start, 1'b1);
+    codeword_before = frames_checked_codeword;
+    undecoded_before = frames_checked_undecoded;
+    for (int n = 0; n < 3; n++) begin
+      new_frame(1'b0);
+      add_spread_errors(2);
+      send_frame();
+    end
+    drive_idle(1);
+    wait_drained();
+    $display("resend after the core reset lands between edges %0d and %0d, first boundary at %0d", resend_from_edge,
+             resend_until_edge, start + SLOT);
+    if (resend_from_edge <= start + SLOT || resend_until_edge >= start + 2 * SLOT)
+      miss($sformatf("ring period %0d ps does not put the resend between the first two boundaries", ring_period_ps));
+    if (frames_checked_codeword - codeword_before != 1 || frames_checked_undecoded - undecoded_before != 2)
+      miss($sformatf("after the core reset %0d frames were decoded and %0d returned undecoded, expected 1 and 2",
+                     frames_checked_codeword - codeword_before, frames_checked_undecoded - undecoded_before));
+
+    wait (ring_traffic_done);
+    ring_write(ADDRESS_CONTROL, 3);
+    wait_edges(config_settle + 8);
     send_radius_frame();
   endtask
 
@@ -2552,7 +2736,7 @@ module hpcd_tb;
     edge_count = 0;
     ring_edge = 0;
     watchdog_edges = 24000;
-    output_checks = 1'b0;
+    output_checks_from = CORE_RESET_LOSS + 1;
     slot_running = 1'b0;
     current_slot = -1;
     break_next = 1'b0;
@@ -2564,8 +2748,9 @@ module hpcd_tb;
     ring_accepting = 1'b0;
     ring_release_scheduled = 1'b0;
     ring_accept_edge = 0;
-    ring_stale = 1'b1;
-    ring_stale_until = RING_RESET_LOSS + 1;
+    ring_reset_scheduled = 1'b0;
+    ring_reset_edge = 0;
+    ring_checks_from = RING_RESET_LOSS + 1;
     run_length = 0;
     run_header = 8'h00;
     run_address = 8'h00;
@@ -2579,6 +2764,9 @@ module hpcd_tb;
     config_pending = 1'b1;
     config_settle_scheduled = 1'b0;
     config_settle_edge = 0;
+    config_settle = CONFIG_SETTLE;
+    resend_scheduled = 1'b0;
+    core_ready_low_edge = 0;
     out_frame_slot = -1;
     out_frame_words = 0;
     out_frame_flag = 1'b0;
@@ -2637,6 +2825,8 @@ module hpcd_tb;
       run_config();
     else if (test_name == "radius")
       run_radius();
+    else if (test_name == "resend")
+      run_resend();
     else if (test_name == "random")
       run_random();
     else
