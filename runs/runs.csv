@@ -34,3 +34,9 @@ r08,a82602e,hpcd_top,2,detailed route and fill,19950,2929.9,350.5 x 175.2,78.1,+
 r08,638d55a,hpcd_slice,2,whole sign-off run,32198,4438.7,141.6 x 69.4,56.9,+50.3,0,+12.8,0,0,SIGNOFF PASS (27 checks) on the GDS merged again
 r08,a82602e,hpcd_top,2,whole sign-off run,19950,2929.9,350.5 x 175.2,78.1,+50.5,0,+11.2,0,0,27 pass; levels fail (partition runs not current); mutants open 24 of 30; DRC and LVS pass
 r08,794a346,hpcd_xbar,2,whole sign-off run,14279,2319.3,31.1 x 149.9,55.3,+41.6,0,+9.7,0,0,SIGNOFF PASS (26 checks) on the frozen RTL
+r09,fcc2aa3,hpcd_slice,2,detailed route and fill,32198,4438.7,141.6 x 69.4,56.9,+38.8,0,+13.2,0,0,rebuilt into a new build folder; the layout of r08
+r09,fcc2aa3,hpcd_xbar,2,whole sign-off run,14279,2319.3,31.1 x 149.9,55.3,+41.6,0,+9.7,0,0,SIGNOFF PASS; die 4652.8 um2; mutants 27 of 30
+r09,fcc2aa3,hpcd_top,2,detailed route and fill,19950,2929.9,350.5 x 175.2,78.1,+45.1,0,+11.0,0,0,rebuilt; the layout of r08
+r09,3784fed,hpcd_slice,2,whole sign-off run,31940,4388.5,141.6 x 69.4,56.3,+52.0,0,+13.4,0,0,SRAM clocks on BUFx12f; 28 pass; electrical fails (12 scan-enable pins at 0.328 ns); IR 0.43% and 0.39%; die 9828.5 um2
+r09,7585e24,hpcd_top,2,power and IR only,19358,2890.6,350.5 x 175.2,78.0,+51.6,0,+12.7,0,0,slices at 39.9 mW each by a scratch configuration; IR 2.16% VDD and 2.00% VSS; worst at the slices' load points
+r09,eb6798b,hpcd_slice,2,electrical and slack only,32039,4397.8,141.6 x 69.4,56.4,+39.1,0,+13.8,0,0,scan enable repaired with its constant released; electrical and slack pass
