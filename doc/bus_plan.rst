@@ -64,9 +64,9 @@ partitions in the same cycle.
 
 The S0 and S3 copies of station 3 stand in the strip below their slices. The
 S1 copy stands in the channel above S0, so the hop from station 2 to it
-crosses S0 on M7. The S2 copy is planned in the channel above S3, but most of
-its registers were placed in the strip. Those bits cross S3 on M7 between
-station 3 and the slice pins instead. The timing of these hops is covered by flat timing and is
+crosses S0 on M7. The S2 copy is planned in the channel above S3, and the
+tables give where its registers were placed. Those placed in the strip cross
+S3 on M7 between station 3 and the slice pins instead. The timing of these hops is covered by flat timing and is
 not repeated here.
 
 Inside each partition the ``ing_`` pins enter the input registers through a
@@ -287,10 +287,11 @@ exactly one correction without contention. It counts the following.
        last of its folds into both syndromes and its bank write
      - every correction lands
 
-It fails when a bus takes more cycles than its bound or when one of the other
-checks fails. Each bus has one cycle in reserve, so a station added to one bus
-stays within its bound. On the ingress or egress path it moves the word
-latency off 270, which the top-level testbench checks for every word.
+It fails when a bus takes another number of cycles than the specification
+plans (4, 5 and 7), when it exceeds its bound, or when one of the other checks
+fails, so a station added to any bus fails it. On the ingress or egress path
+such a station also moves the word latency off 270, which the top-level
+testbench checks for every word.
 
 ``make own-bus`` gave these lines, among others, on the RTL of the layouts
 that the tables describe::
