@@ -40,3 +40,6 @@ r09,fcc2aa3,hpcd_top,2,detailed route and fill,19950,2929.9,350.5 x 175.2,78.1,+
 r09,3784fed,hpcd_slice,2,whole sign-off run,31940,4388.5,141.6 x 69.4,56.3,+52.0,0,+13.4,0,0,SRAM clocks on BUFx12f; 28 pass; electrical fails (12 scan-enable pins at 0.328 ns); IR 0.43% and 0.39%; die 9828.5 um2
 r09,7585e24,hpcd_top,2,power and IR only,19358,2890.6,350.5 x 175.2,78.0,+51.6,0,+12.7,0,0,slices at 39.9 mW each by a scratch configuration; IR 2.16% VDD and 2.00% VSS; worst at the slices' load points
 r09,eb6798b,hpcd_slice,2,electrical and slack only,32039,4397.8,141.6 x 69.4,56.4,+39.1,0,+13.8,0,0,scan enable repaired with its constant released; electrical and slack pass
+r10,16899ae,hpcd_slice,2,whole sign-off run,32039,4397.8,141.6 x 69.4,56.4,+44.4,0,+13.6,0,0,make signoff from a clean checkout; SIGNOFF PASS (28 checks); IR 0.43% and 0.39%
+r10,16899ae,hpcd_xbar,2,whole sign-off run,14279,2319.3,31.1 x 149.9,55.3,+41.6,0,+9.7,0,0,make signoff from a clean checkout; SIGNOFF PASS (27 checks); IR 0.17% and 0.17%
+r10,16899ae,hpcd_top,2,whole sign-off run,19387,2890.0,350.5 x 175.2,78.0,+38.5,0,+12.5,0,0,make signoff from a clean checkout; SIGNOFF OPEN (28 pass; mutants 25 of 30); IR 2.15% and 1.99%; own checks pass; flat +24.3 / +9.0 ps

@@ -6,19 +6,19 @@ hpcd_slice,bench_passes_used_max,2
 hpcd_slice,bench_traffic_end_ns,5161
 hpcd_slice,bench_traffic_start_ns,88
 hpcd_slice,bench_word_latency_cycles,270
-hpcd_slice,cell_area_um2,4438.66
+hpcd_slice,cell_area_um2,4397.82
 hpcd_slice,core_area_um2,9377.37
 hpcd_slice,die_area_um2,9828.54
 hpcd_slice,excepted_endpoints,5740
 hpcd_slice,exceptions,4
-hpcd_slice,hold_slack_ns,0.012792
+hpcd_slice,hold_slack_ns,0.013597
 hpcd_slice,max_delays_ns,0.941
 hpcd_slice,period_ns,0.941
-hpcd_slice,power_mw,39.9123
-hpcd_slice,setup_slack_ns,0.050293
+hpcd_slice,power_mw,39.8266
+hpcd_slice,setup_slack_ns,0.04443
 hpcd_slice,synth_cells,28150
 hpcd_slice,timed_endpoints,16260
-hpcd_slice,wire_length_um,224297
+hpcd_slice,wire_length_um,226547
 hpcd_top,bench_cycles,6063
 hpcd_top,bench_frame_interval_cycles,128
 hpcd_top,bench_hold_cycles_max,2
@@ -26,19 +26,19 @@ hpcd_top,bench_passes_used_max,2
 hpcd_top,bench_traffic_end_ns,5161
 hpcd_top,bench_traffic_start_ns,88
 hpcd_top,bench_word_latency_cycles,270
-hpcd_top,cell_area_um2,2929.87
+hpcd_top,cell_area_um2,2889.97
 hpcd_top,core_area_um2,60280.3
 hpcd_top,die_area_um2,61411.1
 hpcd_top,excepted_endpoints,284
 hpcd_top,exceptions,11
-hpcd_top,hold_slack_ns,0.011205
+hpcd_top,hold_slack_ns,0.012484
 hpcd_top,max_delays_ns,4.941
 hpcd_top,period_ns,0.941
-hpcd_top,power_mw,20.4552
-hpcd_top,setup_slack_ns,0.050536
+hpcd_top,power_mw,179.503
+hpcd_top,setup_slack_ns,0.038477
 hpcd_top,synth_cells,9557
 hpcd_top,timed_endpoints,20062
-hpcd_top,wire_length_um,245838
+hpcd_top,wire_length_um,247038
 hpcd_xbar,bench_cycles,6063
 hpcd_xbar,bench_frame_interval_cycles,128
 hpcd_xbar,bench_hold_cycles_max,2
@@ -53,7 +53,7 @@ hpcd_xbar,excepted_endpoints,0
 hpcd_xbar,exceptions,2
 hpcd_xbar,hold_slack_ns,0.009678
 hpcd_xbar,period_ns,0.941
-hpcd_xbar,power_mw,3.06149
+hpcd_xbar,power_mw,3.04444
 hpcd_xbar,setup_slack_ns,0.041646
 hpcd_xbar,synth_cells,12425
 hpcd_xbar,timed_endpoints,14192
