@@ -341,21 +341,24 @@ partition, with each SRAM taken at 4 mW.
      - run
    * - slice
      - 0.75%
-     - 0.42%
-     - 0.34%
-     - r09
+     - 0.43%
+     - 0.39%
+     - r10
    * - crossbar
      - 0.75%
      - 0.17%
      - 0.17%
-     - r09
+     - r10
    * - top
      - 2.25%
-     - to follow
-     - to follow
+     - 2.15%
+     - 1.99%
      - r10
 
-The top drew 180.3 mW at its sign-off power check of run r07.
+The top drew 179.5 mW at its sign-off power check of run r10, each slice
+39.83 mW and the crossbar 3.04 mW. The top's worst drop lies at each
+slice's single load point, where the sign-off command draws the slice's
+whole current, and the top's own cells see at most 7.9 mV on VDD.
 
 
 Timing
@@ -537,9 +540,10 @@ while the early margins are those of ``func``.
      - +238.9 / +19.3
 
 These margins come from ``make handoff-flat`` on a hand-off folder of the
-layouts built at commit 3784fed, which also gave setup slack of +36.0 ps and
-hold slack of +2.5 ps (the top's ``out_data[188]`` at FF). Run r09 gave
-+33.6 ps, +10.1 ps and a worst port margin of +6.4 ps. The ``clk`` pins,
+layouts built at commit 3784fed. On the final layouts of run r10, flat
+timing on the build and on the hand-off folder alike gave setup slack of
++24.3 ps, hold slack of +9.0 ps and a worst port margin of +3.2 ps, with
+the tables in their reports. The ``clk`` pins,
 ``scan_en``, ``scan_in``, ``scan_out`` and the static ``slice_id`` hold no
 budget, because they are not registered at the pin or are bounded by an
 exception. Flat timing covers their paths whole.
@@ -647,7 +651,7 @@ GDS and must be filled in by the chip's SRAM.
 The hand-off holds no abstract or timing view of ``hpcd_top`` itself. The
 chip times it flat from the netlists and parasitics of the three levels.
 
-The figures in the port group table were measured on the hand-off folder
-written by ``make handoff-copy``, not by ``make handoff``. The whole sign-off
-runs of r10, which judge these layouts and give the top's IR drop, and the
-shift simulation on them have not been run yet.
+The figures in the port group table were measured on a hand-off folder
+written by ``make handoff-copy`` from an earlier build. The whole sign-off
+runs, the scan shift simulation and flat timing on the final layouts are
+those of run r10.
