@@ -459,91 +459,90 @@ while the early margins are those of ``func``.
      - in
      - 600
      - 313
-     - +438.3 / +61.2
-     - +530.7 / +18.8
+     - +419.2 / +51.9
+     - +517.8 / +8.2
    * - slice
      - ``ing_*``
      - in
      - 600
      - 313
-     - +149.6 / +36.8
-     - +385.4 / +6.3
+     - +153.8 / +40.4
+     - +396.8 / +3.2
    * - slice
      - ``cor_credit*``
      - in
      - 600
      - 313
-     - +368.8 / +96.0
-     - +487.8 / +40.7
+     - +357.3 / +101.5
+     - +481.7 / +40.2
    * - slice
      - ``fold_* flip_*``
      - in
      - 600
      - 313
-     - +245.7 / +64.8
-     - +426.8 / +24.3
+     - +243.1 / +63.3
+     - +422.5 / +22.6
    * - slice
      - ``egr_*``
      - out
      - 600
      - 313
-     - +145.5 / +30.6
-     - +226.5 / +11.6
+     - +147.6 / +30.4
+     - +227.8 / +11.9
    * - slice
      - ``cor_valid* cor_component* cor_position* cor_time*``
      - out
      - 600
      - 313
-     - +130.8 / +24.8
-     - +219.2 / +8.2
+     - +132.3 / +25.8
+     - +219.4 / +8.3
    * - slice
      - ``stat_*``
      - out
      - 600
      - 313
-     - +174.2 / +29.3
-     - +240.6 / +10.6
+     - +173.7 / +28.6
+     - +241.0 / +10.2
    * - crossbar
      - ``rst_n ing_swap ing_flush``
      - in
      - 600
      - 313
-     - +477.5 / +35.8
-     - +552.3 / +6.3
+     - +440.1 / +39.8
+     - +533.8 / +9.4
    * - crossbar
      - ``s*_cor_valid* s*_cor_component* s*_cor_position* s*_cor_time*``
      - in
      - 600
      - 313
-     - +350.5 / +17.6
-     - +466.6 / +12.5
+     - +347.3 / +19.4
+     - +463.8 / +14.6
    * - crossbar
      - ``s*_cor_credit*``
      - out
      - 600
      - 313
-     - +144.2 / +44.4
-     - +231.5 / +18.0
+     - +144.3 / +42.1
+     - +232.3 / +17.1
    * - crossbar
      - ``s*_fold_* s*_flip_*``
      - out
      - 600
      - 313
-     - +123.0 / +30.5
-     - +217.7 / +10.2
+     - +123.1 / +30.5
+     - +218.5 / +10.3
    * - crossbar
      - ``stat_*``
      - out
      - 600
      - 313
-     - +167.7 / +46.1
-     - +238.9 / +19.3
+     - +165.9 / +46.1
+     - +238.0 / +19.5
 
-These margins come from ``make handoff-flat`` on a hand-off folder of the
-layouts built at commit 3784fed. On the final layouts of run r10, flat
-timing on the build and on the hand-off folder alike gave setup slack of
-+24.3 ps, hold slack of +9.0 ps and a worst port margin of +3.2 ps, with
-the tables in their reports. The ``clk`` pins,
+These margins come from flat timing on the final layouts of run r10, which
+gave the same figures on the build and on the hand-off folder alone
+(``make handoff-flat``): setup slack +24.3 ps, hold slack +9.0 ps and a
+worst port margin of +3.2 ps. The ``clk`` pins,
 ``scan_en``, ``scan_in``, ``scan_out`` and the static ``slice_id`` hold no
 budget, because they are not registered at the pin or are bounded by an
 exception. Flat timing covers their paths whole.
@@ -651,7 +650,5 @@ GDS and must be filled in by the chip's SRAM.
 The hand-off holds no abstract or timing view of ``hpcd_top`` itself. The
 chip times it flat from the netlists and parasitics of the three levels.
 
-The figures in the port group table were measured on a hand-off folder
-written by ``make handoff-copy`` from an earlier build. The whole sign-off
-runs, the scan shift simulation and flat timing on the final layouts are
-those of run r10.
+The hand-off folder of run r10 was written by ``make handoff-copy`` from
+that run's build, not by ``make handoff`` itself.
