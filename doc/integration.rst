@@ -136,7 +136,7 @@ from its pin, and the top's branches are matched to the partitions' insertion
 delays (Stralsund-HPCD specification, section Clock trees).
 
 The insertion delays below were measured by flat timing with extracted
-parasitics across both levels in run r09. Each arrival is midway between
+parasitics across both levels in run r10. Each arrival is midway between
 early and late and counts from the top's clock pin, without source latency.
 
 .. list-table::
@@ -146,33 +146,33 @@ early and late and counts from the top's clock pin, without source latency.
      - SS (ps)
      - FF (ps)
    * - ``clk`` at the top's registers
-     - 467.7 to 490.7
-     - 252.9 to 275.0
+     - 435.3 to 454.1
+     - 238.9 to 255.0
    * - ``clk`` at the partitions' clock pins
-     - 227.4 to 274.1
-     - 132.1 to 154.9
+     - 215.9 to 267.8
+     - 124.3 to 151.0
    * - ``clk`` at the slices' registers
-     - 445.5 to 462.5
-     - 245.7 to 263.1
+     - 434.3 to 470.5
+     - 240.1 to 271.5
    * - ``clk`` at the crossbar's registers
-     - 482.6 to 496.4
-     - 264.2 to 272.5
+     - 473.6 to 487.4
+     - 259.8 to 268.1
    * - ``clk`` at the SRAMs' clock pins
-     - 492.8 to 516.4
-     - 270.3 to 284.9
+     - 454.1 to 482.0
+     - 253.4 to 275.8
    * - ``ring_clk`` at the ring node's registers
-     - 119.7 to 121.7
-     - 61.7 to 64.5
+     - 119.2 to 122.1
+     - 61.5 to 64.4
 
 On the paths that cross a partition pin, the capture arrival less the launch
-arrival lay between −37.2 and +42.6 ps at SS and between −20.6 and +22.1 ps
-at FF. Between the top's registers and a partition's it was at most 32.9 ps
-at SS and 20.1 ps at FF.
+arrival lay between −38.6 and +45.0 ps at SS and between −29.1 and +31.6 ps
+at FF. Between the top's registers and a partition's it was at most 30.6 ps
+at SS and 31.6 ps at FF.
 
 The budgets of ``in_*`` and ``out_*`` count from the mean clock arrival at
 the top's registers. They assume that the DSP's launching registers and the
-framer's capturing registers are clocked at that arrival, which lay 468 to
-491 ps after the macro's ``clk`` pin at SS in run r09.
+framer's capturing registers are clocked at that arrival, which lay 435 to
+454 ps after the macro's ``clk`` pin at SS in run r10.
 
 
 Resets
