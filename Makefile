@@ -33,12 +33,14 @@ stamp = mkdir -p $(dir $(1)); { echo '$(3)'; sha256sum $(2); } > $(1).new; \
 LAYOUT_SCRIPTS := flow/common.tcl flow/asap7.tcl
 MERGE_VERSION := $(shell klayout -v)
 CORNERS := slow typical fast
+REPAIR_CORNERS := slow fast
 
 # The top has floorplan and grid scripts of its own, and its layout reads the partitions' views.
+# Its repair sessions load the fast view beside the slow one, so both are inputs of each stage.
 floorplan_script = flow/$(if $(filter hpcd_top,$(1)),floorplan_top,floorplan).tcl
 pdn_script = flow/$(if $(filter hpcd_top,$(1)),pdn_top,pdn).tcl
 level_views = $(if $(filter hpcd_top,$(1)),$(foreach partition,$(PARTITIONS),\
-  $(BUILD)/$(partition)/views/$(partition).lef $(BUILD)/$(partition)/views/$(partition)_slow.lib))
+  $(BUILD)/$(partition)/views/$(partition).lef $(foreach corner,$(REPAIR_CORNERS),$(BUILD)/$(partition)/views/$(partition)_$(corner).lib)))
 level_lefs = $(filter %.lef,$(call level_views,$(1)))
 level_layouts = $(if $(filter hpcd_top,$(1)),$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final.gds))
 
