@@ -650,5 +650,11 @@ GDS and must be filled in by the chip's SRAM.
 The hand-off holds no abstract or timing view of ``hpcd_top`` itself. The
 chip times it flat from the netlists and parasitics of the three levels.
 
-The hand-off folder of run r10 was written by ``make handoff-copy`` from
-that run's build, not by ``make handoff`` itself.
+Release 1.0 is commit f26cceb. Its hand-off folder was built by
+``make handoff`` from a clean checkout in run r11, and every file in it has
+the same sha256 as in the folder that ``make handoff-copy`` took from run
+r10's build. The figures of run r10 in these notes therefore hold for
+release 1.0, and ``make handoff-flat`` on the release's folder gave the same
+flat timing. Release 1.0 is not signed off: the top's mutant check is open
+at 25 of 30 caught (26 needed), and every other check of the sign-off
+command and every own check passes.

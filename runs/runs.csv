@@ -43,3 +43,6 @@ r09,eb6798b,hpcd_slice,2,electrical and slack only,32039,4397.8,141.6 x 69.4,56.
 r10,16899ae,hpcd_slice,2,whole sign-off run,32039,4397.8,141.6 x 69.4,56.4,+44.4,0,+13.6,0,0,make signoff from a clean checkout; SIGNOFF PASS (28 checks); IR 0.43% and 0.39%
 r10,16899ae,hpcd_xbar,2,whole sign-off run,14279,2319.3,31.1 x 149.9,55.3,+41.6,0,+9.7,0,0,make signoff from a clean checkout; SIGNOFF PASS (27 checks); IR 0.17% and 0.17%
 r10,16899ae,hpcd_top,2,whole sign-off run,19387,2890.0,350.5 x 175.2,78.0,+38.5,0,+12.5,0,0,make signoff from a clean checkout; SIGNOFF OPEN (28 pass; mutants 25 of 30); IR 2.15% and 1.99%; own checks pass; flat +24.3 / +9.0 ps
+r11,f26cceb,hpcd_slice,2,release sign-off run,32039,4397.8,141.6 x 69.4,56.4,+44.4,0,+13.6,0,0,release 1.0 from a clean checkout; SIGNOFF PASS at the release bars (29 checks); layout equal to r10's
+r11,f26cceb,hpcd_xbar,2,release sign-off run,14279,2319.3,31.1 x 149.9,55.3,+41.6,0,+9.7,0,0,release 1.0 from a clean checkout; SIGNOFF PASS at the release bars (28 checks); layout equal to r10's
+r11,f26cceb,hpcd_top,2,release sign-off run,19387,2890.0,350.5 x 175.2,78.0,+38.5,0,+12.5,0,0,release 1.0 from a clean checkout; SIGNOFF FAIL at the release bars on mutants alone (25 of 30); own checks pass; hand-off flat +24.3 / +9.0 ps
