@@ -71,8 +71,8 @@ A partition's timing view must be written with one corner loaded, since
 with several every view takes the slow corner's clock-to-output and hides
 hold misses at the top. The flow writes each corner in a session of its own
 from the constraints without their driving cells. The release's views show
-each corner's own delays, for example on the slice's ``stat_nonzero``
-output at the smallest load:
+each corner's own delays, for example the rising delay from ``clk`` to
+the slice's ``stat_nonzero`` output at the smallest clock slew and load:
 
 ============  ===============
 view          clock to output
