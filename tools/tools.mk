@@ -13,26 +13,26 @@ EQUIV_THREADS := 8
 # Flat timing runs its four sessions side by side.
 FLAT_THREADS := 2
 
-# synthesis of level $(1)
+# synthesis of level $(1), into folder $(2) from RTL files $(3) where they are given
 define run_synthesis
-mkdir -p $(BUILD)/$(1)/logs
-DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) FLOW_SETTINGS=flow/$(1).cfg \
-SDC_FILE=constraints/$(1).sdc RTL_FILES="$(call rtl_files,$(1))" SYNTH_THREADS=$(SYNTH_THREADS) \
-gatesyn tools/synth.tcl > $(BUILD)/$(1)/logs/synth.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/synth.log; exit 1; }
-grep -h "FLOW-040\|PROOF-001" $(BUILD)/$(1)/logs/synth.log
-grep -oE '_ASAP7_75t_(L|R|SL) ' $(BUILD)/$(1)/synth.v | awk '{ count[$$1]++; total++ } \
+mkdir -p $(or $(2),$(BUILD)/$(1))/logs
+DESIGN_NAME=$(1) RESULTS_DIR=$(or $(2),$(BUILD)/$(1)) FLOW_SETTINGS=flow/$(1).cfg \
+SDC_FILE=constraints/$(1).sdc RTL_FILES="$(or $(3),$(call rtl_files,$(1)))" SYNTH_THREADS=$(SYNTH_THREADS) \
+gatesyn tools/synth.tcl > $(or $(2),$(BUILD)/$(1))/logs/synth.log 2>&1 || { tail -30 $(or $(2),$(BUILD)/$(1))/logs/synth.log; exit 1; }
+grep -h "FLOW-040\|PROOF-001" $(or $(2),$(BUILD)/$(1))/logs/synth.log
+grep -oE '_ASAP7_75t_(L|R|SL) ' $(or $(2),$(BUILD)/$(1))/synth.v | awk '{ count[$$1]++; total++ } \
   END { share = 100 * count["_ASAP7_75t_SL"] / total; \
   printf "%d cells, SLVT %.1f%%, LVT %.1f%%\n", total, share, 100 * count["_ASAP7_75t_L"] / total; \
   exit share > $(SLVT_SHARE_MAX) }'
 endef
 
-# layout script flow/$(2).tcl on level $(1), with further variables $(3), logged under the
-# script's name or else $(4)
+# layout script flow/$(2).tcl, or the script $(2) where it ends in .tcl, on level $(1), with
+# further variables $(3), logged under the script's name or else $(4)
 define run_layout
 mkdir -p $(BUILD)/$(1)/logs
 DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) FLOW_SETTINGS=flow/$(1).cfg SDC_FILE=constraints/$(1).sdc $(3) \
-laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/$(2).tcl > $(BUILD)/$(1)/logs/$(or $(4),$(2)).log 2>&1 \
-|| { tail -30 $(BUILD)/$(1)/logs/$(or $(4),$(2)).log; exit 1; }
+laypnr -threads $(LAYOUT_THREADS) -no_splash -exit $(if $(filter %.tcl,$(2)),$(2),flow/$(2).tcl) \
+> $(BUILD)/$(1)/logs/$(or $(4),$(2)).log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/$(or $(4),$(2)).log; exit 1; }
 endef
 
 # clock ports of level $(1), one for each clock that has scan chains
