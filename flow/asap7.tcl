@@ -47,3 +47,13 @@ foreach flavor {L R SL} {
   lappend FILL_CELLS FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
   lappend CELL_GDS_FILES $PLATFORM_DIR/gds/asap7sc7p5t_28_${flavor}_220121a.gds
 }
+
+# spare cells
+# A cluster holds two-input NAND and NOR, inverters, AOI21 and OAI21, a two-input mux, XOR, a
+# buffer, a high tie and a scan flop without reset. The library has no mux cell, so AO22 with
+# the select and its inverse stands in for one. A low tie in each of the cluster's two rows
+# holds the inputs of that row.
+set CELL_SUFFIX _ASAP7_75t_R
+set SPARE_MIX {NAND2x1 4 NOR2x1 4 INVx1 2 AOI21x1 1 OAI21x1 1 AO22x1 1 XOR2x1 2 BUFx2 1 TIEHIx1 1 SDFHx1 1}
+set SPARE_TIE TIELOx1
+set SPARE_SEARCH 10.0

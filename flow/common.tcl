@@ -206,3 +206,225 @@ proc report_stage {stage} {
   }
   close $file
 }
+
+# worst slack and failing endpoints over all scenes
+proc timing_misses {} {
+  set misses {}
+  foreach {check delay} {setup max hold min} {
+    set worst {}
+    set failing {}
+    foreach scene {slow fast shift_slow shift_fast} {
+      set slack [worst_slack -$delay -corner $scene]
+      set paths [find_timing_paths -path_delay $delay -corner $scene -slack_max 0 \
+        -group_path_count 100000 -endpoint_path_count 1]
+      puts [format "%-10s %-5s worst %8.1f ps, %d endpoints below 0" $scene $check $slack [llength $paths]]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      foreach path $paths {
+        dict set failing [get_full_name [get_property $path endpoint]] 1
+      }
+    }
+    dict set misses $check [list $worst [dict size $failing]]
+  }
+  return $misses
+}
+
+# encoded wiring of every routed net
+proc net_wiring {} {
+  set wiring {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set codes {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+      lappend codes [$wire getOpcode $index] [$wire getData $index]
+    }
+    dict set wiring [$net getName] $codes
+  }
+  return $wiring
+}
+
+# Spare clusters go on the grid points of each region, each at the nearest pair of rows and
+# sites that nothing else holds. Every input is tied low by the tie cell of its row, and the
+# flop takes the clock of its region and the scan enable, and its scan input takes its own
+# output until the stitching puts it into a chain. Repair would give every tied pin a tie cell of
+# its own, so the spare gates and the tie nets are marked untouchable.
+proc place_spare_clusters {} {
+  global SPARE_MIX SPARE_TIE SPARE_REGIONS SPARE_SEARCH CELL_SUFFIX
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDefUnits]
+
+  set obstacles {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    set margin {0 0 0 0}
+    if {$halo ne "NULL"} {
+      set margin [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
+    }
+    lappend obstacles [list [expr {[$box xMin] - [lindex $margin 0]}] [expr {[$box yMin] - [lindex $margin 1]}] \
+      [expr {[$box xMax] + [lindex $margin 2]}] [expr {[$box yMax] + [lindex $margin 3]}]]
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+  }
+  set rows [lsort -integer -index 0 $rows]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+  # the cells of one cluster, split into two rows of about equal width
+  set cells {}
+  set total 0
+  foreach {cell count} $SPARE_MIX {
+    set master [$db findMaster ${cell}$CELL_SUFFIX]
+    if {$master eq "NULL"} {
+      error "spare cell $cell$CELL_SUFFIX is not in the library"
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      lappend cells [list $cell $index $master]
+      incr total [$master getWidth]
+    }
+  }
+  set tie [$db findMaster ${SPARE_TIE}$CELL_SUFFIX]
+  set lines {{} {}}
+  set widths [list [$tie getWidth] [$tie getWidth]]
+  foreach cell $cells {
+    set line [expr {[lindex $widths 0] <= [lindex $widths 1] ? 0 : 1}]
+    lset lines $line [concat [lindex $lines $line] [list $cell]]
+    lset widths $line [expr {[lindex $widths $line] + [[lindex $cell 2] getWidth]}]
+  }
+  set width [expr {max([lindex $widths 0], [lindex $widths 1])}]
+  set search [expr {round($SPARE_SEARCH * $dbu)}]
+
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set placed 0
+  foreach region $SPARE_REGIONS {
+    lassign $region prefix left bottom right top columns count_rows clock
+    set clock_net [[$block findBTerm $clock] getNet]
+    for {set row_index 0} {$row_index < $count_rows} {incr row_index} {
+      for {set column 0} {$column < $columns} {incr column} {
+        set name spare_${prefix}[expr {$row_index * $columns + $column}]
+        set x [expr {round(($left + ($column + 0.5) * ($right - $left) / $columns) * $dbu - $width / 2)}]
+        set y [expr {round(($bottom + ($row_index + 0.5) * ($top - $bottom) / $count_rows) * $dbu - $row_height)}]
+
+        # free spots by distance from the grid point, in pairs of rows that overlap
+        set best {}
+        foreach lower $rows {
+          lassign $lower row_y lower_left lower_right orient site
+          if {abs($row_y - $y) > $search} {
+            continue
+          }
+          foreach upper $rows {
+            lassign $upper upper_y upper_left upper_right upper_orient
+            if {$upper_y != $row_y + $row_height} {
+              continue
+            }
+            set from [expr {max($lower_left, $upper_left)}]
+            set to [expr {min($lower_right, $upper_right) - $width}]
+            set near {}
+            foreach box $obstacles {
+              lassign $box x0 y0 x1 y1
+              if {$y1 > $row_y && $y0 < $row_y + 2 * $row_height && $x1 > $x - $search && $x0 < $x + $width + $search} {
+                lappend near $box
+              }
+            }
+            for {set step 0} {$step <= $search} {incr step $site} {
+              foreach candidate [list [expr {$x + $step}] [expr {$x - $step}]] {
+                set candidate [expr {$lower_left + (($candidate - $lower_left) / $site) * $site}]
+                if {$candidate < $from || $candidate > $to} {
+                  continue
+                }
+                set clear 1
+                foreach box $near {
+                  lassign $box x0 y0 x1 y1
+                  if {$x1 > $candidate && $x0 < $candidate + $width} {
+                    set clear 0
+                    break
+                  }
+                }
+                if {$clear} {
+                  set distance [expr {abs($candidate - $x) + abs($row_y - $y)}]
+                  if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $candidate $row_y [list $orient $upper_orient]]
+                  }
+                  break
+                }
+              }
+              if {$best ne "" && [lindex $best 0] <= $step} {
+                break
+              }
+            }
+          }
+        }
+        if {$best eq ""} {
+          error "no room for $name within $SPARE_SEARCH um of its grid point"
+        }
+        lassign $best distance cluster_x cluster_y orients
+
+        # cells, tie nets and connections
+        for {set line 0} {$line < 2} {incr line} {
+          set row_y [expr {$cluster_y + $line * $row_height}]
+          set tie_inst [odb::dbInst_create $block $tie ${name}_[string tolower $SPARE_TIE]_$line]
+          set tie_net [odb::dbNet_create $block ${name}_tie$line]
+          foreach mterm [$tie getMTerms] {
+            if {[$mterm getSigType] eq "SIGNAL"} {
+              [$tie_inst findITerm [$mterm getName]] connect $tie_net
+            }
+          }
+          set insts [list $tie_inst]
+          foreach cell [lindex $lines $line] {
+            lassign $cell cell index master
+            set inst [odb::dbInst_create $block $master ${name}_[string tolower $cell]_$index]
+            foreach mterm [$master getMTerms] {
+              set pin [$mterm getName]
+              if {[$mterm getIoType] ne "INPUT"} {
+                continue
+              } elseif {[$mterm getSigType] eq "CLOCK"} {
+                [$inst findITerm $pin] connect $clock_net
+              } elseif {$pin eq "SE"} {
+                [$inst findITerm $pin] connect $scan_enable
+              } elseif {$pin eq "SI"} {
+                set loop [odb::dbNet_create $block ${name}_scan]
+                [$inst findITerm QN] connect $loop
+                [$inst findITerm $pin] connect $loop
+              } else {
+                [$inst findITerm $pin] connect $tie_net
+              }
+            }
+            lappend insts $inst
+          }
+          set at $cluster_x
+          foreach inst $insts {
+            $inst setOrient [lindex $orients $line]
+            $inst setLocation $at $row_y
+            set box [$inst getBBox]
+            $inst setLocation [expr {2 * $at - [$box xMin]}] [expr {2 * $row_y - [$box yMin]}]
+            $inst setPlacementStatus FIRM
+            if {[$inst findITerm SI] eq "NULL"} {
+              $inst setDoNotTouch 1
+            }
+            incr at [[$inst getMaster] getWidth]
+            incr placed
+          }
+          $tie_net setDoNotTouch 1
+          lappend obstacles [list $cluster_x $row_y [expr {$cluster_x + $width}] [expr {$row_y + $row_height}]]
+        }
+        puts [format "%s: %.3f %.3f, %.2f um from its grid point" $name \
+          [expr {double($cluster_x) / $dbu}] [expr {double($cluster_y) / $dbu}] [expr {double($distance) / $dbu}]]
+      }
+    }
+  }
+  puts "spare cells: $placed"
+}

@@ -7,46 +7,6 @@ read_modes {slow fast}
 source $SET_RC_TCL
 set_dont_use $DONT_USE_CELLS
 
-# worst slack and failing endpoints over all scenes
-proc timing_misses {} {
-  set misses {}
-  foreach {check delay} {setup max hold min} {
-    set worst {}
-    set failing {}
-    foreach scene {slow fast shift_slow shift_fast} {
-      set slack [worst_slack -$delay -corner $scene]
-      set paths [find_timing_paths -path_delay $delay -corner $scene -slack_max 0 \
-        -group_path_count 100000 -endpoint_path_count 1]
-      puts [format "%-10s %-5s worst %8.1f ps, %d endpoints below 0" $scene $check $slack [llength $paths]]
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-      }
-      foreach path $paths {
-        dict set failing [get_full_name [get_property $path endpoint]] 1
-      }
-    }
-    dict set misses $check [list $worst [dict size $failing]]
-  }
-  return $misses
-}
-
-# encoded wiring of every routed net
-proc net_wiring {} {
-  set wiring {}
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set codes {}
-    for {set index 0} {$index < [$wire length]} {incr index} {
-      lappend codes [$wire getOpcode $index] [$wire getData $index]
-    }
-    dict set wiring [$net getName] $codes
-  }
-  return $wiring
-}
-
 # timing on extracted wires, against the margins of the repair stages
 set rules [list -ext_model_file $PLATFORM_DIR/rcx_patterns.rules]
 extract_parasitics {*}$rules -for_timing

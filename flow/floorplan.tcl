@@ -121,5 +121,8 @@ place_pin_groups $PIN_GROUPS $pin_exclusions
 # taps
 tapcell -distance $TAP_DISTANCE -tapcell_master $TAP_CELL_NAME -endcap_master $TAP_CELL_NAME {*}$tap_halo
 
+# spare cells
+place_spare_clusters
+
 report_design_area
 write_db $results/floorplan.odb

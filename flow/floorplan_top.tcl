@@ -180,5 +180,8 @@ place_pin_groups $PIN_GROUPS {}
 tapcell -distance $TAP_DISTANCE -tapcell_master $TAP_CELL_NAME -endcap_master $TAP_CELL_NAME \
   -halo_width_x $PARTITION_HALO -halo_width_y $PARTITION_HALO
 
+# spare cells
+place_spare_clusters
+
 report_design_area
 write_db $results/floorplan.odb

@@ -48,13 +48,24 @@ foreach group $PIN_GROUPS {{
 dict for {{clock ports}} $SCAN_CHAINS {{ puts "SCAN_CHAIN\\t$clock\\t[join $ports ,]" }}
 if {{[info exists PIN_ORDER_FILE]}} {{ puts "PIN_ORDER_FILE\\t$PIN_ORDER_FILE" }}
 puts "SCAN_SYNC_FIRST\\t[join $SCAN_SYNC_FIRST ,]"
+puts "SPARE_MIX\\t[join $SPARE_MIX ,]"
+puts "SPARE_TIE\\t$SPARE_TIE"
+puts "SPARE_SEARCH\\t$SPARE_SEARCH"
+puts "CELL_SUFFIX\\t$CELL_SUFFIX"
+foreach region $SPARE_REGIONS {{ puts "SPARE_REGION\\t[join $region \\t]" }}
 """
     text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
-    found = {"PIN_GROUP": [], "SCAN_CHAIN": {}, "PARTITION": []}
+    found = {"PIN_GROUP": [], "SCAN_CHAIN": {}, "PARTITION": [], "SPARE_REGION": []}
     for line in text.splitlines():
         name, *values = line.split("\t")
         if name == "PARTITION":
             found[name].append(values)
+        elif name == "SPARE_REGION":
+            prefix, left, bottom, right, top, columns, rows, clock = values
+            found[name].append((prefix, float(left), float(bottom), float(right), float(top), int(columns), int(rows), clock))
+        elif name == "SPARE_MIX":
+            words = values[0].split(",")
+            found[name] = {cell: int(count) for cell, count in zip(words[0::2], words[1::2])}
         elif name == "PIN_GROUP":
             edge, start, end, order, patterns = values
             found[name].append((edge, float(start), float(end), order, patterns.split(",")))
@@ -85,7 +96,8 @@ def read_lef(paths):
             elif words[0] == "DIRECTION" and master is None and layer is not None:
                 directions[layer] = words[1]
             elif words[0] == "MACRO":
-                master = {"size": (0.0, 0.0), "class": "", "outputs": set(), "pin_shapes": [], "supplies": set()}
+                master = {"size": (0.0, 0.0), "class": "", "outputs": set(), "inputs": set(), "pin_shapes": [],
+                          "supplies": set()}
                 masters[words[1]] = master
             elif pin is not None and words[0] == "LAYER":
                 layer = words[1]
@@ -102,6 +114,8 @@ def read_lef(paths):
                 pin = words[1]
             elif pin is not None and words[0] == "DIRECTION" and words[1] == "OUTPUT":
                 master["outputs"].add(pin)
+            elif pin is not None and words[0] == "DIRECTION" and words[1] == "INPUT":
+                master["inputs"].add(pin)
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
     routing = [layer for layer in dict.fromkeys(layers) if re.fullmatch(r"M\d+", layer)]
@@ -151,6 +165,7 @@ def read_def(path):
                 "master": match.group(2),
                 "place": (float(place.group(2)), float(place.group(3)), place.group(4)) if place else None,
                 "halo": tuple(float(value) for value in halo.groups()) if halo else None,
+                "fixed": place is not None and place.group(1) in ("FIXED", "FIRM"),
             }
         elif section == "PINS":
             match = re.match(r"- (\S+) \+ NET (\S+)", text)
@@ -218,13 +233,20 @@ def core_box(design):
             max(row[2] for row in rows), max(row[1] for row in rows) + height)
 
 
-def area_um2(design, masters, include):
+def area_um2(design, masters, include, spares=False):
     total = 0.0
-    for component in design["components"].values():
+    for name, component in design["components"].items():
         master = masters[component["master"]]
-        if include(master):
+        if include(master) and is_spare(name) == spares:
             total += master["size"][0] * master["size"][1]
     return total
+
+
+SPARE = re.compile(r"spare_([a-z]+)(\d+)_")
+
+
+def is_spare(name):
+    return SPARE.match(name) is not None
 
 
 def is_cell(master):
@@ -275,7 +297,9 @@ def main():
               f"utilization setting {flow['CORE_UTILIZATION']}% against the target {target['utilization']}%")
         check(abs(start - target["utilization"]) <= UTILIZATION_TOLERANCE,
               f"starting utilization {start:.2f}% of a {core_um2:.0f} um2 core")
-    print(f"      placed utilization {now:.2f}% with the placer's buffers")
+    print(f"      placed utilization {now:.2f}% with the placer's buffers, spare cells aside")
+    spare_share = 100 * area_um2(floorplan, masters, is_cell, spares=True) / core_um2
+    print(f"      spare cells take {spare_share:.2f}% of the core on top of that")
 
     # macros
     macros = {name: component for name, component in placed["components"].items() if is_macro(masters[component["master"]])}
@@ -563,6 +587,72 @@ def main():
                   f"chain {port} ends on no synchronizer first stage")
             stitched.update(chain)
     check(stitched == scan_flops, f"{len(stitched)} of {len(scan_flops)} scan flops in chains")
+
+    # spare clusters: count, mix and spread against the plan, inputs tied, outputs open
+    suffix = flow["CELL_SUFFIX"]
+    mix = dict(flow["SPARE_MIX"])
+    mix[flow["SPARE_TIE"]] = mix.get(flow["SPARE_TIE"], 0) + 2
+    search = float(flow["SPARE_SEARCH"])
+    clusters = defaultdict(list)
+    for name, component in placed["components"].items():
+        match = SPARE.match(name)
+        if match:
+            clusters[match.group(1) + match.group(2)].append(name)
+    planned = {}
+    for prefix, left, bottom, right, top, columns, rows, clock in flow["SPARE_REGION"]:
+        for row in range(rows):
+            for column in range(columns):
+                planned[f"{prefix}{row * columns + column}"] = (
+                    left + (column + 0.5) * (right - left) / columns, bottom + (row + 0.5) * (top - bottom) / rows, clock)
+    logic_cells = sum(1 for name, component in placed["components"].items()
+                      if is_cell(masters[component["master"]]) and not is_spare(name))
+    spare_cells = sum(len(names) for names in clusters.values())
+    planned_cells = len(planned) * sum(mix.values())
+    check(spare_cells == planned_cells and set(clusters) == set(planned),
+          f"{spare_cells} spare cells in {len(clusters)} clusters, {planned_cells} in {len(planned)} planned"
+          f" ({100 * spare_cells / max(logic_cells, 1):.2f}% of {logic_cells} cells)")
+    for cluster, (grid_x, grid_y, clock) in sorted(planned.items()):
+        names = clusters.get(cluster, [])
+        if not names:
+            check(False, f"spare cluster {cluster} is missing")
+            continue
+        found = defaultdict(int)
+        boxes = []
+        faults = []
+        for name in names:
+            component = placed["components"][name]
+            cell = component["master"].removesuffix(suffix)
+            found[cell] += 1
+            master = masters[component["master"]]
+            x, y, _ = component["place"]
+            boxes.append((x / dbu, y / dbu, x / dbu + master["size"][0], y / dbu + master["size"][1]))
+            if not component["fixed"]:
+                faults.append(f"{name} is not fixed")
+            for pin in master["inputs"]:
+                net = net_of.get((name, pin))
+                if cell.startswith("SDFH") and pin in ("CLK", "SE", "SI"):
+                    wanted = {"CLK": clock, "SE": "scan_en"}.get(pin)
+                    if wanted and source_port(net) != wanted:
+                        faults.append(f"{name}/{pin} is not on {wanted}")
+                    continue
+                source = driver(net) if net else None
+                if source is None or source[0] == "PIN" or not source[0].startswith(f"spare_{cluster}_") \
+                        or not placed["components"][source[0]]["master"].startswith(flow["SPARE_TIE"]):
+                    faults.append(f"{name}/{pin} is not tied by its cluster")
+            for pin in master["outputs"]:
+                net = net_of.get((name, pin))
+                loads = [item for item in by_pin.get(net, []) if item != (name, pin)] if net else []
+                if cell.startswith(flow["SPARE_TIE"]) or cell.startswith("SDFH"):
+                    continue
+                if loads:
+                    faults.append(f"{name}/{pin} drives {len(loads)} pins")
+        centre_x = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2
+        centre_y = (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2
+        off = max(abs(centre_x - grid_x), abs(centre_y - grid_y))
+        check(dict(found) == mix and off <= search and not faults,
+              f"spare cluster {cluster}: {len(names)} cells at {centre_x:.1f} {centre_y:.1f}, {off:.1f} um from its"
+              f" grid point" + ("" if dict(found) == mix else f", mix {dict(sorted(found.items()))}")
+              + (f", {faults[0]} and {len(faults) - 1} more" if faults else ""))
 
     if misses:
         print(f"{level}: {len(misses)} misses")
