@@ -11,7 +11,7 @@ endif
 .PHONY: all ci-flow $(HANDOFF) FORCE
 .DELETE_ON_ERROR:
 
-all: $(foreach level,$(LEVELS),final-$(level))
+all: $(foreach level,$(LEVELS),final-$(level)) final-hpcd_top_eco synth-hpcd_top_eco
 
 include tools/tools.mk
 include scripts/checks.mk
@@ -43,6 +43,15 @@ level_views = $(if $(filter hpcd_top,$(1)),$(foreach partition,$(PARTITIONS),\
   $(BUILD)/$(partition)/views/$(partition).lef $(foreach corner,$(REPAIR_CORNERS),$(BUILD)/$(partition)/views/$(partition)_$(corner).lib)))
 level_lefs = $(filter %.lef,$(call level_views,$(1)))
 level_layouts = $(if $(filter hpcd_top,$(1)),$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final.gds))
+
+# GDS of level $(1) from the routed layout in folder $(2), with the partitions' GDS and the cells'
+define merge_gds
+klayout -zz -rd def_file=$(2)/final.def -rd output=$(2)/final.gds -rd allow_empty='fakeregfile_.*' \
+  -rd tech=$(call settings,$(1),KLAYOUT_TECH) \
+  -rd lef_files="$(call settings,$(1),TECH_LEF SC_LEF MACRO_LEF_FILES) $(abspath $(call level_lefs,$(1)))" \
+  -rd gds_files="$(call level_layouts,$(1)) $(call settings,$(1),CELL_GDS_FILES)" \
+  -r flow/merge_gds.py > $(2)/logs/merge_gds.log 2>&1 || { tail -20 $(2)/logs/merge_gds.log; exit 1; }
+endef
 
 define level_rules
 .PHONY: synth-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) check-$(1) equiv-$(1) picture-$(1)
@@ -134,11 +143,7 @@ $(BUILD)/$(1)/gds.inputs: $(BUILD)/$(1)/final.def $(call level_layouts,$(1)) $(c
 	@$$(call stamp,$$@,$(BUILD)/$(1)/final.def $(call level_layouts,$(1)) $(call level_lefs,$(1)) $$(call settings,$(1),TECH_LEF SC_LEF MACRO_LEF_FILES CELL_GDS_FILES) flow/merge_gds.py,$(MERGE_VERSION))
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.inputs
-	klayout -zz -rd def_file=$(BUILD)/$(1)/final.def -rd output=$$@ -rd allow_empty='fakeregfile_.*' \
-	  -rd tech=$$(call settings,$(1),KLAYOUT_TECH) \
-	  -rd lef_files="$$(call settings,$(1),TECH_LEF SC_LEF MACRO_LEF_FILES) $(abspath $(call level_lefs,$(1)))" \
-	  -rd gds_files="$(call level_layouts,$(1)) $$(call settings,$(1),CELL_GDS_FILES)" \
-	  -r flow/merge_gds.py > $(BUILD)/$(1)/logs/merge_gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/merge_gds.log; exit 1; }
+	$$(call merge_gds,$(1),$(BUILD)/$(1))
 
 check-$(1): $(BUILD)/$(1)/placed.def
 	python3 scripts/check_floorplan.py $(1) $(BUILD)/$(1)/placed.def
@@ -160,6 +165,75 @@ $(BUILD)/$(1)/equiv.pass: $(BUILD)/$(1)/equiv.inputs
 
 equiv-$(1): $(BUILD)/$(1)/equiv.pass
 endef
+
+# The late change of the register ring is made by ECO on the routed top. Its RTL, bench and
+# model are the committed sources with the patch in eco/ applied, in a copy of their own.
+ECO_SOURCE := $(BUILD)/eco/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+eco_copied := rtl tb model tests
+
+.PHONY: eco-source
+
+eco-source: $(ECO_SOURCE)/patched
+
+$(BUILD)/eco/source.inputs: FORCE
+	@$(call stamp,$@,$(ECO_PATCHES) $(shell find $(eco_copied) -type f -not -name '*.pyc' | sort),$(shell patch --version | head -1))
+
+$(ECO_SOURCE)/patched: $(BUILD)/eco/source.inputs
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(eco_copied) $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(ECO_SOURCE) < $$patch || exit 1; done
+	touch $@
+
+# The changed top: its RTL synthesized for the comparison with the layout, and the change made
+# by scripts/eco_map.py's map of gates to spare cells on the routed base, which the stage
+# checks against the map committed in eco/ before it starts.
+ECO_DIR := $(BUILD)/hpcd_top_eco
+eco_rtl_files := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  eco/hpcd_top.json) $(sort $(wildcard rtl/macros/*.sv))
+ECO_SCRIPTS := eco/ring_registers.tcl eco/ring_registers.gates eco/ring_registers.map scripts/eco_map.py
+
+.PHONY: synth-hpcd_top_eco eco-hpcd_top final-hpcd_top_eco
+
+synth-hpcd_top_eco: $(ECO_DIR)/synth.v
+
+$(ECO_DIR)/synth.inputs: $(ECO_SOURCE)/patched FORCE
+	@$(call stamp,$@,$(eco_rtl_files) $(call settings,hpcd_top,MACRO_LIB_FILES) constraints/hpcd_top.sdc flow/hpcd_top.cfg flow/asap7.tcl tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION))
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.inputs
+	$(call run_synthesis,hpcd_top,$(ECO_DIR),$(eco_rtl_files))
+
+eco-hpcd_top: $(ECO_DIR)/eco.odb
+
+$(ECO_DIR)/eco.inputs: $(BUILD)/hpcd_top/final.def FORCE
+	@$(call stamp,$@,$(BUILD)/hpcd_top/final.odb $(call level_views,hpcd_top) $(ECO_SCRIPTS) $(LAYOUT_SCRIPTS) flow/hpcd_top.cfg constraints/hpcd_top.sdc,$(LAYOUT_VERSION))
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.inputs
+	mkdir -p $(ECO_DIR)/logs
+	python3 scripts/eco_map.py eco/ring_registers.gates $(BUILD)/hpcd_top/final.def $(ECO_DIR)/ring_registers.map
+	@cmp -s $(ECO_DIR)/ring_registers.map eco/ring_registers.map || { diff eco/ring_registers.map $(ECO_DIR)/ring_registers.map | head; \
+	  echo "eco/ring_registers.map differs from the map of this base: make eco-map and commit it"; exit 1; }
+	$(call run_layout,hpcd_top,eco/ring_registers.tcl,RESULTS_DIR=$(ECO_DIR) BASE_DIR=$(BUILD)/hpcd_top,eco_ring_registers)
+
+.PHONY: eco-map
+
+eco-map: $(BUILD)/hpcd_top/final.def
+	python3 scripts/eco_map.py eco/ring_registers.gates $(BUILD)/hpcd_top/final.def eco/ring_registers.map
+
+final-hpcd_top_eco: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/final.inputs: $(ECO_DIR)/eco.odb FORCE
+	@$(call stamp,$@,$< $(call level_views,hpcd_top) flow/finish.tcl $(LAYOUT_SCRIPTS) flow/hpcd_top.cfg constraints/hpcd_top.sdc,$(LAYOUT_VERSION))
+
+$(ECO_DIR)/final.def: $(ECO_DIR)/final.inputs
+	$(call run_layout,hpcd_top,finish,RESULTS_DIR=$(ECO_DIR),eco_finish)
+
+$(ECO_DIR)/gds.inputs: $(ECO_DIR)/final.def $(call level_layouts,hpcd_top) $(call level_lefs,hpcd_top) FORCE
+	@$(call stamp,$@,$(ECO_DIR)/final.def $(call level_layouts,hpcd_top) $(call level_lefs,hpcd_top) $(call settings,hpcd_top,TECH_LEF SC_LEF MACRO_LEF_FILES CELL_GDS_FILES) flow/merge_gds.py,$(MERGE_VERSION))
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/gds.inputs
+	$(call merge_gds,hpcd_top,$(ECO_DIR))
 
 # Each partition writes its abstract and a timing view per corner from its routed layout, for the top.
 define partition_rules

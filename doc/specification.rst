@@ -1050,6 +1050,70 @@ Partitions route on M1 to M6 and bring their supplies out as M6 straps. The
 top routes on M1 to M7. M7 is the only layer over a partition, and M8 and M9
 carry power.
 
+Spare cells
+-----------
+
+Every level carries spare cells from release 1.1 on, so that a late change
+can be made in metal alone once the base layers are fixed. They stand in
+small clusters of 20 cells on a regular grid over the area that the level's
+own logic uses.
+
+=======  =====  ==========================================================
+cell     count  use
+=======  =====  ==========================================================
+NAND2x1  4      two-input NAND
+NOR2x1   4      two-input NOR
+INVx1    2      inverter
+AOI21x1  1      AND-OR-invert
+OAI21x1  1      OR-AND-invert
+AO22x1   1      two-input mux, with the select and its inverse (the library
+                has no mux cell)
+XOR2x1   2      XOR, or XNOR with one input taken from a flop's QN
+BUFx2    1      buffer
+TIEHIx1  1      high tie, output open
+TIELOx1  2      low tie of each of the cluster's two rows
+SDFHx1   1      scan flop without reset
+=======  =====  ==========================================================
+
+=========  ================================  =====  ========  ======  ===========
+level      region (um)                       grid   clusters  cells   flop clock
+=========  ================================  =====  ========  ======  ===========
+slice      whole core                        5 x 3  15        300     ``clk``
+crossbar   whole core                        2 x 4  8         160     ``clk``
+top        ring node, x 36 to 112 of strip   4 x 2  8         160     ``ring_clk``
+top        south strip, x 112 to 344         3 x 1  3         60      ``clk``
+top        west channel                      1 x 2  2         40      ``clk``
+top        east channel                      1 x 2  2         40      ``clk``
+=========  ================================  =====  ========  ======  ===========
+
+That is about 1% of each partition's cells. The top has more, because the
+share beside the ring node and the ring side of the crossing is sized for a
+change of the register ring: it holds 16 XOR2 and 32 each of NAND2 and NOR2.
+
+The clusters are placed in the floorplan step after the taps, each at the
+free pair of rows nearest its grid point, as fixed cells that placement,
+repair and fill go round. The outline is made before them, so the starting
+utilization of the logic stays 52% in the slice and 50% in the crossbar, and
+the spares take about 0.3% of the partitions' core area and under 0.1% of the
+top's on top of it.
+
+The low tie of each row holds every input of the row's gates and the data
+input of the flop. Gate outputs and the high tie's output are left open.
+Repair would give every tied pin a tie cell of its own, so the spare gates
+and their tie nets are marked so that repair leaves them alone. Each spare
+flop is on the clock net of its domain from the floorplan on, so the tree
+builder takes it as a sink and a change needs no tree work. Its scan enable
+is on ``scan_en``, and it is stitched into a chain by location like every
+other flop. A flop that a change takes is thus already in a chain, so no
+chain has to be rewired, and the shift test covers every spare flop.
+
+The open outputs are the Y pins of all spare gates and the H pin of every
+high tie, and the tied inputs are every input pin of a spare gate and the D
+pin of every spare flop. The structure check of the sign-off command reports
+neither an open output nor a tied input, so its configuration lists none of
+them. The floorplan check holds each level's spare count, mix and spread to
+this plan, with each cluster within 10 um of its grid point.
+
 
 Clock trees
 ===========

@@ -1,0 +1,106 @@
+{
+  "top": "hpcd_top",
+  "files": [
+    "build/eco/source/rtl/hpcd_pkg.sv",
+    "build/eco/source/rtl/hpcd_clock_gate.sv",
+    "build/eco/source/rtl/hpcd_sram_128x64.sv",
+    "build/eco/source/rtl/hpcd_gf_log.sv",
+    "build/eco/source/rtl/hpcd_gf_inverse_cube.sv",
+    "build/eco/source/rtl/hpcd_decoder.sv",
+    "build/eco/source/rtl/hpcd_slice_fold.sv",
+    "build/eco/source/rtl/hpcd_slice_syndromes.sv",
+    "build/eco/source/rtl/hpcd_slice_schedule.sv",
+    "build/eco/source/rtl/hpcd_slice_lane.sv",
+    "build/eco/source/rtl/hpcd_slice_flip.sv",
+    "build/eco/source/rtl/hpcd_slice_banks.sv",
+    "build/eco/source/rtl/hpcd_slice.sv",
+    "build/eco/source/rtl/hpcd_xbar_lane.sv",
+    "build/eco/source/rtl/hpcd_xbar_bank.sv",
+    "build/eco/source/rtl/hpcd_xbar_slots.sv",
+    "build/eco/source/rtl/hpcd_xbar_port.sv",
+    "build/eco/source/rtl/hpcd_xbar.sv",
+    "build/eco/source/rtl/hpcd_sync.sv",
+    "build/eco/source/rtl/hpcd_reset_sync.sv",
+    "build/eco/source/rtl/hpcd_reset_bypass.sv",
+    "build/eco/source/rtl/hpcd_reset_control.sv",
+    "build/eco/source/rtl/hpcd_crossing.sv",
+    "build/eco/source/rtl/hpcd_ingress.sv",
+    "build/eco/source/rtl/hpcd_scheduler.sv",
+    "build/eco/source/rtl/hpcd_egress.sv",
+    "build/eco/source/rtl/hpcd_counters.sv",
+    "build/eco/source/rtl/hpcd_ring_node.sv",
+    "build/eco/source/rtl/hpcd_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "hpcd_tb",
+    "files": [
+      "build/eco/source/tb/hpcd_check_pkg.sv",
+      "build/eco/source/tb/hpcd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/codewords.hex"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=single_error",
+      "+test=heavy",
+      "+test=fragments",
+      "+test=early_rephase",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=config",
+      "+test=radius",
+      "+test=random",
+      "+test=resend +ring_period_ns=30"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/source/model/frame.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "hpcd_slice",
+    "hpcd_xbar"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/hpcd_top.cfg",
+    "sdc": [
+      "constraints/hpcd_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
