@@ -8,7 +8,7 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 SCAN_TIMEOUT ?= 600
 OWN_LEVELS := hpcd_slice hpcd_xbar hpcd_top
-OWN_CHECKS := bus correction fourstate slvt ir floorplan scan flat
+OWN_CHECKS := bus correction fourstate slvt ir floorplan scan flat survivors
 
 # the top's RTL, the SRAM model and the clock gate model, as the sign-off bench builds them
 bench_sources := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
@@ -162,3 +162,12 @@ ir-map:
 	    > $(CHECKS_OUT)/ir_map_$$net.txt 2>&1; status=$$?; cat $(CHECKS_OUT)/ir_map_$$net.txt; \
 	  if [ $$status -ne 0 ] || ! grep -q '^PASS ir map' $(CHECKS_OUT)/ir_map_$$net.txt; then exit 1; fi; \
 	done
+
+# survivors of the top's mutant check, each in a scratch copy of the RTL through every bench
+# run and a proof from reset in the module that holds it
+SURVIVORS ?= tests/cases/top_survivors.toml
+
+.PHONY: own-survivors
+
+own-survivors:
+	@python3 scripts/check_survivors.py --list $(SURVIVORS) --out $(CHECKS_OUT)/survivors
