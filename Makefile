@@ -270,7 +270,7 @@ quick_cores = $(if $(filter hpcd_top,$(1)),8,4)
 
 .PHONY: ci model-test $(foreach level,$(LEVELS),quick-$(level) early-$(level))
 
-ci: quick-hpcd_top $(foreach level,$(PARTITIONS),quick-$(level)) ci-flow \
+ci: quick-hpcd_top $(foreach level,$(PARTITIONS),quick-$(level)) quick-hpcd_top_eco early-hpcd_top_eco ci-flow \
   $(foreach level,$(LEVELS),early-$(level)) model-test own-bus own-fourstate check-bump-map
 
 model-test:
@@ -290,6 +290,16 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 
+# The changed top's quick run leaves its mutants to its whole run, because two mutant checks
+# of the top need more memory than one machine has. Its early run takes its synthesized netlist.
+.PHONY: quick-hpcd_top_eco early-hpcd_top_eco
+
+quick-hpcd_top_eco: $(ECO_SOURCE)/patched
+	signoff run -j 4 signoff/hpcd_top_eco.toml --only lock,design,bench,coverage --out $(BUILD)/checks/$@
+
+early-hpcd_top_eco: $(ECO_DIR)/synth.v
+	signoff run -j $(EARLY_CORES) signoff/hpcd_top_eco.toml --early $< --out $(BUILD)/checks/$@
+
 # hand-off views, from the routed levels
 gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 	@ls -l $^
@@ -303,11 +313,11 @@ lef lib: $(foreach level,$(PARTITIONS),views-$(level))
 sdc: $(foreach level,$(PARTITIONS),views-$(level))
 	@ls -l $(foreach level,$(LEVELS),constraints/$(level).sdc) $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/*.sdc)
 
-# hand-off folder for chip integration, with a manifest
+# hand-off folder for chip integration, with a manifest; the top is the changed top
 # handoff-copy builds nothing and fails on a missing file, so that it can take a finished
 # build without the risk of starting a layout.
 HANDOFF_OUT ?= $(BUILD)/handoff
-copy_handoff = python3 scripts/handoff.py --build $(BUILD) --out $(HANDOFF_OUT) --top hpcd_top \
+copy_handoff = python3 scripts/handoff.py --build $(BUILD) --out $(HANDOFF_OUT) --top hpcd_top --top-build $(ECO_DIR) \
   $(foreach partition,$(PARTITIONS),--partition $(partition)) --corners $(CORNERS) --bus-plan doc/bus_plan_tables.rst
 
 .PHONY: handoff handoff-copy
@@ -318,14 +328,15 @@ handoff: all $(foreach partition,$(PARTITIONS),views-$(partition))
 handoff-copy:
 	@$(copy_handoff)
 
-# sign-off: every level rebuilt to GDS, a whole run of the sign-off command at each level,
-# then the own checks. The partitions' runs go side by side, and the top's run, which takes
-# their reports, goes beside the own checks that need no sign-off report. The IR sum comes
-# last. Each run and check goes on whatever the others give. Only SIGNOFF PASS at every
-# level and a pass of the own checks end with status 0. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# sign-off: every level rebuilt to GDS with the changed top, a whole run of the sign-off
+# command at each level, then the own checks. The partitions' runs go side by side, and the
+# base top's and the changed top's runs, which take their reports, go beside the own checks
+# that need no sign-off report. The IR sums come last. Each run and check goes on whatever the
+# others give. Only SIGNOFF PASS at every level and a pass of the own checks end with status 0.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_CORES := 4
 SIGNOFF_FLAGS ?=
+SIGNOFF_TOPS := hpcd_top hpcd_top_eco
 LAYOUT_CHECKS := $(filter-out ir,$(OWN_CHECKS))
 
 .PHONY: signoff
@@ -334,15 +345,16 @@ signoff: all $(foreach level,$(PARTITIONS),views-$(level))
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/*.log; failed=; \
 	run() { signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$$1.toml --out $(SIGNOFF_OUT)/$$1 \
 	  > $(SIGNOFF_OUT)/$$1.log 2>&1; }; \
-	verdict() { line=$$(tail -n 1 $(SIGNOFF_OUT)/$$1.log); printf '%-11s %s\n' $$1 "$$line"; \
+	verdict() { line=$$(tail -n 1 $(SIGNOFF_OUT)/$$1.log); printf '%-13s %s\n' $$1 "$$line"; \
 	  case "$$line" in "SIGNOFF PASS"*) ;; *) failed="$$failed $$1";; esac; }; \
 	for level in $(PARTITIONS); do run $$level & done; wait; \
 	for level in $(PARTITIONS); do verdict $$level; done; \
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(LAYOUT_CHECKS)" > $(SIGNOFF_OUT)/own-checks.log 2>&1 & \
-	checks=$$!; run hpcd_top; verdict hpcd_top; \
-	wait $$checks || failed="$$failed own-checks"; cat $(SIGNOFF_OUT)/own-checks.log; \
+	checks=$$!; tops=; for level in $(SIGNOFF_TOPS); do run $$level & tops="$$tops $$!"; done; \
+	for top in $$tops; do wait $$top; done; wait $$checks || failed="$$failed own-checks"; \
+	for level in $(SIGNOFF_TOPS); do verdict $$level; done; cat $(SIGNOFF_OUT)/own-checks.log; \
 	$(MAKE) --no-print-directory own-ir || failed="$$failed own-ir"; \
 	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; \
-	echo "signed off: $(LEVELS) and the own checks"
+	echo "signed off: $(LEVELS), the changed top and the own checks"
 
 FORCE:

@@ -1,33 +1,33 @@
 {
   "top": "hpcd_top",
   "files": [
-    "build/eco/source/rtl/hpcd_pkg.sv",
-    "build/eco/source/rtl/hpcd_clock_gate.sv",
-    "build/eco/source/rtl/hpcd_sram_128x64.sv",
-    "build/eco/source/rtl/hpcd_gf_log.sv",
-    "build/eco/source/rtl/hpcd_gf_inverse_cube.sv",
-    "build/eco/source/rtl/hpcd_decoder.sv",
-    "build/eco/source/rtl/hpcd_slice_fold.sv",
-    "build/eco/source/rtl/hpcd_slice_syndromes.sv",
-    "build/eco/source/rtl/hpcd_slice_schedule.sv",
-    "build/eco/source/rtl/hpcd_slice_lane.sv",
-    "build/eco/source/rtl/hpcd_slice_flip.sv",
-    "build/eco/source/rtl/hpcd_slice_banks.sv",
-    "build/eco/source/rtl/hpcd_slice.sv",
-    "build/eco/source/rtl/hpcd_xbar_lane.sv",
-    "build/eco/source/rtl/hpcd_xbar_bank.sv",
-    "build/eco/source/rtl/hpcd_xbar_slots.sv",
-    "build/eco/source/rtl/hpcd_xbar_port.sv",
-    "build/eco/source/rtl/hpcd_xbar.sv",
-    "build/eco/source/rtl/hpcd_sync.sv",
-    "build/eco/source/rtl/hpcd_reset_sync.sv",
-    "build/eco/source/rtl/hpcd_reset_bypass.sv",
-    "build/eco/source/rtl/hpcd_reset_control.sv",
+    "rtl/hpcd_pkg.sv",
+    "rtl/hpcd_clock_gate.sv",
+    "rtl/hpcd_sram_128x64.sv",
+    "rtl/hpcd_gf_log.sv",
+    "rtl/hpcd_gf_inverse_cube.sv",
+    "rtl/hpcd_decoder.sv",
+    "rtl/hpcd_slice_fold.sv",
+    "rtl/hpcd_slice_syndromes.sv",
+    "rtl/hpcd_slice_schedule.sv",
+    "rtl/hpcd_slice_lane.sv",
+    "rtl/hpcd_slice_flip.sv",
+    "rtl/hpcd_slice_banks.sv",
+    "rtl/hpcd_slice.sv",
+    "rtl/hpcd_xbar_lane.sv",
+    "rtl/hpcd_xbar_bank.sv",
+    "rtl/hpcd_xbar_slots.sv",
+    "rtl/hpcd_xbar_port.sv",
+    "rtl/hpcd_xbar.sv",
+    "rtl/hpcd_sync.sv",
+    "rtl/hpcd_reset_sync.sv",
+    "rtl/hpcd_reset_bypass.sv",
+    "rtl/hpcd_reset_control.sv",
     "build/eco/source/rtl/hpcd_crossing.sv",
-    "build/eco/source/rtl/hpcd_ingress.sv",
-    "build/eco/source/rtl/hpcd_scheduler.sv",
-    "build/eco/source/rtl/hpcd_egress.sv",
-    "build/eco/source/rtl/hpcd_counters.sv",
+    "rtl/hpcd_ingress.sv",
+    "rtl/hpcd_scheduler.sv",
+    "rtl/hpcd_egress.sv",
+    "rtl/hpcd_counters.sv",
     "build/eco/source/rtl/hpcd_ring_node.sv",
     "build/eco/source/rtl/hpcd_top.sv"
   ],
@@ -59,7 +59,7 @@
   "bench": {
     "top": "hpcd_tb",
     "files": [
-      "build/eco/source/tb/hpcd_check_pkg.sv",
+      "tb/hpcd_check_pkg.sv",
       "build/eco/source/tb/hpcd_tb.sv"
     ],
     "inc": [],
@@ -82,7 +82,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/source/model/frame.py",
+  "model": "model/frame.py",
   "macros": [
     "fakeregfile_128x64",
     "hpcd_slice",

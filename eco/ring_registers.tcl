@@ -197,7 +197,8 @@ puts [format "eco: %d gates on spare cells, %d cut pins, %d nets rerouted, %d ro
 puts [format "eco: new paths setup %.1f ps, hold %.1f ps; whole block setup %.1f ps, hold %.1f ps" \
   $new_setup $new_hold [lindex [dict get $misses setup] 0] [lindex [dict get $misses hold] 0]]
 puts "eco: spares left: $left"
-set figures [open $results/eco.figures w]
+report_stage eco
+set figures [open $results/eco.figures a]
 foreach {name value} [list \
   spare_cells_used [llength $gates] \
   cut_pins [llength $cuts] \
@@ -211,5 +212,4 @@ foreach {name value} [list \
   puts $figures "$name: $value"
 }
 close $figures
-report_stage eco
 write_db $results/eco.odb

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Usage: check_ir_sum.py [--max PERCENT] SIGNOFF_DIR"""
+"""Usage: check_ir_sum.py [--max PERCENT] [--top LEVEL] SIGNOFF_DIR"""
 
 import argparse
 import hashlib
@@ -16,7 +16,7 @@ class NoFigure(Exception):
     pass
 
 
-def drops(folder, level):
+def drops(folder, level, top):
     """{rail: drop in percent of the supply} from the level's whole sign-off run."""
     path = os.path.join(folder, level, "report.json")
     if not os.path.isfile(path):
@@ -37,7 +37,7 @@ def drops(folder, level):
 
     # The top counts a partition's current only when its levels check has taken the
     # partition's own run, and otherwise reads the partition's Liberty power alone.
-    if level == TOP:
+    if level == top:
         levels_check = report.get("checks", {}).get("levels")
         if levels_check is None or levels_check.get("status") != "pass":
             raise NoFigure(f"{level}: the levels check did not pass, so the top's drop leaves the partitions' own power out")
@@ -58,14 +58,16 @@ def drops(folder, level):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--max", type=float, default=3.0)
+    parser.add_argument("--top", default=TOP, help="the top's run, by the name of its folder")
     parser.add_argument("signoff")
     arguments = parser.parse_args()
 
     levels = {}
     problems = []
-    for level in PARTITIONS + [TOP]:
+    top = arguments.top
+    for level in PARTITIONS + [top]:
         try:
-            levels[level] = drops(arguments.signoff, level)
+            levels[level] = drops(arguments.signoff, level, top)
         except (NoFigure, OSError, ValueError, KeyError) as error:
             problems.append(str(error))
     if problems:
@@ -76,7 +78,7 @@ def main():
 
     misses = []
     print(f"{'rail':<8} {'partition':<12} {'partition %':>11} {'top %':>7} {'sum %':>7}")
-    for rail, top_drop in sorted(levels[TOP].items()):
+    for rail, top_drop in sorted(levels[top].items()):
         for partition in PARTITIONS:
             if rail not in levels[partition]:
                 misses.append(f"{partition} gives no drop for {rail}")
@@ -90,7 +92,7 @@ def main():
     if misses:
         print(f"FAIL static IR drop: {len(misses)} misses (limit {arguments.max:g}% per rail)")
         sys.exit(1)
-    print(f"PASS static IR drop: partition and top within {arguments.max:g}% on every rail")
+    print(f"PASS static IR drop: partition and {top} within {arguments.max:g}% on every rail")
 
 
 if __name__ == "__main__":

@@ -58,6 +58,7 @@ own-slvt:
 # static IR drop of partition and top together, from each level's whole sign-off run
 own-ir:
 	@python3 scripts/check_ir_sum.py --max $(IR_DROP_MAX) $(SIGNOFF_OUT)
+	@python3 scripts/check_ir_sum.py --max $(IR_DROP_MAX) --top hpcd_top_eco $(SIGNOFF_OUT)
 
 # the top's feed points, written afresh from the bump map and the grid settings
 BUMP_MAP ?= signoff/hpcd_top.power.toml

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Usage: handoff.py --build DIR --out DIR --top LEVEL [--partition LEVEL ...] --corners CORNER ... --bus-plan FILE"""
+"""Usage: handoff.py --build DIR --out DIR --top LEVEL [--top-build DIR] [--partition LEVEL ...] --corners CORNER ... --bus-plan FILE"""
 
 import argparse
 import hashlib
@@ -60,6 +60,7 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--top", required=True)
+    parser.add_argument("--top-build", help="folder of the top's layout, netlist and parasitics, by default BUILD/TOP")
     parser.add_argument("--partition", action="append", default=[])
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--bus-plan", required=True)
@@ -71,6 +72,8 @@ def main():
     levels = args.partition + [args.top]
     for level in levels:
         built = os.path.join(args.build, level)
+        if level == args.top and args.top_build:
+            built = args.top_build
         if level == args.top:
             copies.append((f"{level}/{level}.gds", f"{built}/final.gds"))
         else:
