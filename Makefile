@@ -329,9 +329,10 @@ handoff-copy:
 	@$(copy_handoff)
 
 # sign-off: every level rebuilt to GDS with the changed top, a whole run of the sign-off
-# command at each level, then the own checks. The partitions' runs go side by side, and the
-# base top's and the changed top's runs, which take their reports, go beside the own checks
-# that need no sign-off report. The IR sums come last. Each run and check goes on whatever the
+# command at each level, then the own checks. The partitions' runs go side by side. The base
+# top's run and then the changed top's, which take their reports, go beside the own checks
+# that need no sign-off report, because two mutant checks of the top need more memory than
+# the machine has. The IR sums come last. Each run and check goes on whatever the
 # others give. Only SIGNOFF PASS at every level and a pass of the own checks end with status 0.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_CORES := 4
@@ -350,8 +351,7 @@ signoff: all $(foreach level,$(PARTITIONS),views-$(level))
 	for level in $(PARTITIONS); do run $$level & done; wait; \
 	for level in $(PARTITIONS); do verdict $$level; done; \
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(LAYOUT_CHECKS)" > $(SIGNOFF_OUT)/own-checks.log 2>&1 & \
-	checks=$$!; tops=; for level in $(SIGNOFF_TOPS); do run $$level & tops="$$tops $$!"; done; \
-	for top in $$tops; do wait $$top; done; wait $$checks || failed="$$failed own-checks"; \
+	checks=$$!; for level in $(SIGNOFF_TOPS); do run $$level; done; wait $$checks || failed="$$failed own-checks"; \
 	for level in $(SIGNOFF_TOPS); do verdict $$level; done; cat $(SIGNOFF_OUT)/own-checks.log; \
 	$(MAKE) --no-print-directory own-ir || failed="$$failed own-ir"; \
 	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; \
