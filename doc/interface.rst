@@ -594,13 +594,51 @@ unused bits of CONTROL and PASS_LIMIT.
      - ro
      - saturating sum of the four slices' hold cycles in that window
      - 0
+   * - 0x0A
+     - REVISION
+     - ro
+     - bits 7:4 the major and bits 3:0 the minor number of the release, 0x11
+       in release 1.1
+     - 0x11, constant
+   * - 0x0B
+     - STATUS
+     - ro
+     - bit 0 FLAGGED, set by a new uncorrectable count and cleared by the
+       read that returns it, bits 7:1 read 0
+     - 0x00
 
 A read returns the value that the register holds while the node's input
 register holds the packet's data byte. A write takes effect at the second edge
 after the one that samples the data byte. The counters are the ring node's
 copies, refreshed from the core at the capture of every slot that runs to its
 boundary and once after a core reset. The rules for counting are in the
-specification's section on counters.
+specification's section on counters. The ring node loads a copy at the third
+``ring_clk`` edge after the ``clk`` edge that sends it (the edge that ends
+T0 + 266 for a capture), or one edge later when the first synchronizer stage
+resolves late.
+
+REVISION and STATUS exist from release 1.1, which adds them by a late change
+to the routed top. In release 1.0 both addresses read 0, as unlisted
+registers do. Writes to either are ignored and leave FLAGGED as it is.
+
+FLAGGED is set at the edge that loads a copy whose UNCORRECTABLE count differs
+from the count that the copy held and is not zero, so it changes at the same
+edge as UNCORRECTABLE low. Several flagged frames between two copies set it
+once. A read of STATUS returns FLAGGED and clears it at the edge after the one
+that samples the data byte. When a set falls on that edge, the set wins and
+the next read returns the flag. This happens to the read whose data byte is in
+the input register in the cycle before the copy loads. A flag is therefore
+never lost, and all sets between two reads are returned by the later one.
+
+``ring_rst_n`` clears FLAGGED and the copy of the counters. The first copy
+after a ring reset whose UNCORRECTABLE count is not zero therefore sets
+FLAGGED, even if no frame has been flagged since. ``rst_n`` neither sets nor
+clears FLAGGED. The zero count that the core sends after its reset sets
+nothing, and the first flagged frame after the reset sets FLAGGED again,
+because its count of 1 differs from the zero held. A copy on its way when
+``rst_n`` falls can be lost or carry the cleared count, as other traffic in
+flight. Note that UNCORRECTABLE wraps at 16 bits. A flagged frame whose copy
+brings the count back to exactly 0 sets no flag.
 
 A write to CONTROL or PASS_LIMIT reaches the core within four ``ring_clk``
 periods (16 ns) of the edge that samples its data byte and takes effect at the
@@ -694,6 +732,9 @@ Requests that meet
        order. A read in a later packet returns the written value.
    * - A counter copy and a ring read of that counter in one cycle
      - The read returns the copy as it was before the update of that cycle.
+   * - A set of FLAGGED and the clear of a read of STATUS at one edge
+     - The set wins. The read returns FLAGGED as it was before, and the next
+       read of STATUS returns 1.
    * - A read of a high byte without a read of its low byte
      - Returns the snapshot of the last low-byte read, 0 after a ring reset.
    * - A pass limit or control change in mid-frame

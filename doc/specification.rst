@@ -836,6 +836,18 @@ forwarded but never executed, and the node starts counting again after the
 next idle cycle. A ring reset counts as an idle cycle, so a packet cut by a
 reset is a short run downstream and costs only that packet.
 
+Release 1.1 adds two read-only registers to the ring by a late change, made as
+a metal-only ECO on the routed top. REVISION (0x0A) reads the release number,
+0x11, and each of its bits is driven by a tie cell of its own, so that a later
+metal-only change can re-tie it. STATUS (0x0B) holds FLAGGED, which lets the
+host learn from one byte whether a frame was flagged since its last look,
+instead of reading the 16-bit UNCORRECTABLE count in two reads and comparing
+it. The only news of a flagged frame that already reaches the ring domain is
+the counter copy, so FLAGGED is set when the ring node's copy takes a new
+UNCORRECTABLE count that is not zero, and the change adds no crossing. The read
+that returns FLAGGED clears it. The zero count that follows a core reset is not
+a flag, and a count that wraps to exactly 0 goes unseen.
+
 The register map is in the interface document.
 
 
@@ -940,6 +952,9 @@ No port accepts a transfer while the logic behind it is in reset.
    * - counter copies and high-byte snapshots (ring)
      - ``ring_rst_n``
      - 0 until the next copy
+   * - STATUS (ring, release 1.1)
+     - ``ring_rst_n``
+     - 0x00, and ``rst_n`` leaves it as it is
    * - partition state, slots, delay line
      - ``rst_n``
      - cleared
