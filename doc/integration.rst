@@ -593,6 +593,34 @@ constraints give.
        margin of the cells.
 
 
+Spare cells
+===========
+
+From release 1.1 on, every level holds spare cells for changes made in metal
+alone: 300 in each slice, 160 in the crossbar and 300 in the top, in clusters
+of 20 on a regular grid over each level's logic (Stralsund-HPCD
+specification, section Spare cells). Each cluster has four two-input NAND and
+NOR gates, two inverters, an AOI21, an OAI21, an AO22 that serves as a
+two-input mux, two XOR2, a buffer, a high tie, a scan flop without reset and
+a low tie in each of its two rows. The spares are fixed cells named
+``spare_CLUSTER_CELL_INDEX``, their inputs are tied low, their outputs are
+open, and each spare flop is on its domain's clock tree and in a scan chain.
+The top's eight clusters around the ring node, ``spare_r0`` to ``spare_r7``,
+have their flops on ``ring_clk``, and every other cluster's flops are on
+``clk``.
+
+Release 1.1 is such a change. It adds the REVISION and STATUS registers of
+the register ring (Stralsund-HPCD interface, section Registers) on 86 spare
+cells of the top. ``eco/ring_registers.gates`` gives the gates, and
+``eco/ring_registers.map`` names the spare cell that takes each. The cells,
+fill and pins of the top are those of the base layout, and only its wires
+and vias below M8 differ. The partitions are those of the base.
+
+A later change can take the spares that are left. Each REVISION bit comes
+from a tie cell of its own, so a later release number is set in metal by
+moving a bit's input to a tie of the other kind.
+
+
 Hand-off views
 ==============
 
