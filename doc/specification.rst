@@ -979,14 +979,16 @@ synchronizer, whose captured value is unpredictable.
 ==========  ======  ============  ======================================  =============
 level       chains  clock         top-level ports                         flops a chain
 ==========  ======  ============  ======================================  =============
-slice       4       ``clk``       ``scan_in[4s+c]`` for slice s, chain c  937
-crossbar    4       ``clk``       ``scan_in[19:16]``                      859
-top         4       ``clk``       ``scan_in[23:20]``                      986 to 989
-top         1       ``ring_clk``  ``scan_in[24]``                         139
+slice       4       ``clk``       ``scan_in[4s+c]`` for slice s, chain c  940 to 941
+crossbar    4       ``clk``       ``scan_in[19:16]``                      861
+top         4       ``clk``       ``scan_in[23:20]``                      988 to 990
+top         1       ``ring_clk``  ``scan_in[24]``                         147
 ==========  ======  ============  ======================================  =============
 
-The lengths are those of the stitched layouts of run r05. The longest chain
-has 989 flops, so a full load takes 9.9 us at 100 MHz. Each chain runs out
+The lengths are those of the stitched layouts of release 1.1 (run r14), in
+which the spare flops of each level join its chains: 15 in a slice, 8 in the
+crossbar, and at the top 7 on ``clk`` and 8 on ``ring_clk``. The longest
+chain has 990 flops, so a full load takes 9.9 us at 100 MHz. Each chain runs out
 from its ``scan_in`` pin and back to its ``scan_out`` pin, so that both ends
 sit at the partition's scan pins.
 
