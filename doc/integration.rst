@@ -678,11 +678,20 @@ GDS and must be filled in by the chip's SRAM.
 The hand-off holds no abstract or timing view of ``hpcd_top`` itself. The
 chip times it flat from the netlists and parasitics of the three levels.
 
-Release 1.0 is commit f26cceb. Its hand-off folder was built by
-``make handoff`` from a clean checkout in run r11, and every file in it has
-the same sha256 as in the folder that ``make handoff-copy`` took from run
-r10's build. The figures of run r10 in these notes therefore hold for
-release 1.0, and ``make handoff-flat`` on the release's folder gave the same
-flat timing. Release 1.0 is not signed off: the top's mutant check is open
-at 25 of 30 caught (26 needed), and every other check of the sign-off
-command and every own check passes.
+Release 1.1 is the layouts of commit 1e8542b, built from a clean checkout
+in run r14. Its hand-off folder was copied from that build by
+``make handoff-copy``, and holds the changed top of the late change with the
+partitions of the base. ``make
+handoff-flat`` on that folder alone passed in both modes at SS and FF, with
+setup +25.7 ps, hold +9.9 ps and a worst port budget margin of +8.3 ps.
+Release 1.1 is not signed off: the mutant check of the base top and of the
+changed top is open at 25 of 30 caught (26 needed), because the sign-off
+command cannot decide the five survivors, and an own check stands in for
+them. Every other check of the sign-off command and every own check passes.
+Figures in these notes that name run r10 or r11 were measured on release
+1.0, whose layouts differ from release 1.1's by the spare cells and the late
+change. The figures of release 1.1 are in the records of runs r13 and r14.
+
+Release 1.0 is commit f26cceb (tag ``v1.0``), built and handed off by run
+r11. It has no spare cells and reads 0 at the addresses of REVISION and
+STATUS.

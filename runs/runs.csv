@@ -46,3 +46,11 @@ r10,16899ae,hpcd_top,2,whole sign-off run,19387,2890.0,350.5 x 175.2,78.0,+38.5,
 r11,f26cceb,hpcd_slice,2,release sign-off run,32039,4397.8,141.6 x 69.4,56.4,+44.4,0,+13.6,0,0,release 1.0 from a clean checkout; SIGNOFF PASS at the release bars (29 checks); layout equal to r10's
 r11,f26cceb,hpcd_xbar,2,release sign-off run,14279,2319.3,31.1 x 149.9,55.3,+41.6,0,+9.7,0,0,release 1.0 from a clean checkout; SIGNOFF PASS at the release bars (28 checks); layout equal to r10's
 r11,f26cceb,hpcd_top,2,release sign-off run,19387,2890.0,350.5 x 175.2,78.0,+38.5,0,+12.5,0,0,release 1.0 from a clean checkout; SIGNOFF FAIL at the release bars on mutants alone (25 of 30); own checks pass; hand-off flat +24.3 / +9.0 ps
+r13,abb2678,hpcd_slice,2,whole sign-off run,32241,4424.3,141.6 x 69.4,56.7,+48.6,0,+7.3,0,0,base 1.1 with 300 spare cells; SIGNOFF PASS (29 checks); IR 0.42% and 0.38%
+r13,abb2678,hpcd_xbar,2,whole sign-off run,14325,2325.1,31.1 x 149.9,55.4,+35.9,0,+8.8,0,0,base 1.1 with 160 spare cells; every check passes but record (wire length +2.1%); IR 0.16% and 0.15%
+r13,abb2678,hpcd_top,2,whole sign-off run,20809,3010.5,350.5 x 175.2,78.2,+72.6,0,+8.1,0,0,base 1.1 with 300 spare cells; record (area and setup) and levels fail; mutants open (25 of 30); IR 2.16% and 2.00%
+r13,398ff65,hpcd_top_eco,2,late change on spare cells,20809,3010.5,350.5 x 175.2,78.2,+55.7,0,+11.0,0,0,86 spares taken and 8 pins cut; 152 nets rerouted with no violation; new paths +148.4 / +67.5 ps; frozen equiv rtl crossings routing lvs drc pass
+r14,1e8542b,hpcd_slice,2,whole sign-off run,32241,4424.3,141.6 x 69.4,56.7,+48.6,0,+7.3,0,0,release 1.1 from a clean checkout with make signoff; SIGNOFF PASS (27 checks; lock not judged in the clone); IR 0.42% and 0.38%
+r14,1e8542b,hpcd_xbar,2,whole sign-off run,14325,2325.1,31.1 x 149.9,55.4,+35.9,0,+8.8,0,0,release 1.1 from a clean checkout with make signoff; SIGNOFF PASS (26 checks); IR 0.16% and 0.15%
+r14,1e8542b,hpcd_top,2,whole sign-off run,20809,3010.5,350.5 x 175.2,78.2,+72.6,0,+8.1,0,0,base top of release 1.1; SIGNOFF OPEN (27 pass; mutants 25 of 30 under a tool: row); IR 2.16% and 2.00%
+r14,1e8542b,hpcd_top_eco,2,whole sign-off run,20809,3010.5,350.5 x 175.2,78.2,+73.5,0,+6.9,0,0,changed top of release 1.1; SIGNOFF OPEN (28 pass; mutants 25 of 30 under a tool: row); frozen base; IR sum 2.58% and 2.38%; own checks pass with dac6c06's chain table; hand-off flat +25.7 / +9.9 ps

@@ -6,19 +6,19 @@ hpcd_slice,bench_passes_used_max,2
 hpcd_slice,bench_traffic_end_ns,5161
 hpcd_slice,bench_traffic_start_ns,88
 hpcd_slice,bench_word_latency_cycles,270
-hpcd_slice,cell_area_um2,4397.82
+hpcd_slice,cell_area_um2,4424.3
 hpcd_slice,core_area_um2,9377.37
 hpcd_slice,die_area_um2,9828.54
 hpcd_slice,excepted_endpoints,5740
 hpcd_slice,exceptions,4
-hpcd_slice,hold_slack_ns,0.013597
+hpcd_slice,hold_slack_ns,0.007297
 hpcd_slice,max_delays_ns,0.941
 hpcd_slice,period_ns,0.941
-hpcd_slice,power_mw,39.8266
-hpcd_slice,setup_slack_ns,0.04443
+hpcd_slice,power_mw,39.9764
+hpcd_slice,setup_slack_ns,0.048566
 hpcd_slice,synth_cells,28150
-hpcd_slice,timed_endpoints,16260
-hpcd_slice,wire_length_um,226547
+hpcd_slice,timed_endpoints,16290
+hpcd_slice,wire_length_um,224464
 hpcd_top,bench_cycles,6063
 hpcd_top,bench_frame_interval_cycles,128
 hpcd_top,bench_hold_cycles_max,2
@@ -26,19 +26,39 @@ hpcd_top,bench_passes_used_max,2
 hpcd_top,bench_traffic_end_ns,5161
 hpcd_top,bench_traffic_start_ns,88
 hpcd_top,bench_word_latency_cycles,270
-hpcd_top,cell_area_um2,2889.97
+hpcd_top,cell_area_um2,3010.54
 hpcd_top,core_area_um2,60280.3
 hpcd_top,die_area_um2,61411.1
 hpcd_top,excepted_endpoints,284
 hpcd_top,exceptions,11
-hpcd_top,hold_slack_ns,0.012484
+hpcd_top,hold_slack_ns,0.008114
 hpcd_top,max_delays_ns,4.941
 hpcd_top,period_ns,0.941
-hpcd_top,power_mw,179.503
-hpcd_top,setup_slack_ns,0.038477
+hpcd_top,power_mw,180.629
+hpcd_top,setup_slack_ns,0.072599
 hpcd_top,synth_cells,9557
-hpcd_top,timed_endpoints,20062
-hpcd_top,wire_length_um,247038
+hpcd_top,timed_endpoints,20092
+hpcd_top,wire_length_um,247333
+hpcd_top-eco,bench_cycles,6140
+hpcd_top-eco,bench_frame_interval_cycles,128
+hpcd_top-eco,bench_hold_cycles_max,2
+hpcd_top-eco,bench_passes_used_max,2
+hpcd_top-eco,bench_traffic_end_ns,5161
+hpcd_top-eco,bench_traffic_start_ns,88
+hpcd_top-eco,bench_word_latency_cycles,270
+hpcd_top-eco,cell_area_um2,3010.54
+hpcd_top-eco,core_area_um2,60280.3
+hpcd_top-eco,die_area_um2,61411.1
+hpcd_top-eco,excepted_endpoints,288
+hpcd_top-eco,exceptions,11
+hpcd_top-eco,hold_slack_ns,0.006944
+hpcd_top-eco,max_delays_ns,4.941
+hpcd_top-eco,period_ns,0.941
+hpcd_top-eco,power_mw,180.515
+hpcd_top-eco,setup_slack_ns,0.073471
+hpcd_top-eco,synth_cells,9661
+hpcd_top-eco,timed_endpoints,20094
+hpcd_top-eco,wire_length_um,249783
 hpcd_xbar,bench_cycles,6063
 hpcd_xbar,bench_frame_interval_cycles,128
 hpcd_xbar,bench_hold_cycles_max,2
@@ -46,15 +66,15 @@ hpcd_xbar,bench_passes_used_max,2
 hpcd_xbar,bench_traffic_end_ns,5161
 hpcd_xbar,bench_traffic_start_ns,88
 hpcd_xbar,bench_word_latency_cycles,270
-hpcd_xbar,cell_area_um2,2319.3
+hpcd_xbar,cell_area_um2,2325.06
 hpcd_xbar,core_area_um2,4266.76
 hpcd_xbar,die_area_um2,4652.84
 hpcd_xbar,excepted_endpoints,0
 hpcd_xbar,exceptions,2
-hpcd_xbar,hold_slack_ns,0.009678
+hpcd_xbar,hold_slack_ns,0.008791
 hpcd_xbar,period_ns,0.941
-hpcd_xbar,power_mw,3.04444
-hpcd_xbar,setup_slack_ns,0.041646
+hpcd_xbar,power_mw,3.03026
+hpcd_xbar,setup_slack_ns,0.035864
 hpcd_xbar,synth_cells,12425
-hpcd_xbar,timed_endpoints,14192
-hpcd_xbar,wire_length_um,71596.3
+hpcd_xbar,timed_endpoints,14208
+hpcd_xbar,wire_length_um,73093.1
