@@ -28,6 +28,7 @@
     "rtl/hpcd_scheduler.sv",
     "rtl/hpcd_egress.sv",
     "rtl/hpcd_counters.sv",
+    "rtl/hpcd_tie_cells.sv",
     "rtl/hpcd_ring_node.sv",
     "rtl/hpcd_top.sv"
   ],
@@ -68,17 +69,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=single_error",
-      "+test=heavy",
-      "+test=fragments",
-      "+test=early_rephase",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=config",
-      "+test=radius",
-      "+test=random",
-      "+test=resend +ring_period_ns=30"
+      "+test=workload +revision=12",
+      "+test=single_error +revision=12",
+      "+test=heavy +revision=12",
+      "+test=fragments +revision=12",
+      "+test=early_rephase +revision=12",
+      "+test=core_reset +revision=12",
+      "+test=ring_reset +revision=12",
+      "+test=config +revision=12",
+      "+test=radius +revision=12",
+      "+test=random +revision=12",
+      "+test=resend +ring_period_ns=30 +revision=12"
     ]
   },
   "spec": "doc/specification.rst",

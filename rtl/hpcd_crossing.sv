@@ -13,7 +13,8 @@ module hpcd_crossing (
 
   input  logic        core_counters_send,
   input  logic [59:0] core_counters,
-  output logic [59:0] ring_counters
+  output logic [59:0] ring_counters,
+  output logic        ring_flagged
 );
 
   localparam logic [4:0] CONFIG_DEFAULT = 5'b00011;
@@ -28,6 +29,8 @@ module hpcd_crossing (
   logic        counters_toggle;
   logic        counters_toggle_synced;
   logic        counters_toggle_seen;
+  logic        counters_update;
+  logic        uncorrectable_news;
 
   // configuration, ring to core
   always_ff @(posedge ring_clk) begin
@@ -99,5 +102,11 @@ module hpcd_crossing (
       ring_counters <= counters_held;
     end
   end
+
+  // flagged frame news, high in the cycle whose edge loads a new uncorrectable count into the copy
+  // a new count of zero is ignored, because a core reset sends one
+  assign counters_update = counters_toggle_synced != counters_toggle_seen;
+  assign uncorrectable_news = counters_held[31:16] != ring_counters[31:16] && counters_held[31:16] != 16'd0;
+  assign ring_flagged = counters_update && uncorrectable_news;
 
 endmodule

@@ -9,6 +9,7 @@ module hpcd_ring_node (
 
   input  logic [59:0] counters,
   input  logic        core_ready_rise,
+  input  logic        flagged,
   output logic        config_send,
   output logic [4:0]  config_value
 );
@@ -23,6 +24,11 @@ module hpcd_ring_node (
   localparam logic [7:0] ADDRESS_CORRECTED_HIGH = 8'h07;
   localparam logic [7:0] ADDRESS_LAST_PASSES = 8'h08;
   localparam logic [7:0] ADDRESS_LAST_HOLDS = 8'h09;
+  localparam logic [7:0] ADDRESS_REVISION = 8'h0A;
+  localparam logic [7:0] ADDRESS_STATUS = 8'h0B;
+
+  // release 1.2
+  localparam logic [7:0] REVISION = 8'h12;
 
   logic        in_valid;
   logic [7:0]  in_data;
@@ -37,6 +43,8 @@ module hpcd_ring_node (
   logic [7:0]  uncorrectable_high;
   logic [7:0]  corrected_high;
   logic        started;
+  logic        status_flagged;
+  logic [7:0]  revision;
 
   logic [15:0] frames;
   logic [15:0] uncorrectable;
@@ -102,6 +110,13 @@ module hpcd_ring_node (
     end
   end
 
+  hpcd_tie_cells #(
+    .WIDTH(8),
+    .VALUE(REVISION)
+  ) u_revision (
+    .value(revision)
+  );
+
   // register reads
   always_comb begin
     case (address)
@@ -115,6 +130,8 @@ module hpcd_ring_node (
       ADDRESS_CORRECTED_HIGH: read_value = corrected_high;
       ADDRESS_LAST_PASSES: read_value = {4'd0, last_passes};
       ADDRESS_LAST_HOLDS: read_value = last_holds;
+      ADDRESS_REVISION: read_value = revision;
+      ADDRESS_STATUS: read_value = {7'd0, status_flagged};
       default: read_value = 8'h00;
     endcase
   end
@@ -134,6 +151,17 @@ module hpcd_ring_node (
       if (address == ADDRESS_CORRECTED_LOW) begin
         corrected_high <= corrected[15:8];
       end
+    end
+  end
+
+  // the set wins over the clear, so a flag that arrives during a read is left for the next read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_flagged <= 1'b0;
+    end else if (flagged) begin
+      status_flagged <= 1'b1;
+    end else if (read_here && address == ADDRESS_STATUS) begin
+      status_flagged <= 1'b0;
     end
   end
 

@@ -245,6 +245,7 @@ module hpcd_top
   logic        config_send;
   logic [4:0]  config_value;
   logic [59:0] ring_counters;
+  logic        ring_flagged;
 
   hpcd_ring_node u_ring_node (
     .clk(ring_clk),
@@ -255,6 +256,7 @@ module hpcd_top
     .ring_out_data(ring_out_data),
     .counters(ring_counters),
     .core_ready_rise(ring_core_ready_rise),
+    .flagged(ring_flagged),
     .config_send(config_send),
     .config_value(config_value)
   );
@@ -271,7 +273,8 @@ module hpcd_top
     .ring_core_ready_rise(ring_core_ready_rise),
     .core_counters_send(counters_send),
     .core_counters(counters),
-    .ring_counters(ring_counters)
+    .ring_counters(ring_counters),
+    .ring_flagged(ring_flagged)
   );
 
   // slices, chains 4s to 4s+3

@@ -16,6 +16,8 @@ MODELS = [
     "rtl/macros/fakeregfile_128x64.sv",
     "tests/models/ICGx1_ASAP7_75t_R.sv",
     "tests/models/AND2x2_ASAP7_75t_R.sv",
+    "tests/models/TIEHIx1_ASAP7_75t_R.sv",
+    "tests/models/TIELOx1_ASAP7_75t_R.sv",
 ]
 ENTRY_KEYS = {"number", "file", "line", "change", "original", "mutated", "reason", "instance", "proof"}
 PROOF_KEYS = {"module", "parameters", "resets", "reset_edges", "ignore", "qualified", "assume", "skip", "depth"}

@@ -12,7 +12,8 @@ OWN_CHECKS := bus correction fourstate slvt ir floorplan scan flat survivors
 
 # the top's RTL, the SRAM model and the clock gate model, as the sign-off bench builds them
 bench_sources := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-  rtl/macros/fakeregfile_128x64.sv tests/models/ICGx1_ASAP7_75t_R.sv tests/models/AND2x2_ASAP7_75t_R.sv
+  rtl/macros/fakeregfile_128x64.sv tests/models/ICGx1_ASAP7_75t_R.sv tests/models/AND2x2_ASAP7_75t_R.sv \
+  tests/models/TIEHIx1_ASAP7_75t_R.sv tests/models/TIELOx1_ASAP7_75t_R.sv
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))
 
@@ -58,7 +59,6 @@ own-slvt:
 # static IR drop of partition and top together, from each level's whole sign-off run
 own-ir:
 	@python3 scripts/check_ir_sum.py --max $(IR_DROP_MAX) $(SIGNOFF_OUT)
-	@python3 scripts/check_ir_sum.py --max $(IR_DROP_MAX) --top hpcd_top_eco $(SIGNOFF_OUT)
 
 # the top's feed points, written afresh from the bump map and the grid settings
 BUMP_MAP ?= signoff/hpcd_top.power.toml

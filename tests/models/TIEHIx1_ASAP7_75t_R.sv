@@ -1,0 +1,8 @@
+// simulation model of the kit's high tie cell, for the project's own simulator runs
+module TIEHIx1_ASAP7_75t_R (
+  output logic H
+);
+
+  assign H = 1'b1;
+
+endmodule

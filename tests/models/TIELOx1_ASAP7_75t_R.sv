@@ -1,0 +1,8 @@
+// simulation model of the kit's low tie cell, for the project's own simulator runs
+module TIELOx1_ASAP7_75t_R (
+  output logic L
+);
+
+  assign L = 1'b0;
+
+endmodule
