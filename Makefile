@@ -11,7 +11,7 @@ endif
 .PHONY: all ci-flow $(HANDOFF) FORCE
 .DELETE_ON_ERROR:
 
-all: $(foreach level,$(LEVELS),final-$(level)) final-hpcd_top_eco synth-hpcd_top_eco
+all: $(foreach level,$(LEVELS),final-$(level))
 
 include tools/tools.mk
 include scripts/checks.mk
@@ -166,75 +166,6 @@ $(BUILD)/$(1)/equiv.pass: $(BUILD)/$(1)/equiv.inputs
 equiv-$(1): $(BUILD)/$(1)/equiv.pass
 endef
 
-# The late change of the register ring is made by ECO on the routed top. Its RTL, bench and
-# model are the committed sources with the patch in eco/ applied, in a copy of their own.
-ECO_SOURCE := $(BUILD)/eco/source
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-eco_copied := rtl tb model tests
-
-.PHONY: eco-source
-
-eco-source: $(ECO_SOURCE)/patched
-
-$(BUILD)/eco/source.inputs: FORCE
-	@$(call stamp,$@,$(ECO_PATCHES) $(shell find $(eco_copied) -type f -not -name '*.pyc' | sort),$(shell patch --version | head -1))
-
-$(ECO_SOURCE)/patched: $(BUILD)/eco/source.inputs
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r $(eco_copied) $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(ECO_SOURCE) < $$patch || exit 1; done
-	touch $@
-
-# The changed top: its RTL synthesized for the comparison with the layout, and the change made
-# by scripts/eco_map.py's map of gates to spare cells on the routed base, which the stage
-# checks against the map committed in eco/ before it starts.
-ECO_DIR := $(BUILD)/hpcd_top_eco
-eco_rtl_files := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-  eco/hpcd_top.json) $(sort $(wildcard rtl/macros/*.sv))
-ECO_SCRIPTS := eco/ring_registers.tcl eco/ring_registers.gates eco/ring_registers.map scripts/eco_map.py
-
-.PHONY: synth-hpcd_top_eco eco-hpcd_top final-hpcd_top_eco
-
-synth-hpcd_top_eco: $(ECO_DIR)/synth.v
-
-$(ECO_DIR)/synth.inputs: $(ECO_SOURCE)/patched FORCE
-	@$(call stamp,$@,$(eco_rtl_files) $(call settings,hpcd_top,MACRO_LIB_FILES) constraints/hpcd_top.sdc flow/hpcd_top.cfg flow/asap7.tcl tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION))
-
-$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.inputs
-	$(call run_synthesis,hpcd_top,$(ECO_DIR),$(eco_rtl_files))
-
-eco-hpcd_top: $(ECO_DIR)/eco.odb
-
-$(ECO_DIR)/eco.inputs: $(BUILD)/hpcd_top/final.def FORCE
-	@$(call stamp,$@,$(BUILD)/hpcd_top/final.odb $(call level_views,hpcd_top) $(ECO_SCRIPTS) $(LAYOUT_SCRIPTS) flow/hpcd_top.cfg constraints/hpcd_top.sdc,$(LAYOUT_VERSION))
-
-$(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.inputs
-	mkdir -p $(ECO_DIR)/logs
-	python3 scripts/eco_map.py eco/ring_registers.gates $(BUILD)/hpcd_top/final.def $(ECO_DIR)/ring_registers.map
-	@cmp -s $(ECO_DIR)/ring_registers.map eco/ring_registers.map || { diff eco/ring_registers.map $(ECO_DIR)/ring_registers.map | head; \
-	  echo "eco/ring_registers.map differs from the map of this base: make eco-map and commit it"; exit 1; }
-	$(call run_layout,hpcd_top,eco/ring_registers.tcl,RESULTS_DIR=$(ECO_DIR) BASE_DIR=$(BUILD)/hpcd_top,eco_ring_registers)
-
-.PHONY: eco-map
-
-eco-map: $(BUILD)/hpcd_top/final.def
-	python3 scripts/eco_map.py eco/ring_registers.gates $(BUILD)/hpcd_top/final.def eco/ring_registers.map
-
-final-hpcd_top_eco: $(ECO_DIR)/final.gds
-
-$(ECO_DIR)/final.inputs: $(ECO_DIR)/eco.odb FORCE
-	@$(call stamp,$@,$< $(call level_views,hpcd_top) flow/finish.tcl $(LAYOUT_SCRIPTS) flow/hpcd_top.cfg constraints/hpcd_top.sdc,$(LAYOUT_VERSION))
-
-$(ECO_DIR)/final.def: $(ECO_DIR)/final.inputs
-	$(call run_layout,hpcd_top,finish,RESULTS_DIR=$(ECO_DIR),eco_finish)
-
-$(ECO_DIR)/gds.inputs: $(ECO_DIR)/final.def $(call level_layouts,hpcd_top) $(call level_lefs,hpcd_top) FORCE
-	@$(call stamp,$@,$(ECO_DIR)/final.def $(call level_layouts,hpcd_top) $(call level_lefs,hpcd_top) $(call settings,hpcd_top,TECH_LEF SC_LEF MACRO_LEF_FILES CELL_GDS_FILES) flow/merge_gds.py,$(MERGE_VERSION))
-
-$(ECO_DIR)/final.gds: $(ECO_DIR)/gds.inputs
-	$(call merge_gds,hpcd_top,$(ECO_DIR))
-
 # Each partition writes its abstract and a timing view per corner from its routed layout, for the top.
 define partition_rules
 .PHONY: views-$(1)
@@ -270,7 +201,7 @@ quick_cores = $(if $(filter hpcd_top,$(1)),8,4)
 
 .PHONY: ci model-test $(foreach level,$(LEVELS),quick-$(level) early-$(level))
 
-ci: quick-hpcd_top $(foreach level,$(PARTITIONS),quick-$(level)) quick-hpcd_top_eco early-hpcd_top_eco ci-flow \
+ci: quick-hpcd_top $(foreach level,$(PARTITIONS),quick-$(level)) ci-flow \
   $(foreach level,$(LEVELS),early-$(level)) model-test own-bus own-fourstate check-bump-map
 
 model-test:
@@ -290,16 +221,6 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 
-# The changed top's quick run leaves its mutants to its whole run, because two mutant checks
-# of the top need more memory than one machine has. Its early run takes its synthesized netlist.
-.PHONY: quick-hpcd_top_eco early-hpcd_top_eco
-
-quick-hpcd_top_eco: $(ECO_SOURCE)/patched
-	signoff run -j 4 signoff/hpcd_top_eco.toml --only lock,design,bench,coverage --out $(BUILD)/checks/$@
-
-early-hpcd_top_eco: $(ECO_DIR)/synth.v
-	signoff run -j $(EARLY_CORES) signoff/hpcd_top_eco.toml --early $< --out $(BUILD)/checks/$@
-
 # hand-off views, from the routed levels
 gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 	@ls -l $^
@@ -313,11 +234,11 @@ lef lib: $(foreach level,$(PARTITIONS),views-$(level))
 sdc: $(foreach level,$(PARTITIONS),views-$(level))
 	@ls -l $(foreach level,$(LEVELS),constraints/$(level).sdc) $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/*.sdc)
 
-# hand-off folder for chip integration, with a manifest; the top is the changed top
+# hand-off folder for chip integration, with a manifest
 # handoff-copy builds nothing and fails on a missing file, so that it can take a finished
 # build without the risk of starting a layout.
 HANDOFF_OUT ?= $(BUILD)/handoff
-copy_handoff = python3 scripts/handoff.py --build $(BUILD) --out $(HANDOFF_OUT) --top hpcd_top --top-build $(ECO_DIR) \
+copy_handoff = python3 scripts/handoff.py --build $(BUILD) --out $(HANDOFF_OUT) --top hpcd_top \
   $(foreach partition,$(PARTITIONS),--partition $(partition)) --corners $(CORNERS) --bus-plan doc/bus_plan_tables.rst
 
 .PHONY: handoff handoff-copy
@@ -328,16 +249,14 @@ handoff: all $(foreach partition,$(PARTITIONS),views-$(partition))
 handoff-copy:
 	@$(copy_handoff)
 
-# sign-off: every level rebuilt to GDS with the changed top, a whole run of the sign-off
-# command at each level, then the own checks. The partitions' runs go side by side. The base
-# top's run and then the changed top's, which take their reports, go beside the own checks
-# that need no sign-off report, because two mutant checks of the top need more memory than
-# the machine has. The IR sums come last. Each run and check goes on whatever the
-# others give. Only SIGNOFF PASS at every level and a pass of the own checks end with status 0.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# sign-off: every level rebuilt to GDS, a whole run of the sign-off command at each level,
+# then the own checks. The partitions' runs go side by side, and the top's run, which takes
+# their reports, goes beside the own checks that need no sign-off report. The IR sum comes
+# last. Each run and check goes on whatever the others give. Only SIGNOFF PASS at every
+# level and a pass of the own checks end with status 0. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_CORES := 4
 SIGNOFF_FLAGS ?=
-SIGNOFF_TOPS := hpcd_top hpcd_top_eco
 LAYOUT_CHECKS := $(filter-out ir,$(OWN_CHECKS))
 
 .PHONY: signoff
@@ -346,15 +265,15 @@ signoff: all $(foreach level,$(PARTITIONS),views-$(level))
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/*.log; failed=; \
 	run() { signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$$1.toml --out $(SIGNOFF_OUT)/$$1 \
 	  > $(SIGNOFF_OUT)/$$1.log 2>&1; }; \
-	verdict() { line=$$(tail -n 1 $(SIGNOFF_OUT)/$$1.log); printf '%-13s %s\n' $$1 "$$line"; \
+	verdict() { line=$$(tail -n 1 $(SIGNOFF_OUT)/$$1.log); printf '%-11s %s\n' $$1 "$$line"; \
 	  case "$$line" in "SIGNOFF PASS"*) ;; *) failed="$$failed $$1";; esac; }; \
 	for level in $(PARTITIONS); do run $$level & done; wait; \
 	for level in $(PARTITIONS); do verdict $$level; done; \
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(LAYOUT_CHECKS)" > $(SIGNOFF_OUT)/own-checks.log 2>&1 & \
-	checks=$$!; for level in $(SIGNOFF_TOPS); do run $$level; done; wait $$checks || failed="$$failed own-checks"; \
-	for level in $(SIGNOFF_TOPS); do verdict $$level; done; cat $(SIGNOFF_OUT)/own-checks.log; \
+	checks=$$!; run hpcd_top; verdict hpcd_top; \
+	wait $$checks || failed="$$failed own-checks"; cat $(SIGNOFF_OUT)/own-checks.log; \
 	$(MAKE) --no-print-directory own-ir || failed="$$failed own-ir"; \
 	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; \
-	echo "signed off: $(LEVELS), the changed top and the own checks"
+	echo "signed off: $(LEVELS) and the own checks"
 
 FORCE:

@@ -1,54 +1,0 @@
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["rtl/macros/fakeregfile_128x64.sv"]
-
-# partition views, written by the flow from each partition's own layout
-[[macro]]
-name = "hpcd_slice"
-lef = "build/hpcd_slice/views/hpcd_slice.lef"
-gds = "build/hpcd_slice/final.gds"
-lib = { slow = "build/hpcd_slice/views/hpcd_slice_slow.lib", typical = "build/hpcd_slice/views/hpcd_slice_typical.lib", fast = "build/hpcd_slice/views/hpcd_slice_fast.lib" }
-
-[[macro]]
-name = "hpcd_xbar"
-lef = "build/hpcd_xbar/views/hpcd_xbar.lef"
-gds = "build/hpcd_xbar/final.gds"
-lib = { slow = "build/hpcd_xbar/views/hpcd_xbar_slow.lib", typical = "build/hpcd_xbar/views/hpcd_xbar_typical.lib", fast = "build/hpcd_xbar/views/hpcd_xbar_fast.lib" }
-
-[[mode]]
-name = "func"
-sdc = ["constraints/hpcd_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/hpcd_top.sdc"]
-
-# scan ports in functional mode, where scan_en and test_mode hold at 0, take the budgets of the data ports
-[[timing.port]]
-name = ["scan_*", "test_mode"]
-modes = ["func"]
-input_ns = [0.0, 0.376]
-output_ns = [0.0, 0.424]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
-
-# clock-domain crossings, as the specification's section on configuration and counters states
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "each reset is asserted asynchronously and released through its own synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_crossing.config_toggle", "u_crossing.counters_toggle", "u_reset_control.core_ready"]
-reason = "toggles and the core's ready level cross through two-flop synchronizers"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_crossing.config_held", "u_crossing.counters_held"]
-reason = "held data, taken only after the toggle that follows it has been synchronized"
