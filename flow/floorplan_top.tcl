@@ -183,5 +183,24 @@ tapcell -distance $TAP_DISTANCE -tapcell_master $TAP_CELL_NAME -endcap_master $T
 # spare cells
 place_spare_clusters
 
+# release number ties
+# Placement repair merges tie cells whose loads a neighbour can serve. REVISION keeps one tie
+# cell per bit, so that a metal-only change can tie any bit the other way.
+set revision_ties 0
+foreach inst [$block getInsts] {
+  if {[string match "u_ring_node.u_revision.*" [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+    incr revision_ties
+  }
+}
+if {$revision_ties != 8} {
+  error "$revision_ties tie cells of REVISION found, 8 expected"
+}
+
 report_design_area
 write_db $results/floorplan.odb
