@@ -609,16 +609,17 @@ The top's eight clusters around the ring node, ``spare_r0`` to ``spare_r7``,
 have their flops on ``ring_clk``, and every other cluster's flops are on
 ``clk``.
 
-Release 1.1 is such a change. It adds the REVISION and STATUS registers of
-the register ring (Stralsund-HPCD interface, section Registers) on 86 spare
-cells of the top. ``eco/ring_registers.gates`` gives the gates, and
-``eco/ring_registers.map`` names the spare cell that takes each. The cells,
-fill and pins of the top are those of the base layout, and only its wires
-and vias below M8 differ. The partitions are those of the base.
+Release 1.1 made such a change: it added the REVISION and STATUS registers
+of the register ring (Stralsund-HPCD interface, section Registers) on 86
+spare cells of the routed top. From release 1.2 these registers are built
+from the RTL as ordinary logic, and every spare cell is free again.
 
-A later change can take the spares that are left. Each REVISION bit comes
-from a tie cell of its own, so a later release number is set in metal by
-moving a bit's input to a tie of the other kind.
+Each REVISION bit comes from a tie cell of its own,
+``u_ring_node.u_revision.g_bit[N].g_high.u_cell`` (TIEHIx1) or
+``g_low.u_cell`` (TIELOx1) for bit N. The layout keeps the eight cells and
+their nets as synthesized, so a later release number is set in metal by
+moving the loads of a bit's net to a tie of the other kind, such as the high
+tie or a low tie of the nearest spare cluster.
 
 
 Hand-off views

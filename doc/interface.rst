@@ -597,9 +597,9 @@ unused bits of CONTROL and PASS_LIMIT.
    * - 0x0A
      - REVISION
      - ro
-     - bits 7:4 the major and bits 3:0 the minor number of the release, 0x11
-       in release 1.1
-     - 0x11, constant
+     - bits 7:4 the major and bits 3:0 the minor number of the release, 0x12
+       in release 1.2
+     - 0x12, constant
    * - 0x0B
      - STATUS
      - ro
@@ -617,9 +617,10 @@ specification's section on counters. The ring node loads a copy at the third
 T0 + 266 for a capture), or one edge later when the first synchronizer stage
 resolves late.
 
-REVISION and STATUS exist from release 1.1, which adds them by a late change
-to the routed top. In release 1.0 both addresses read 0, as unlisted
-registers do. Writes to either are ignored and leave FLAGGED as it is.
+REVISION and STATUS exist from release 1.1. REVISION reads 0x11 in release
+1.1 and 0x12 in release 1.2. In release 1.0 both addresses read 0, as
+unlisted registers do. Writes to either are ignored and leave FLAGGED as it
+is.
 
 FLAGGED is set at the edge that loads a copy whose UNCORRECTABLE count differs
 from the count that the copy held and is not zero, so it changes at the same

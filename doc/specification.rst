@@ -836,17 +836,22 @@ forwarded but never executed, and the node starts counting again after the
 next idle cycle. A ring reset counts as an idle cycle, so a packet cut by a
 reset is a short run downstream and costs only that packet.
 
-Release 1.1 adds two read-only registers to the ring by a late change, made as
-a metal-only ECO on the routed top. REVISION (0x0A) reads the release number,
-0x11, and each of its bits is driven by a tie cell of its own, so that a later
-metal-only change can re-tie it. STATUS (0x0B) holds FLAGGED, which lets the
-host learn from one byte whether a frame was flagged since its last look,
-instead of reading the 16-bit UNCORRECTABLE count in two reads and comparing
-it. The only news of a flagged frame that already reaches the ring domain is
-the counter copy, so FLAGGED is set when the ring node's copy takes a new
-UNCORRECTABLE count that is not zero, and the change adds no crossing. The read
-that returns FLAGGED clears it. The zero count that follows a core reset is not
-a flag, and a count that wraps to exactly 0 goes unseen.
+Two read-only registers report the release and flagged frames. REVISION
+(0x0A) reads the release number, 0x12 from release 1.2 on. Each of its bits
+is driven by a tie cell of its own (``hpcd_tie_cells``), which the layout
+keeps as placed, so that a later metal-only change can re-tie any bit with
+no other cell touched. STATUS (0x0B) holds FLAGGED, which lets the host learn
+from one byte whether a frame was flagged since its last look, instead of
+reading the 16-bit UNCORRECTABLE count in two reads and comparing it. The
+only news of a flagged frame that already reaches the ring domain is the
+counter copy, so FLAGGED is set when the ring node's copy takes a new
+UNCORRECTABLE count that is not zero, and no crossing is added for it. The
+read that returns FLAGGED clears it. The zero count that follows a core reset
+is not a flag, and a count that wraps to exactly 0 goes unseen.
+
+Both registers came into release 1.1 as a late change, made in metal on the
+routed top with spare cells. From release 1.2 they are part of the RTL, and
+the layout builds them as ordinary logic.
 
 The register map is in the interface document.
 
@@ -952,7 +957,7 @@ No port accepts a transfer while the logic behind it is in reset.
    * - counter copies and high-byte snapshots (ring)
      - ``ring_rst_n``
      - 0 until the next copy
-   * - STATUS (ring, release 1.1)
+   * - STATUS (ring)
      - ``ring_rst_n``
      - 0x00, and ``rst_n`` leaves it as it is
    * - partition state, slots, delay line
@@ -982,12 +987,13 @@ level       chains  clock         top-level ports                         flops 
 slice       4       ``clk``       ``scan_in[4s+c]`` for slice s, chain c  940 to 941
 crossbar    4       ``clk``       ``scan_in[19:16]``                      861
 top         4       ``clk``       ``scan_in[23:20]``                      988 to 990
-top         1       ``ring_clk``  ``scan_in[24]``                         147
+top         1       ``ring_clk``  ``scan_in[24]``                         148
 ==========  ======  ============  ======================================  =============
 
-The lengths are those of the stitched layouts of release 1.1 (run r14), in
+The lengths are those of the stitched layouts of release 1.2 (run r15), in
 which the spare flops of each level join its chains: 15 in a slice, 8 in the
-crossbar, and at the top 7 on ``clk`` and 8 on ``ring_clk``. The longest
+crossbar, and at the top 7 on ``clk`` and 8 on ``ring_clk``. The ring chain
+also holds the STATUS flop. The longest
 chain has 990 flops, so a full load takes 9.9 us at 100 MHz. Each chain runs out
 from its ``scan_in`` pin and back to its ``scan_out`` pin, so that both ends
 sit at the partition's scan pins.
