@@ -79,7 +79,8 @@
       "+test=config +revision=12",
       "+test=radius +revision=12",
       "+test=random +revision=12",
-      "+test=resend +ring_period_ns=30 +revision=12"
+      "+test=resend +ring_period_ns=30 +revision=12",
+      "+test=uncorrectable_count +revision=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2875,6 +2875,50 @@ module hpcd_tb;
     join
   endtask
 
+  // The ring copy of UNCORRECTABLE changes only in its low byte while the count rises, so the
+  // compare of its high byte shows only when a ring reset clears the copy at a count of 256.
+  task automatic run_uncorrectable_count();
+    longint start;
+    int low;
+    int high;
+
+    // 258 slots take about 36,000 edges, past the watchdog that the other runs share
+    watchdog_edges = 40000;
+
+    // 256 broken slots back to back
+    for (int n = 0; n < 256; n++)
+      send_flagged_frame(start);
+    quiesce();
+    check_counters("after 256 flagged frames");
+    expect_status(1, "after 256 flagged frames");
+    expect_status(0, "after 256 flagged frames, second read");
+
+    // ring reset with the count at 256
+    wait_copies_clear(26);
+    assert_ring_reset();
+    ring_idle(2);
+    release_ring_reset();
+    expect_status(0, "after a ring reset at a count of 256");
+    expect_register(ADDRESS_UNCORRECTABLE + 1, 0, "UNCORRECTABLE high byte after a ring reset");
+    while (copies.size() == 0)
+      @(negedge ring_clk);
+    wait_copies_clear(0);
+    expect_status(1, "first copy after a ring reset at a count of 256");
+    ring_read(ADDRESS_UNCORRECTABLE, low);
+    ring_read(ADDRESS_UNCORRECTABLE + 1, high);
+    $display("first copy after a ring reset at a count of 256: UNCORRECTABLE low %0d high %0d", low, high);
+    if (low != 0 || high != 1)
+      miss($sformatf("UNCORRECTABLE reads low %0d high %0d after a ring reset at a count of 256, expected 0 and 1", low,
+                     high));
+    expect_status(0, "first copy after a ring reset at a count of 256, second read");
+
+    // past 256
+    send_flagged_and_wait("frame 257");
+    send_flagged_and_wait("frame 258");
+    expect_status(1, "after frames 257 and 258");
+    check_counters("after 258 flagged frames");
+  endtask
+
   task automatic run_config();
     int limits [5];
     int passes;
@@ -3266,6 +3310,8 @@ module hpcd_tb;
       run_resend();
     else if (test_name == "random")
       run_random();
+    else if (test_name == "uncorrectable_count")
+      run_uncorrectable_count();
     else
       miss($sformatf("unknown test %s", test_name));
 
