@@ -172,3 +172,26 @@ SURVIVORS ?= tests/cases/top_survivors.toml
 
 own-survivors:
 	@python3 scripts/check_survivors.py --list $(SURVIVORS) --out $(CHECKS_OUT)/survivors
+
+# power and timing baselines, from every level's whole sign-off run and routed layout
+BASELINE_OUT ?= $(BUILD)/baseline
+
+.PHONY: power-baseline timing-baseline
+
+baseline_paths = TIMING_PATHS=$(abspath $(BASELINE_OUT))/paths/$(1).list TIMING_REPORT=$(abspath $(BASELINE_OUT))/paths/$(1).paths.rpt
+
+power-baseline:
+	@mkdir -p $(BASELINE_OUT)
+	python3 scripts/power_baseline.py --signoff $(SIGNOFF_OUT) --build $(BUILD) --gates --out $(BASELINE_OUT)/power.rst
+
+timing-baseline:
+	@rm -rf $(BASELINE_OUT)/paths $(BASELINE_OUT)/flat; mkdir -p $(BASELINE_OUT)/paths
+	python3 scripts/timing_baseline.py --signoff $(SIGNOFF_OUT) --lists $(BASELINE_OUT)/paths
+	$(call run_layout,hpcd_slice,timing_baseline,$(call baseline_paths,hpcd_slice))
+	$(call run_layout,hpcd_xbar,timing_baseline,$(call baseline_paths,hpcd_xbar))
+	$(call run_layout,hpcd_top,timing_baseline,$(call baseline_paths,hpcd_top))
+	$(call run_layout,hpcd_top,timing_baseline,TIMING_FLAT=1 TIMING_CROSSING_COUNT=10 \
+	  TIMING_REPORT=$(abspath $(BASELINE_OUT))/paths/flat.paths.rpt,timing_baseline_flat)
+	$(MAKE) --no-print-directory own-flat FLAT_MODES=func FLAT_CORNERS=slow FLAT_OUT=$(BASELINE_OUT)/flat
+	python3 scripts/timing_baseline.py --signoff $(SIGNOFF_OUT) --paths $(BASELINE_OUT)/paths \
+	  --flat $(BASELINE_OUT)/flat --out $(BASELINE_OUT)/timing.rst
