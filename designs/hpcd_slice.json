@@ -45,9 +45,12 @@
       "rtl/hpcd_scheduler.sv",
       "rtl/hpcd_egress.sv",
       "rtl/hpcd_counters.sv",
+      "rtl/hpcd_tie_cells.sv",
       "rtl/hpcd_ring_node.sv",
       "rtl/hpcd_top.sv",
       "tests/models/AND2x2_ASAP7_75t_R.sv",
+      "tests/models/TIEHIx1_ASAP7_75t_R.sv",
+      "tests/models/TIELOx1_ASAP7_75t_R.sv",
       "tb/hpcd_check_pkg.sv",
       "tb/hpcd_tb.sv"
     ],
@@ -57,16 +60,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=single_error",
-      "+test=heavy",
-      "+test=fragments",
-      "+test=early_rephase",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=config",
-      "+test=radius",
-      "+test=random"
+      "+test=workload +revision=12",
+      "+test=single_error +revision=12",
+      "+test=heavy +revision=12",
+      "+test=fragments +revision=12",
+      "+test=early_rephase +revision=12",
+      "+test=core_reset +revision=12",
+      "+test=ring_reset +revision=12",
+      "+test=config +revision=12",
+      "+test=radius +revision=12",
+      "+test=random +revision=12"
     ],
     "instance": "dut.u_slice0"
   },
