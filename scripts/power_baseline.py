@@ -512,8 +512,10 @@ def analyse(args):
                 if count != COPIES[partition]:
                     fail(f"hpcd_top: {count} instances of {partition}, expected {COPIES[partition]}")
                 own = reports[partition]["figures"]["power_mw"]
-                if not any(re.search(rf"{partition} counts with the {own:.2f} mW", note)
-                           for note in reports[level]["notes"]):
+                # the note gives the figure to four digits, without trailing zeros
+                stated = [float(match.group(1)) for note in reports[level]["notes"]
+                          for match in [re.search(rf"{partition} counts with the ([0-9.]+) mW", note)] if match]
+                if not any(abs(value - own) <= 0.0005 * own for value in stated):
                     fail(f"hpcd_top: no note says that {partition} counts with its own run's {own:.2f} mW")
                 power[f"{count} x {partition}, own runs"] = [count, 0.0, 0.0, 0.0, own * count]
                 expected += own * count
@@ -563,7 +565,7 @@ def analyse(args):
         units[level]["_floating"] = floating_count
 
     # power tables
-    out.append(f".. power of run test={run.split('=')[-1]}, mode {mode}, corner {corner}, "
+    out.append(f".. power of run {run}, mode {mode}, corner {corner}, "
                f"from {args.signoff}\n")
     summary = []
     for level in LEVELS:
