@@ -1,5 +1,5 @@
 name,figure,value
-hpcd_slice,bench_cycles,6063
+hpcd_slice,bench_cycles,6140
 hpcd_slice,bench_frame_interval_cycles,128
 hpcd_slice,bench_hold_cycles_max,2
 hpcd_slice,bench_passes_used_max,2
@@ -14,52 +14,32 @@ hpcd_slice,exceptions,4
 hpcd_slice,hold_slack_ns,0.007297
 hpcd_slice,max_delays_ns,0.941
 hpcd_slice,period_ns,0.941
-hpcd_slice,power_mw,39.9764
+hpcd_slice,power_mw,39.9015
 hpcd_slice,setup_slack_ns,0.048566
 hpcd_slice,synth_cells,28150
 hpcd_slice,timed_endpoints,16290
 hpcd_slice,wire_length_um,224464
-hpcd_top,bench_cycles,6063
+hpcd_top,bench_cycles,6140
 hpcd_top,bench_frame_interval_cycles,128
 hpcd_top,bench_hold_cycles_max,2
 hpcd_top,bench_passes_used_max,2
 hpcd_top,bench_traffic_end_ns,5161
 hpcd_top,bench_traffic_start_ns,88
 hpcd_top,bench_word_latency_cycles,270
-hpcd_top,cell_area_um2,3010.54
+hpcd_top,cell_area_um2,2962.17
 hpcd_top,core_area_um2,60280.3
 hpcd_top,die_area_um2,61411.1
-hpcd_top,excepted_endpoints,284
+hpcd_top,excepted_endpoints,288
 hpcd_top,exceptions,11
-hpcd_top,hold_slack_ns,0.008114
+hpcd_top,hold_slack_ns,0.011529
 hpcd_top,max_delays_ns,4.941
 hpcd_top,period_ns,0.941
-hpcd_top,power_mw,180.629
-hpcd_top,setup_slack_ns,0.072599
-hpcd_top,synth_cells,9557
-hpcd_top,timed_endpoints,20092
-hpcd_top,wire_length_um,247333
-hpcd_top-eco,bench_cycles,6140
-hpcd_top-eco,bench_frame_interval_cycles,128
-hpcd_top-eco,bench_hold_cycles_max,2
-hpcd_top-eco,bench_passes_used_max,2
-hpcd_top-eco,bench_traffic_end_ns,5161
-hpcd_top-eco,bench_traffic_start_ns,88
-hpcd_top-eco,bench_word_latency_cycles,270
-hpcd_top-eco,cell_area_um2,3010.54
-hpcd_top-eco,core_area_um2,60280.3
-hpcd_top-eco,die_area_um2,61411.1
-hpcd_top-eco,excepted_endpoints,288
-hpcd_top-eco,exceptions,11
-hpcd_top-eco,hold_slack_ns,0.006944
-hpcd_top-eco,max_delays_ns,4.941
-hpcd_top-eco,period_ns,0.941
-hpcd_top-eco,power_mw,180.515
-hpcd_top-eco,setup_slack_ns,0.073471
-hpcd_top-eco,synth_cells,9661
-hpcd_top-eco,timed_endpoints,20094
-hpcd_top-eco,wire_length_um,249783
-hpcd_xbar,bench_cycles,6063
+hpcd_top,power_mw,179.921
+hpcd_top,setup_slack_ns,0.099012
+hpcd_top,synth_cells,9684
+hpcd_top,timed_endpoints,20096
+hpcd_top,wire_length_um,246833
+hpcd_xbar,bench_cycles,6140
 hpcd_xbar,bench_frame_interval_cycles,128
 hpcd_xbar,bench_hold_cycles_max,2
 hpcd_xbar,bench_passes_used_max,2
@@ -73,7 +53,7 @@ hpcd_xbar,excepted_endpoints,0
 hpcd_xbar,exceptions,2
 hpcd_xbar,hold_slack_ns,0.008791
 hpcd_xbar,period_ns,0.941
-hpcd_xbar,power_mw,3.03026
+hpcd_xbar,power_mw,3.01332
 hpcd_xbar,setup_slack_ns,0.035864
 hpcd_xbar,synth_cells,12425
 hpcd_xbar,timed_endpoints,14208
