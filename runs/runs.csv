@@ -54,3 +54,9 @@ r14,1e8542b,hpcd_slice,2,whole sign-off run,32241,4424.3,141.6 x 69.4,56.7,+48.6
 r14,1e8542b,hpcd_xbar,2,whole sign-off run,14325,2325.1,31.1 x 149.9,55.4,+35.9,0,+8.8,0,0,release 1.1 from a clean checkout with make signoff; SIGNOFF PASS (26 checks); IR 0.16% and 0.15%
 r14,1e8542b,hpcd_top,2,whole sign-off run,20809,3010.5,350.5 x 175.2,78.2,+72.6,0,+8.1,0,0,base top of release 1.1; SIGNOFF OPEN (27 pass; mutants 25 of 30 under a tool: row); IR 2.16% and 2.00%
 r14,1e8542b,hpcd_top_eco,2,whole sign-off run,20809,3010.5,350.5 x 175.2,78.2,+73.5,0,+6.9,0,0,changed top of release 1.1; SIGNOFF OPEN (28 pass; mutants 25 of 30 under a tool: row); frozen base; IR sum 2.58% and 2.38%; own checks pass with dac6c06's chain table; hand-off flat +25.7 / +9.9 ps
+r15,0c6aaa0,hpcd_slice,2,whole sign-off run,32241,4424.3,141.6 x 69.4,56.7,+48.6,0,+7.3,0,0,release 1.2 from a clean checkout with make signoff; SIGNOFF PASS (27 checks); layout equal to r14's; IR 0.42% and 0.38%
+r15,0c6aaa0,hpcd_xbar,2,whole sign-off run,14325,2325.1,31.1 x 149.9,55.4,+35.9,0,+8.8,0,0,release 1.2 from a clean checkout with make signoff; SIGNOFF PASS (26 checks); layout equal to r14's; IR 0.16% and 0.15%
+r15,0c6aaa0,hpcd_top,2,whole sign-off run,20166,2962.2,350.5 x 175.2,78.1,+99.0,0,+11.5,0,0,base top of release 1.2 with REVISION and STATUS in its RTL; SIGNOFF OPEN (27 pass; mutants 25 of 30 under a tool: row); IR 2.16% and 2.00%; own checks pass
+r15,0c6aaa0,hpcd_slice,2,release sign-off run,32241,4424.3,141.6 x 69.4,56.7,+48.6,0,+7.3,0,0,release 1.2 at the release bars from the same build; SIGNOFF PASS (28 checks; record within 2% of the run before)
+r15,0c6aaa0,hpcd_xbar,2,release sign-off run,14325,2325.1,31.1 x 149.9,55.4,+35.9,0,+8.8,0,0,release 1.2 at the release bars from the same build; SIGNOFF PASS (27 checks)
+r15,0c6aaa0,hpcd_top,2,release sign-off run,20166,2962.2,350.5 x 175.2,78.1,+99.0,0,+11.5,0,0,release 1.2 at the release bars; SIGNOFF FAIL on mutants alone (25 of 30 under a tool: row); hand-off flat +25.7 / +10.2 ps and port margin +7.9 ps
