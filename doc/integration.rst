@@ -341,24 +341,24 @@ partition, with each SRAM taken at 4 mW.
      - run
    * - slice
      - 0.75%
-     - 0.43%
-     - 0.39%
-     - r10
+     - 0.42%
+     - 0.38%
+     - r15
    * - crossbar
      - 0.75%
-     - 0.17%
-     - 0.17%
-     - r10
+     - 0.16%
+     - 0.15%
+     - r15
    * - top
      - 2.25%
-     - 2.15%
-     - 1.99%
-     - r10
+     - 2.16%
+     - 2.00%
+     - r15
 
-The top drew 179.5 mW at its sign-off power check of run r10, each slice
-39.83 mW and the crossbar 3.04 mW. The top's worst drop lies at each
-slice's single load point, where the sign-off command draws the slice's
-whole current, and the top's own cells see at most 7.9 mV on VDD.
+The top drew 179.9 mW at its sign-off power check of run r15, each slice
+39.90 mW and the crossbar 3.01 mW, as the run record Power baseline details. The
+top's worst drop lies at each slice's single load point, where the sign-off
+command draws the slice's whole current.
 
 
 Timing
@@ -679,20 +679,21 @@ GDS and must be filled in by the chip's SRAM.
 The hand-off holds no abstract or timing view of ``hpcd_top`` itself. The
 chip times it flat from the netlists and parasitics of the three levels.
 
-Release 1.1 is the layouts of commit 1e8542b, built from a clean checkout
-in run r14. Its hand-off folder was copied from that build by
-``make handoff-copy``, and holds the changed top of the late change with the
-partitions of the base. ``make
-handoff-flat`` on that folder alone passed in both modes at SS and FF, with
-setup +25.7 ps, hold +9.9 ps and a worst port budget margin of +8.3 ps.
-Release 1.1 is not signed off: the mutant check of the base top and of the
-changed top is open at 25 of 30 caught (26 needed), because the sign-off
-command cannot decide the five survivors, and an own check stands in for
-them. Every other check of the sign-off command and every own check passes.
-Figures in these notes that name run r10 or r11 were measured on release
-1.0, whose layouts differ from release 1.1's by the spare cells and the late
-change. The figures of release 1.1 are in the records of runs r13 and r14.
+Release 1.2 is the layouts of commit 0c6aaa0, built from a clean checkout in
+run r15, and its hand-off folder was written from that build by
+``make handoff``. ``make handoff-flat`` on that folder alone passed in both
+modes at SS and FF, with setup +25.7 ps, hold +10.2 ps and a worst port
+budget margin of +7.9 ps. Release 1.2 is not signed off: the top's mutant
+check is open at 25 of 30 caught (26 needed), because the sign-off command
+cannot decide the five survivors, and an own check stands in for them.
+Every other check of the sign-off command and every own check passes, and
+the slice and the crossbar pass the release bars. Its slice and crossbar
+are those of release 1.1 to the byte. Figures in these notes that name run
+r10 or r11 were measured on release 1.0, and the figures of release 1.2 are
+in the records of run r15.
 
+Release 1.1 is commit 1e8542b (tag ``v1.1``), built and handed off by run
+r14 with the changed top of its late change. REVISION reads 0x11 there.
 Release 1.0 is commit f26cceb (tag ``v1.0``), built and handed off by run
 r11. It has no spare cells and reads 0 at the addresses of REVISION and
 STATUS.
