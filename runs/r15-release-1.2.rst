@@ -198,5 +198,9 @@ The IR maps ``doc/ir_hpcd_top_VDD.png`` and ``_VSS.png`` were drawn again by
 ``make ir-map`` from the top's IR check of this run, and
 ``doc/layout_top.png`` by ``make picture-hpcd_top`` from its routed top.
 
+Release 1.1 stays buildable from its tag: ``make all`` in a clone at
+``v1.1`` rebuilt every level and the changed top in 5.2 minutes after r15,
+and every ``final.def`` and the changed top's GDS equal r14's to the byte.
+
 Not run: a release run of the top without its mutant check, which a release
 does not allow to be left out.
