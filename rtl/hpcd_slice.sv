@@ -307,6 +307,7 @@ module hpcd_slice #(
   hpcd_slice_banks u_banks (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .store_valid(stage_valid),
     .store_data(stage_data),
     .store_addr(stage_addr),

@@ -1,6 +1,7 @@
 module hpcd_slice_banks (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        store_valid,
   input  logic [63:0] store_data,
   input  logic [6:0]  store_addr,
@@ -66,6 +67,7 @@ module hpcd_slice_banks (
 
     hpcd_sram_128x64 u_sram (
       .clk(clk),
+      .scan_en(scan_en),
       .read_enable(unload_here || flip_read_here),
       .read_addr(unload_here ? unload_addr : flip_read_addr),
       .read_data(read_data[i]),
