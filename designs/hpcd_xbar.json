@@ -60,16 +60,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +revision=12",
-      "+test=single_error +revision=12",
-      "+test=heavy +revision=12",
-      "+test=fragments +revision=12",
-      "+test=early_rephase +revision=12",
-      "+test=core_reset +revision=12",
-      "+test=ring_reset +revision=12",
-      "+test=config +revision=12",
-      "+test=radius +revision=12",
-      "+test=random +revision=12"
+      "+test=workload +revision=13",
+      "+test=single_error +revision=13",
+      "+test=heavy +revision=13",
+      "+test=fragments +revision=13",
+      "+test=early_rephase +revision=13",
+      "+test=core_reset +revision=13",
+      "+test=ring_reset +revision=13",
+      "+test=config +revision=13",
+      "+test=radius +revision=13",
+      "+test=random +revision=13"
     ],
     "instance": "dut.u_xbar"
   },
