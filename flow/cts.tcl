@@ -12,21 +12,37 @@ set block [ord::get_db_block]
 buffer_inputs
 detailed_placement
 
-# SRAM clock pins
-# The SRAMs come off the clock before the tree is built and go onto its leaves after it,
-# because the tree builder would give them a macro tree of their own, clocked well ahead
-# of the flops.
-set macro_clocks {}
+# SRAM clock gates
+# Each SRAM port clock comes from a clock gate of its own. The gates come off the clock before
+# the tree is built and go onto its branches after it, because the tree builder would give
+# the SRAMs behind them a macro tree of their own, clocked well ahead of the flops.
+set sram_gates {}
+set srams 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $SRAM_CELL} {
     continue
   }
+  incr srams
   foreach iterm [$inst getITerms] {
-    if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
-      dict lappend macro_clocks [$inst getName] [list $iterm [$iterm getNet]]
-      $iterm disconnect
+    if {![$iterm isClocked]} {
+      continue
     }
+    set gate ""
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+    }
+    set clock_pin [$gate findITerm CLK]
+    dict set sram_gates [$gate getName] [list $clock_pin [$clock_pin getNet] $iterm]
+    $clock_pin disconnect
   }
+}
+if {[dict size $sram_gates] != 2 * $srams} {
+  error "expected one clock gate for each SRAM clock pin, found [dict size $sram_gates]"
 }
 
 # clock tree
@@ -34,10 +50,11 @@ foreach inst [$block getInsts] {
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -max_skew $CTS_MAX_SKEW
 
-# SRAM clock buffers
-# Each SRAM gets a buffer of its own beside the leaf nearest its clock pins, driven from the
-# same branch. Its two clock pins and their wire, hung on the leaf itself, slowed the edges
-# of that leaf's registers past the slew limit.
+# SRAM clock gates on the tree
+# Each gate takes the clock two levels above the register leaf nearest its SRAM pin, and a
+# trunk buffer beside the pin drives the pin from the gate. Gate and buffer stand in for the
+# last branch buffer and the leaf. One level higher, the SRAM was clocked 22 ps later than
+# in release 1.2 and hold repair added 300 buffers more.
 proc buffer_root {net} {
   while {1} {
     set driver ""
@@ -70,16 +87,15 @@ foreach net [$block getNets] {
     lappend leaves [list $driver [buffer_root $net]]
   }
 }
+
 set dbu [$block getDefUnits]
 
-# The two clock pins of an SRAM load about 50 fF, six times a leaf's registers, so its buffer
-# is a trunk cell. A copy of the leaf's own cell gave the pins a 120 ps edge at the slow corner
-# and clocked the SRAM 40 to 60 ps after its registers, which hold repair then paid for with
-# buffers on its write pins.
+# An SRAM clock pin loads about 25 fF, which the gate's own output stage drives with an edge
+# of about 390 ps at the slow corner.
 set sram_clock_buffer BUFx12f_ASAP7_75t_R
-dict for {name pins} $macro_clocks {
-  lassign [lindex $pins 0] iterm root
-  lassign [$iterm getAvgXY] found pin_x pin_y
+dict for {name pins} $sram_gates {
+  lassign $pins clock_pin root sram_pin
+  lassign [$sram_pin getAvgXY] found pin_x pin_y
   set best ""
   foreach leaf $leaves {
     lassign $leaf driver leaf_root
@@ -97,17 +113,21 @@ dict for {name pins} $macro_clocks {
     error "no register leaf for $name"
   }
   set branch [[$best findITerm A] getNet]
-  set loads {}
-  foreach pin $pins {
-    lassign $pin iterm
-    $iterm connect $branch
-    lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  foreach iterm [$branch getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set branch [[[$iterm getInst] findITerm A] getNet]
+    }
   }
-  insert_buffer -buffer_cell $sram_clock_buffer -load_pins $loads \
+  $clock_pin connect $branch
+  set gate [$clock_pin getInst]
+  $gate setLocation $pin_x $pin_y
+  insert_buffer -buffer_cell $sram_clock_buffer \
+    -load_pins [get_pins "[[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName]"] \
     -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
     -buffer_name sram_clock_buffer -net_name sram_clock
   puts "$name clocked beside [$best getName] from [$branch getName]"
 }
+detailed_placement
 
 # timing behind the tree
 # The constraints are read again, so that the port budgets count from the mean arrival of the tree.
