@@ -189,11 +189,13 @@ foreach {mode scene} $scenes {
 }
 
 # SRAM clocks against their registers
-# Each SRAM is judged by its worst path of each kind in functional mode: from the registers
-# into its write and read pins, from its read data to the registers, and from its read data
-# back into its own write data, which a flip takes through an inverter.
-proc worst_ends {args} {
-  find_timing_paths -path_delay $::delay -corner $::corner -sort_by_slack \
+# Each SRAM port has a clock gate of its own, and each is judged by its worst path of each
+# kind in each mode: from the registers into the write pins (write clock) and the read pins
+# (read clock), from the read data to the registers, from the read data back into the SRAM's
+# own write data, which a flip takes through an inverter, and from the registers into the
+# enable of each port's gate.
+proc worst_ends {scene args} {
+  find_timing_paths -path_delay $::delay -corner $scene -sort_by_slack \
     -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint {*}$args
 }
 set macros [get_cells -quiet -filter "ref_name == $SRAM_CELL" *]
@@ -204,40 +206,55 @@ if {[llength $macros]} {
       lappend flops $pin
     }
   }
-  say ""
-  say "SRAMs in functional mode, $check at the $corner corner"
-  say "  clock arrivals midway between early and late, registers as the earliest and latest on those paths"
-  say [format "  %-34s %-6s %6s %15s %7s %7s  %s" SRAM paths clock registers skew slack "worst path"]
-  foreach macro [lsort $macros] {
-    set name [get_full_name $macro]
-    set clock [arrival [get_pins $name/rclk]]
-    set rows [list \
-      write [worst_ends -from $flops -to [get_pins "$name/wen_in $name/waddr_in* $name/wdata_in* $name/wmask_in*"]] \
-      read [worst_ends -from $flops -to [get_pins "$name/ren_in $name/raddr_in*"]]]
-    set data {}
-    set loop {}
-    foreach end [worst_ends -from [get_pins $name/rclk]] {
-      if {[get_property [get_property [get_property $end endpoint] instance] ref_name] eq $SRAM_CELL} {
-        lappend loop $end
-      } else {
-        lappend data $end
+  foreach {mode scene} $scenes {
+    say ""
+    say "SRAMs in $mode mode, $check at the $corner corner"
+    say "  clock arrivals midway between early and late, registers as the earliest and latest on those paths"
+    say [format "  %-34s %-10s %6s %15s %7s %7s  %s" SRAM paths clock registers skew slack "worst path"]
+    foreach macro [lsort $macros] {
+      set name [get_full_name $macro]
+      set owner [string range $name 0 [string last . $name]]
+      set gates {}
+      foreach port {read write} {
+        set gate [get_cells -quiet ${owner}u_${port}_gate.u_cell]
+        if {![llength $gate]} {
+          error "$name has no $port clock gate"
+        }
+        dict set gates $port $gate
       }
-    }
-    lappend rows data $data loop $loop
-    foreach {kind ends} $rows {
-      if {![llength $ends]} {
-        error "no $kind path of $name is timed"
+      set rows [list \
+        write $name/wclk [worst_ends $scene -from $flops \
+          -to [get_pins "$name/wen_in $name/waddr_in* $name/wdata_in* $name/wmask_in*"]] \
+        read $name/rclk [worst_ends $scene -from $flops -to [get_pins "$name/ren_in $name/raddr_in*"]]]
+      set data {}
+      set loop {}
+      foreach end [worst_ends $scene -from [get_pins $name/rclk]] {
+        if {[get_property [get_property [get_property $end endpoint] instance] ref_name] eq $SRAM_CELL} {
+          lappend loop $end
+        } else {
+          lappend data $end
+        }
       }
-      set registers {}
-      foreach end $ends {
-        set pin [expr {$kind eq "data" ? [get_property $end endpoint_clock_pin] \
-          : [clock_pin_of [get_property [lindex [get_property $end points] 0] pin]]}]
-        lappend registers [arrival $pin]
+      lappend rows data $name/rclk $data loop $name/rclk $loop
+      foreach port {read write} {
+        set gate [get_full_name [dict get $gates $port]]
+        lappend rows "$port gate" $gate/CLK [worst_ends $scene -from $flops -to [get_pins $gate/ENA]]
       }
-      lassign [path_summary [lindex $ends 0] $delay] slack start endpoint data stages launch capture skew
-      set register_range [format "%.1f %.1f" [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers]]
-      say [format "  %-34s %-6s %6.1f %15s %7s %7s  %s" $name $kind $clock $register_range \
-        [ps $skew] [ps $slack] [expr {$kind eq "write" || $kind eq "read" ? $start : $endpoint}]]
+      foreach {kind clock_pin ends} $rows {
+        if {![llength $ends]} {
+          error "no $kind path of $name is timed in $mode mode"
+        }
+        set registers {}
+        foreach end $ends {
+          set pin [expr {$kind eq "data" ? [get_property $end endpoint_clock_pin] \
+            : [clock_pin_of [get_property [lindex [get_property $end points] 0] pin]]}]
+          lappend registers [arrival $pin]
+        }
+        lassign [path_summary [lindex $ends 0] $delay] slack start endpoint data stages launch capture skew
+        set register_range [format "%.1f %.1f" [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers]]
+        say [format "  %-34s %-10s %6.1f %15s %7s %7s  %s" $name $kind [arrival [get_pins $clock_pin]] \
+          $register_range [ps $skew] [ps $slack] [expr {$kind in {data loop} ? $endpoint : $start}]]
+      }
     }
   }
 }
