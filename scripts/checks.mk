@@ -180,9 +180,14 @@ BASELINE_OUT ?= $(BUILD)/baseline
 
 baseline_paths = TIMING_PATHS=$(abspath $(BASELINE_OUT))/paths/$(1).list TIMING_REPORT=$(abspath $(BASELINE_OUT))/paths/$(1).paths.rpt
 
+# POWER_BEFORE is an earlier baseline's record, which the new one is compared with unit by unit
+POWER_BEFORE ?= runs/r15-power-baseline.rst
+
 power-baseline:
 	@mkdir -p $(BASELINE_OUT)
 	python3 scripts/power_baseline.py --signoff $(SIGNOFF_OUT) --build $(BUILD) --gates --out $(BASELINE_OUT)/power.rst
+	python3 scripts/power_compare.py $(POWER_BEFORE) $(BASELINE_OUT)/power.rst --names before after \
+	  --out $(BASELINE_OUT)/power_compare.rst
 
 timing-baseline:
 	@rm -rf $(BASELINE_OUT)/paths $(BASELINE_OUT)/flat; mkdir -p $(BASELINE_OUT)/paths

@@ -24,6 +24,7 @@ UNITS = {
         (r"^u_flip\.|^fold_\w+_in(\[|$)|^flip_\w+_in(\[|$)|^decoding_(bank|loaded)(\[|$)",
          "fold and flip inputs, flip unit (u_flip)"),
         (r"^u_banks\..*\.u_macro$", "SRAMs, Liberty view"),
+        (r"^u_banks\..*\.u_(read|write)_gate\.", "SRAM clock gates"),
         (r"^u_banks\.", "bank logic (u_banks)"),
         (r"^u_schedule\.", "component schedule (u_schedule)"),
         (r"^word_\w+(\[|$)", "ingress input registers (word_*)"),
