@@ -50,3 +50,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 scheme = "static"
 from = ["slice_id"]
 reason = "tied at the top to the instance number; it never changes while the clock runs"
+
+# power at the workload at TT, release 1.3 target of the specification
+[[goal]]
+figure = "power_mw"
+max = 29.0

@@ -60,3 +60,8 @@ reason = "toggles and the core's ready level cross through two-flop synchronizer
 scheme = "qualified"
 from = ["u_crossing.config_held", "u_crossing.counters_held"]
 reason = "held data, taken only after the toggle that follows it has been synchronized"
+
+# power at the workload at TT, release 1.3 target of the specification
+[[goal]]
+figure = "power_mw"
+max = 135.0

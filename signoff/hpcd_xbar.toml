@@ -46,3 +46,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# power at the workload at TT, release 1.3 target of the specification
+[[goal]]
+figure = "power_mw"
+max = 3.07
