@@ -147,7 +147,7 @@ the pin order ``flow/hpcd_top.pins`` lists it.
      - 1
      - both
      - 1 shifts the chains, 0 in functional mode. Test enable of all clock
-       gates.
+       gates, so that at 1 the SRAMs' port clocks run in every cycle.
      -
    * - ``test_mode``
      - in
@@ -223,7 +223,8 @@ uses bit f, bits 6f+5:6f or bits 8f+7:8f.
      - in
      - 1
      -
-     - Shift enable.
+     - Shift enable. Test enable of the slice's clock gates, so that at 1 the
+       six SRAM port clocks run in every cycle.
      -
    * - ``scan_in``, ``scan_out``
      - in, out

@@ -978,6 +978,37 @@ register groups that load on a condition: the loading syndrome set in groups of
 eight rows and each decoding syndrome row in the slices, and each lane queue
 entry, winner register and history in the crossbar.
 
+From release 1.3 each SRAM port is clocked through a gate of its own as well,
+six gates in a slice, because the SRAMs took 65.8% of the block's power at the
+workload while each port is enabled in only 28 to 30% of the cycles (run
+record Power baseline of run r15, section Largest consumers). The read gate
+is enabled by ``ren_in`` and the write gate by ``wen_in``, which the bank
+logic drives for its own port alone. The gate latches its enable while
+``clk`` is low, so the SRAM pin sees a clean pulse in exactly the cycles in
+which the port acts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - read clock ``rclk``
+     - write clock ``wclk``
+   * - functional
+     - pulses in the cycles with ``ren_in``
+     - pulses in the cycles with ``wen_in``
+   * - shift (``scan_en`` at 1)
+     - pulses in every cycle
+     - pulses in every cycle
+
+The model of the SRAM reads and writes only on an edge with its enable high,
+so in functional mode the gates change no read data and no stored word. The
+test enable is ``scan_en``, as for every other gate. In shift mode the gates
+are then open and the SRAM sees the free-running clock of release 1.2, so
+shift timing into and out of the SRAM does not depend on the gate's latch or
+on the shifting flops that drive the enables. The enables come from flops in
+the chains, so the SRAMs can be read and written with shifted values during a
+scan load, and their contents are undefined after one, as before.
+
 Chains never mix clocks, and a chain never ends on the first stage of a
 synchronizer, whose captured value is unpredictable.
 
@@ -990,11 +1021,11 @@ top         4       ``clk``       ``scan_in[23:20]``                      988 to
 top         1       ``ring_clk``  ``scan_in[24]``                         148
 ==========  ======  ============  ======================================  =============
 
-The lengths are those of the stitched layouts of release 1.2 (run r15), in
-which the spare flops of each level join its chains: 15 in a slice, 8 in the
-crossbar, and at the top 7 on ``clk`` and 8 on ``ring_clk``. The ring chain
-also holds the STATUS flop. The longest
-chain has 990 flops, so a full load takes 9.9 us at 100 MHz. Each chain runs out
+The lengths are those of the stitched layouts of release 1.3 (run r16), the
+same as in release 1.2. The spare flops of each level join its chains: 15 in
+a slice, 8 in the crossbar, and at the top 7 on ``clk`` and 8 on
+``ring_clk``. The ring chain also holds the STATUS flop. The longest chain
+has 990 flops, so a full load takes 9.9 us at 100 MHz. Each chain runs out
 from its ``scan_in`` pin and back to its ``scan_out`` pin, so that both ends
 sit at the partition's scan pins.
 
@@ -1150,13 +1181,36 @@ so that the skew between port registers on the slice to crossbar and top to
 slice paths stays small. Flat timing measures it. ``ring_clk`` enters on the
 west edge next to the ring node and clocks only the ring node.
 
-Each partition's tree is bounded to 25 ps of skew. The SRAMs' clock pins are
-driven by a buffer of their own beside the nearest register leaf, on the same
-branch. In the routed layouts of run r05 at SS, the top's registers are
-clocked at about 570 ps and the partitions' clock pins at 278 to 324 ps, and
-with the partitions' own tree delays from their views (281 ps slice, 228 ps
-crossbar) their registers land within about 20 ps of the top's. The slice's
-SRAM bank 2 is clocked about 50 ps after its registers.
+Each partition's tree is bounded to 25 ps of skew. In the routed layouts of
+run r05 at SS, the top's registers are clocked at about 570 ps and the
+partitions' clock pins at 278 to 324 ps, and with the partitions' own tree
+delays from their views (281 ps slice, 228 ps crossbar) their registers land
+within about 20 ps of the top's.
+
+The SRAMs' port clock gates are taken off the tree while it is built and then
+hung on the branch two levels above the register leaf nearest their SRAM pin.
+A BUFx12f beside each SRAM pin drives the pin from its gate, because the
+gate's own output gave the 25 fF pin an edge of about 390 ps at SS. Gate and
+buffer take the place of the last branch buffer and the leaf, so each SRAM
+pin is clocked close to the registers that it exchanges data with. The
+slice's routed layout gave these arrivals, midway between early and late,
+with the worst slack of each path kind over the six pins in both modes.
+
+=======================================  ================  ================
+slice, run r16                           SS (setup)        FF (hold)
+=======================================  ================  ================
+SRAM clock pins                          273.0 to 282.3    144.0 to 151.0
+registers on the SRAMs' paths            262.4 to 269.8    140.4 to 146.4
+clock pins of the six SRAM gates         192.5 to 201.0    104.0 to 110.5
+registers into and out of the SRAMs      +142.9 ps         +25.2 ps
+read data back into write data (flip)    +429.1 ps         +145.1 ps
+gate enables                             +207.6 ps         +140.0 ps
+=======================================  ================  ================
+
+Arrivals are in ps. ``make paths-hpcd_slice`` writes these rows for each
+SRAM and mode. The gates see the clock about 70 ps (SS) ahead of the
+registers, which the enables, launched from registers a cycle earlier, can
+afford.
 
 
 Buses
@@ -1256,6 +1310,27 @@ because its mesh carries the current of all five partitions across the
 outline, while a partition's grid carries only its own current over a short
 distance to the nearest M6 strap. Each SRAM is taken at 4 mW in the
 analysis.
+
+Power at the workload is measured by the sign-off power check on the
+testbench's workload run at 0.941 ns in functional mode, at TT. The top
+counts each partition at the power of its own run. Release 1.3 sets these
+targets, which each level's sign-off configuration holds as a goal on
+``power_mw``.
+
+==========  =========  =============  ===============
+level       target     release 1.2    release 1.3
+==========  =========  =============  ===============
+block       135.0 mW   179.92 mW      132.54 mW
+slice       29.0 mW    39.90 mW       27.91 mW
+crossbar    3.07 mW    3.01 mW        3.01 mW
+==========  =========  =============  ===============
+
+The crossbar's target is its power in release 1.2 plus 2%. The figures of
+release 1.2 are those of run r15 and those of release 1.3 of run r16. The
+SRAM's typical view charges its power to the clock pins alone, so gating
+the port clocks (see Scan and clock gating) cuts the slice's SRAM share from
+17.61 to 5.41 mW. The 4 mW of each SRAM in the IR analysis are a fixed
+figure and stay in the total.
 
 
 Port budgets
