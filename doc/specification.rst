@@ -1064,11 +1064,11 @@ scheduler near the centre. The partitions stand above the strip.
 =========  =============  =============  ===========  ===========
 partition  size (um)      origin (um)    orientation  utilization
 =========  =============  =============  ===========  ===========
-S0         141.6 x 69.4   6.0, 22.1      R0           52%
-S1         141.6 x 69.4   6.0, 103.5     R0           52%
-crossbar   31.1 x 149.9   159.6, 22.6    R0           50%
-S2         141.6 x 69.4   202.7, 103.5   MY           52%
-S3         141.6 x 69.4   202.7, 22.1    MY           52%
+S0         141.5 x 69.1   6.2, 22.7      R0           52%
+S1         141.5 x 69.1   6.2, 103.8     R0           52%
+crossbar   31.1 x 149.9   159.6, 22.8    R0           50%
+S2         141.5 x 69.1   202.7, 103.8   MY           52%
+S3         141.5 x 69.1   202.7, 22.7    MY           52%
 =========  =============  =============  ===========  ===========
 
 The floorplan step of each partition flow sizes the partition from its
@@ -1084,6 +1084,12 @@ edge, 175.2 um in all, so the outline is 2:1. The channels are 11.96 um
 between the columns and 11.97 um between the rows. A mirrored partition's east
 edge lies 0.024 um past an M5 track, so that its south pins stay on the top's
 tracks (S2 and S3 at x = 202.638 um).
+
+From release 1.3 the slice's synthesis gives 0.6% less cell area, so its
+outline is 141.5 x 69.1 um (141.48 x 69.12). The same rules then place the
+partitions as in the table above, and the outline stays 350.46 x 175.23 um.
+The channels are 11.958 to 11.976 um between the columns and 12.000 um
+between the rows (run r16).
 
 The west column is R0 and the east column MY, so each slice faces the
 crossbar with its own east edge and the strip with its south edge. Slice
