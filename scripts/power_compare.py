@@ -100,7 +100,7 @@ def compare(before, after, names):
         units_after, total_after = after[level]
         rows = []
         for unit in sorted(set(units_before) | set(units_after),
-                           key=lambda name: -max(units_before.get(name, 0), units_after.get(name, 0))):
+                           key=lambda name: (-max(units_before.get(name, 0), units_after.get(name, 0)), name)):
             old, new = units_before.get(unit), units_after.get(unit)
             if not old and not new:
                 continue
