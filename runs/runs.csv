@@ -63,3 +63,9 @@ r15,0c6aaa0,hpcd_top,2,release sign-off run,20166,2962.2,350.5 x 175.2,78.1,+99.
 r16,abd1923,hpcd_slice,2,whole sign-off run,32516,4451.8,141.5 x 69.1,57.3,+56.0,0,+11.5,0,0,SRAM port clocks gated by their enables; SIGNOFF FAIL on record alone (power and wire length moved); power 27.91 mW (39.90); IR 0.16% and 0.16%
 r16,abd1923,hpcd_xbar,2,whole sign-off run,14325,2325.1,31.1 x 149.9,55.4,+35.9,0,+8.8,0,0,run list at +revision=13; SIGNOFF PASS (28 checks); layout equal to r15's; power 3.01 mW
 r16,abd1923,hpcd_top,2,whole sign-off run,21810,3111.5,350.5 x 175.2,78.0,+32.1,0,+12.2,0,0,top around the gated slices; SIGNOFF FAIL on levels and record (slice's verdict; power moved); mutants 25 of 30 under a tool: row; power 132.54 mW (179.92); IR 1.50% and 1.44%
+r17,9281d8e,hpcd_slice,2,whole sign-off run,32516,4451.8,141.5 x 69.1,57.3,+56.0,0,+11.5,0,0,release 1.3 from a clean checkout with make signoff; SIGNOFF PASS (27 checks); layout equal to r16's; power 27.91 mW; IR 0.16% and 0.16%
+r17,9281d8e,hpcd_xbar,2,whole sign-off run,14325,2325.1,31.1 x 149.9,55.4,+35.9,0,+8.8,0,0,release 1.3 from a clean checkout with make signoff; SIGNOFF PASS (26 checks); layout equal to r15's; power 3.01 mW
+r17,9281d8e,hpcd_top,2,whole sign-off run,21810,3111.5,350.5 x 175.2,78.0,+32.1,0,+12.2,0,0,top of release 1.3; SIGNOFF OPEN (27 pass; mutants 25 of 30 under a tool: row); power 132.54 mW; IR 1.50% and 1.44%; own checks pass
+r17,9281d8e,hpcd_slice,2,release sign-off run,32516,4451.8,141.5 x 69.1,57.3,+56.0,0,+11.5,0,0,release 1.3 at the release bars from the same build; SIGNOFF PASS (28 checks; record within 2% of the run before)
+r17,9281d8e,hpcd_xbar,2,release sign-off run,14325,2325.1,31.1 x 149.9,55.4,+35.9,0,+8.8,0,0,release 1.3 at the release bars from the same build; SIGNOFF PASS (27 checks)
+r17,9281d8e,hpcd_top,2,release sign-off run,21810,3111.5,350.5 x 175.2,78.0,+32.1,0,+12.2,0,0,release 1.3 at the release bars; SIGNOFF FAIL on mutants alone (25 of 30 under a tool: row); hand-off flat +25.7 / +10.2 ps and port margin +9.0 ps
