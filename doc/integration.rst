@@ -24,7 +24,7 @@ host-side framer faces it across a channel. Signals route on M1 to M7 and the
 power mesh takes M8 and M9, all over the whole outline, so chip wiring cannot
 cross the macro. The bumps that feed the mesh are described under Power.
 
-A strip 22.1 um high along the south edge holds the top's own logic, with
+A strip 22.7 um high along the south edge holds the top's own logic, with
 the ring node at its west end. The partitions stand above it in two columns
 of slices, one on each side of the crossbar, with 12 um channels between
 them (Stralsund-HPCD specification, section Floorplan).
@@ -39,28 +39,28 @@ them (Stralsund-HPCD specification, section Floorplan).
      - orientation
    * - ``u_slice0``
      - ``hpcd_slice``
-     - 141.6 x 69.4
-     - 6.048, 22.128
+     - 141.5 x 69.1
+     - 6.192, 22.656
      - R0
    * - ``u_slice1``
      - ``hpcd_slice``
-     - 141.6 x 69.4
-     - 6.048, 103.488
+     - 141.5 x 69.1
+     - 6.192, 103.776
      - R0
    * - ``u_xbar``
      - ``hpcd_xbar``
      - 31.1 x 149.9
-     - 159.648, 22.560
+     - 159.648, 22.848
      - R0
    * - ``u_slice2``
      - ``hpcd_slice``
-     - 141.6 x 69.4
-     - 202.638, 103.488
+     - 141.5 x 69.1
+     - 202.656, 103.776
      - MY
    * - ``u_slice3``
      - ``hpcd_slice``
-     - 141.6 x 69.4
-     - 202.638, 22.128
+     - 141.5 x 69.1
+     - 202.656, 22.656
      - MY
 
 
@@ -135,8 +135,15 @@ clock pins and the top's register groups. Each partition builds its own tree
 from its pin, and the top's branches are matched to the partitions' insertion
 delays (Stralsund-HPCD specification, section Clock trees).
 
+Inside each slice, the read and write clocks of every SRAM pass a clock gate
+of their own from release 1.3, enabled by that port's enable, with
+``scan_en`` as the test enable (Stralsund-HPCD specification, section Scan
+and clock gating). The gates lie inside the partition, so the slice's clock
+pin, ports and views are used as before. In shift mode ``scan_en`` opens
+them, and every SRAM clock runs in every cycle.
+
 The insertion delays below were measured by flat timing with extracted
-parasitics across both levels in run r10. Each arrival is midway between
+parasitics across both levels in run r17. Each arrival is midway between
 early and late and counts from the top's clock pin, without source latency.
 
 .. list-table::
@@ -146,33 +153,33 @@ early and late and counts from the top's clock pin, without source latency.
      - SS (ps)
      - FF (ps)
    * - ``clk`` at the top's registers
-     - 435.3 to 454.1
-     - 238.9 to 255.0
+     - 494.5 to 522.7
+     - 263.6 to 283.2
    * - ``clk`` at the partitions' clock pins
-     - 215.9 to 267.8
-     - 124.3 to 151.0
+     - 238.5 to 271.3
+     - 132.5 to 157.4
    * - ``clk`` at the slices' registers
-     - 434.3 to 470.5
-     - 240.1 to 271.5
+     - 471.4 to 503.5
+     - 256.7 to 280.5
    * - ``clk`` at the crossbar's registers
-     - 473.6 to 487.4
-     - 259.8 to 268.1
-   * - ``clk`` at the SRAMs' clock pins
-     - 454.1 to 482.0
-     - 253.4 to 275.8
+     - 489.9 to 509.3
+     - 275.9 to 285.2
+   * - ``clk`` at the SRAMs' clock pins, behind their gates
+     - 493.8 to 515.4
+     - 267.6 to 284.5
    * - ``ring_clk`` at the ring node's registers
-     - 119.2 to 122.1
-     - 61.5 to 64.4
+     - 149.7 to 154.3
+     - 79.1 to 81.2
 
 On the paths that cross a partition pin, the capture arrival less the launch
-arrival lay between −38.6 and +45.0 ps at SS and between −29.1 and +31.6 ps
-at FF. Between the top's registers and a partition's it was at most 30.6 ps
-at SS and 31.6 ps at FF.
+arrival lay between −27.1 and +39.5 ps at SS and between −19.7 and +20.3 ps
+at FF. Between the top's registers and a partition's it was at most 39.5 ps
+at SS and 11.2 ps at FF.
 
 The budgets of ``in_*`` and ``out_*`` count from the mean clock arrival at
 the top's registers. They assume that the DSP's launching registers and the
-framer's capturing registers are clocked at that arrival, which lay 435 to
-454 ps after the macro's ``clk`` pin at SS in run r10.
+framer's capturing registers are clocked at that arrival, which lay 494 to
+523 ps after the macro's ``clk`` pin at SS in run r17.
 
 
 Resets
@@ -229,9 +236,11 @@ Scan
 ====
 
 The design has full scan with SDFH flops and no lockup latches, and no chain
-mixes clocks. Clock gates take ``scan_en`` as their test enable. In shift mode
-``scan_en`` and ``test_mode`` are held at 1 and both clocks run at 100 MHz.
-The longest chain has 988 flops, so a full load takes 9.88 us.
+mixes clocks. Clock gates take ``scan_en`` as their test enable, the SRAM
+port gates of release 1.3 among them, so that in shift mode every SRAM clock
+runs in every cycle and the SRAMs' contents are undefined after a scan load.
+In shift mode ``scan_en`` and ``test_mode`` are held at 1 and both clocks run
+at 100 MHz. The longest chain has 990 flops, so a full load takes 9.9 us.
 
 .. list-table::
    :header-rows: 1
@@ -341,24 +350,56 @@ partition, with each SRAM taken at 4 mW.
      - run
    * - slice
      - 0.75%
-     - 0.42%
-     - 0.38%
-     - r15
+     - 0.16%
+     - 0.16%
+     - r17
    * - crossbar
      - 0.75%
      - 0.16%
      - 0.15%
-     - r15
+     - r17
    * - top
      - 2.25%
-     - 2.16%
-     - 2.00%
-     - r15
+     - 1.50%
+     - 1.44%
+     - r17
 
-The top drew 179.9 mW at its sign-off power check of run r15, each slice
-39.90 mW and the crossbar 3.01 mW, as the run record Power baseline details. The
-top's worst drop lies at each slice's single load point, where the sign-off
-command draws the slice's whole current.
+The sum over the two levels is 1.67% on VDD and 1.60% on VSS. The top's
+worst drop lies at a slice's single load point, where the sign-off command
+draws the slice's whole current. The sign-off power check ran the
+testbench's workload at 0.941 ns in functional mode and reported it at TT,
+with each SRAM taken at 4 mW on top of what its typical view states, so the
+figures below are estimates. The top counts each partition at the power of
+its own run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release 1.3 target
+     - release 1.3 (r17)
+     - release 1.2 (r15)
+   * - block (``hpcd_top``)
+     - 135.0 mW
+     - 132.54 mW
+     - 179.92 mW
+   * - top cells alone
+     -
+     - 17.87 mW
+     - 17.30 mW
+   * - slice, each
+     - 29.0 mW
+     - 27.91 mW
+     - 39.90 mW
+   * - crossbar
+     - 3.07 mW
+     - 3.01 mW
+     - 3.01 mW
+
+The three SRAMs of a slice take 17.41 mW of its power, 12 mW of it the fixed
+figure of the analysis, against 29.61 mW in release 1.2 (Stralsund-HPCD
+specification, section Power). The run record Power of release 1.3 gives
+every unit.
 
 
 Timing
@@ -678,6 +719,20 @@ GDS and must be filled in by the chip's SRAM.
 
 The hand-off holds no abstract or timing view of ``hpcd_top`` itself. The
 chip times it flat from the netlists and parasitics of the three levels.
+
+Release 1.3 is the layouts of commit 9281d8e, built from a clean checkout in
+run r17, and its hand-off folder was written from that build by
+``make handoff``. ``make handoff-flat`` on that folder alone passed in both
+modes at SS and FF, with setup +25.7 ps, hold +10.2 ps and a worst port
+budget margin of +9.0 ps. Release 1.3 is not signed off, for the same reason
+as release 1.2: the top's mutant check is open at 25 of 30 caught, with an
+own check standing in. Every other check of the sign-off command and every
+own check passes, and the slice and the crossbar pass the release bars. Its
+crossbar is that of release 1.2 to the byte. The slice gates its SRAM port
+clocks and has a new layout, whose outline is 141.48 x 69.12 um against
+141.64 x 69.39 um in release 1.2, with the pins on the same edges in the
+same order. The top was laid out again around it. Figures in these notes
+that name run r17 were measured on release 1.3.
 
 Release 1.2 is the layouts of commit 0c6aaa0, built from a clean checkout in
 run r15, and its hand-off folder was written from that build by
