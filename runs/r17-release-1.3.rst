@@ -65,6 +65,62 @@ modes at SS and FF::
 The layout pictures of the slice and the top and the top's IR maps were
 drawn from this build.
 
+SRAM clocks
+-----------
+
+``make paths-hpcd_slice`` on r17's slice gave every SRAM port and gate in
+functional mode (arrivals midway between early and late, the registers'
+range over the paths of each row, in ps)::
+
+    SRAMs in func mode, setup at the slow corner
+      clock arrivals midway between early and late, registers as the earliest and latest on those paths
+      SRAM                               paths       clock       registers    skew   slack  worst path
+      u_banks.g_bank[0].u_sram.u_macro   write       282.1     262.4 262.5   +19.6  +143.5  u_flip.write_addr[2]$_DFF_P_/QN
+      u_banks.g_bank[0].u_sram.u_macro   read        282.3     262.5 268.6   +13.7  +303.9  unload_bank[1]$_DFF_P_/QN
+      u_banks.g_bank[0].u_sram.u_macro   data        282.3     268.0 269.8   -14.2  +510.4  u_banks.egr_data[54]$_DFF_P_/D
+      u_banks.g_bank[0].u_sram.u_macro   loop        282.3     282.3 282.3    -0.2  +429.1  u_banks.g_bank[0].u_sram.u_macro/wdata_in[19]
+      u_banks.g_bank[0].u_sram.u_macro   read gate   201.0     262.4 262.4   -61.4  +243.1  flip_addr_in[1]$_DFF_P_/QN
+      u_banks.g_bank[0].u_sram.u_macro   write gate  201.0     262.4 262.4   -61.4  +228.6  u_banks.write_bank[0]$_DFF_P_/QN
+      u_banks.g_bank[1].u_sram.u_macro   write       273.0     262.4 262.5   +10.5  +145.3  u_flip.write_addr[2]$_DFF_P_/QN
+      u_banks.g_bank[1].u_sram.u_macro   read        273.7     262.5 268.6   +11.2  +365.4  u_flip.write_addr[2]$_DFF_P_/QN
+      u_banks.g_bank[1].u_sram.u_macro   data        273.7     268.0 269.8    -5.7  +567.6  u_banks.egr_data[51]$_DFF_P_/D
+      u_banks.g_bank[1].u_sram.u_macro   loop        273.7     273.7 273.7    -0.7  +544.8  u_banks.g_bank[1].u_sram.u_macro/wdata_in[35]
+      u_banks.g_bank[1].u_sram.u_macro   read gate   192.6     262.4 262.4   -69.9  +266.2  flip_addr_in[1]$_DFF_P_/QN
+      u_banks.g_bank[1].u_sram.u_macro   write gate  192.5     262.4 262.4   -69.9  +227.8  u_banks.write_bank[0]$_DFF_P_/QN
+      u_banks.g_bank[2].u_sram.u_macro   write       273.4     262.4 262.5   +10.9  +142.9  u_flip.write_addr[2]$_DFF_P_/QN
+      u_banks.g_bank[2].u_sram.u_macro   read        273.4     262.4 268.6   +10.9  +313.5  flip_addr_in[1]$_DFF_P_/QN
+      u_banks.g_bank[2].u_sram.u_macro   data        273.4     268.0 269.8    -5.1  +549.2  u_banks.egr_data[39]$_DFF_P_/D
+      u_banks.g_bank[2].u_sram.u_macro   loop        273.4     273.4 273.4    +0.0  +461.3  u_banks.g_bank[2].u_sram.u_macro/wdata_in[17]
+      u_banks.g_bank[2].u_sram.u_macro   read gate   192.5     262.4 262.4   -69.9  +207.6  flip_addr_in[1]$_DFF_P_/QN
+      u_banks.g_bank[2].u_sram.u_macro   write gate  192.5     262.4 262.4   -69.9  +317.2  u_banks.write_bank[0]$_DFF_P_/QN
+
+    SRAMs in func mode, hold at the fast corner
+      clock arrivals midway between early and late, registers as the earliest and latest on those paths
+      SRAM                               paths       clock       registers    skew   slack  worst path
+      u_banks.g_bank[0].u_sram.u_macro   write       150.9     141.5 146.4    -9.0   +27.9  u_flip.write_bank[1]$_DFF_P_/QN
+      u_banks.g_bank[0].u_sram.u_macro   read        151.0     141.9 144.7    -9.1   +34.7  decoding_bank[1]$_DFFE_PP_/QN
+      u_banks.g_bank[0].u_sram.u_macro   data        151.0     143.1 144.9    +7.0  +194.6  u_banks.egr_data[1]$_DFF_P_/D
+      u_banks.g_bank[0].u_sram.u_macro   loop        151.0     151.0 151.0    +0.1  +159.1  u_banks.g_bank[0].u_sram.u_macro/wdata_in[26]
+      u_banks.g_bank[0].u_sram.u_macro   read gate   110.5     141.9 141.9   +31.4  +149.9  decoding_bank[1]$_DFFE_PP_/QN
+      u_banks.g_bank[0].u_sram.u_macro   write gate  110.5     141.9 141.9   +31.4  +142.6  u_flip.write_bank[1]$_DFF_P_/QN
+      u_banks.g_bank[1].u_sram.u_macro   write       145.0     141.7 146.4    -3.2   +27.4  u_flip.write_addr[6]$_DFF_P_/QN
+      u_banks.g_bank[1].u_sram.u_macro   read        145.5     140.4 144.3    -3.6   +25.2  flip_addr_in[0]$_DFF_P_/QN
+      u_banks.g_bank[1].u_sram.u_macro   data        145.5     143.1 144.9    +0.8  +192.4  u_banks.egr_data[26]$_DFF_P_/D
+      u_banks.g_bank[1].u_sram.u_macro   loop        145.5     145.5 145.5    +0.4  +145.1  u_banks.g_bank[1].u_sram.u_macro/wdata_in[39]
+      u_banks.g_bank[1].u_sram.u_macro   read gate   105.1     141.9 141.9   +36.9  +154.7  decoding_bank[0]$_DFFE_PP_/QN
+      u_banks.g_bank[1].u_sram.u_macro   write gate  105.1     141.9 141.9   +36.9  +143.5  u_flip.write_bank[1]$_DFF_P_/QN
+      u_banks.g_bank[2].u_sram.u_macro   write       144.0     141.7 146.4    -2.3   +26.3  u_banks.write_valid$_DFF_P_/QN
+      u_banks.g_bank[2].u_sram.u_macro   read        144.1     141.7 144.3    +0.0   +27.0  unload_addr[4]$_DFF_P_/QN
+      u_banks.g_bank[2].u_sram.u_macro   data        144.1     143.1 144.9    -0.6  +183.6  u_banks.egr_data[26]$_DFF_P_/D
+      u_banks.g_bank[2].u_sram.u_macro   loop        144.1     144.1 144.1    +0.0  +156.1  u_banks.g_bank[2].u_sram.u_macro/wdata_in[26]
+      u_banks.g_bank[2].u_sram.u_macro   read gate   104.0     141.9 141.9   +38.0  +142.7  decoding_bank[0]$_DFFE_PP_/QN
+      u_banks.g_bank[2].u_sram.u_macro   write gate  104.0     141.9 141.9   +37.9  +140.0  u_flip.write_bank[1]$_DFF_P_/QN
+
+Shift mode gave the same arrivals, the same hold slacks at FF and setup
+slacks above +9,200 ps at SS, with its 10 ns period. Each SRAM clock pin lies
+3.6 to 19.6 ps after the latest register of its rows at SS, and from 2.4 ps
+before to 6.3 ps after it at FF.
+
 Against release 1.2
 -------------------
 
