@@ -861,7 +861,9 @@ Clock domains and crossings
 
 ``clk`` and ``ring_clk`` are asynchronous. The configuration and the counters
 cross between them as held data behind a toggle, and the core's ready level
-crosses alone. Each toggle and the level pass through ``hpcd_sync`` (two plain
+crosses alone. The SRAM port clocks of release 1.3 are ``clk`` behind clock
+gates (see Scan and clock gating), so they belong to its domain and add no
+crossing. Each toggle and the level pass through ``hpcd_sync`` (two plain
 flops) in the receiving domain.
 
 The ring registers are the master copy of the configuration. The ring node
