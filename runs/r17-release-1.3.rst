@@ -19,6 +19,11 @@ top's with 8 cores. ``make paths-hpcd_slice``, ``make bus-plan``,
 followed on the same build. The power record and the timing baseline of
 release 1.3 are ``runs/r17-power.rst`` and ``runs/r17-timing-baseline.rst``.
 
+A first start at commit 4c2695e was stopped in its partitions' sign-off
+runs, because the bus plan's tables of that commit were still release 1.2's
+and the hand-off carries them. Commit 9281d8e renews them from r16's
+identical layouts, and r17 then ran from a new clone and an empty folder.
+
 The checkout lay outside the project's parent folder, so every run gave the
 lock check as not applicable. ``signoff run --only lock`` at every level in a
 checkout of 9281d8e beside the locked files passed (3 of 3 items each), and
