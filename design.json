@@ -36,8 +36,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.941,
-      "target_ns": 0.941
+      "period_ns": 0.8696,
+      "target_ns": 0.8696
     },
     {
       "port": "ring_clk",

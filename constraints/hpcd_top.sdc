@@ -7,10 +7,16 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # core clock
+# The period in ps is 869.6 for the 1.15 GHz grade. CORE_PERIOD=941 gives the nominal grade.
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 869.6
+}
 if {$sdc_mode eq "shift"} {
   create_clock -name clk -period 10000 [get_ports clk]
 } else {
-  create_clock -name clk -period 941 [get_ports clk]
+  create_clock -name clk -period $core_period [get_ports clk]
 }
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -31,8 +37,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # clock domain crossings
 # configuration and counters cross as held data behind a toggle that passes two synchronizer flops,
 # so every crossing path only has to settle within one core period and has no hold requirement
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 941
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 941
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $core_period
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
@@ -122,7 +128,7 @@ if {$sdc_mode eq "shift"} {
   set_input_delay -clock [get_clocks ring_clk] 0 [get_ports ring_rst_n]
   # both resets assert asynchronously at their synchronizers and are released through two flops,
   # so the paths only need a bound of one period of their clock and have no removal requirement
-  set_max_delay -ignore_clock_latency -from [get_ports rst_n] 941
+  set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
   set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 4000
   set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 }

@@ -7,10 +7,16 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # core clock
+# The period in ps is 869.6 for the 1.15 GHz grade. CORE_PERIOD=941 gives the nominal grade.
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 869.6
+}
 if {$sdc_mode eq "shift"} {
   create_clock -name clk -period 10000 [get_ports clk]
 } else {
-  create_clock -name clk -period 941 [get_ports clk]
+  create_clock -name clk -period $core_period [get_ports clk]
 }
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -44,7 +50,9 @@ if {$sdc_mode eq "shift"} {
   set input_budget 2500
   set output_budget 2500
 } else {
-  set input_budget 600
+  # Inputs keep 40 ps more inside the partition than outputs, because r17's worst input paths
+  # (hold buffers and the walk to their register) took up to 239 ps and its outputs 185 ps.
+  set input_budget 560
   set output_budget 600
 }
 

@@ -13,8 +13,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.941,
-      "target_ns": 0.941
+      "period_ns": 0.8696,
+      "target_ns": 0.8696
     }
   ],
   "reset": {

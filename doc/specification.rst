@@ -8,7 +8,7 @@ line-side DSP, 128 words to a frame, decodes each frame iteratively in a window
 of fixed length, and returns each word to the host-side framer 270 cycles
 after it arrived, together with a flag for frames that are still
 uncorrectable. One frame enters and one leaves every 128 cycles. The block is
-built in ASAP7 for a core clock ``clk`` of 1.0625 GHz (period 0.941 ns) as a
+built in ASAP7 for a core clock ``clk`` of 1.15 GHz (period 0.8696 ns) as a
 top level with five hardened partitions: four identical slices
 (``hpcd_slice``) and a fold crossbar (``hpcd_xbar``). Iteration limits and
 error counters are reached through a register ring on its own clock
@@ -202,10 +202,13 @@ Frame timeline
    * - k+1 to k+3
      - top
      - ingress station registers
+   * - 3+k
+     - slice
+     - ``ing_addr`` = k, one station ahead of the word
    * - 4+k
      - slice
-     - ``ing_valid``, ``ing_data``, ``ing_addr`` = k, ``ing_bank``, and
-       ``ing_restart`` with k = 0
+     - ``ing_valid``, ``ing_data``, ``ing_bank``, and ``ing_restart`` with
+       k = 0, beside the fold's row mask and row terms of word k
    * - 5+k
      - slice
      - fold stage register (column terms and row partial sums of word k)
@@ -266,8 +269,16 @@ Frame timeline
      - top
      - out register, sampled by the framer at edge 270+k
 
-Ingress takes 4 cycles to each slice and to the crossbar. The slice registers
-the fold terms of word k in 5+k, so its loading set includes word k in 6+k and
+Ingress takes 4 cycles to each slice and to the crossbar. The slot offset
+leaves the ingress from the first station instead of the second, so it is in
+the slice's input register in 3+k, one cycle ahead of its word. The slice
+decodes from it the row mask of the fold, the pad position, the row test and
+the syndrome contributions of the word's two row components, and registers
+them in 4+k beside ``ing_data``. In 4+k the fold is then only the AND of the
+word with the registered mask and the XOR tree. The first station takes the
+slot offset from the scheduler together with the word's events, so skipping
+the second station needs no look-ahead, and a re-phase moves the offset and
+the word alike. The slice registers the fold terms of word k in 5+k, so its loading set includes word k in 6+k and
 is complete in 133 = 6 + 127. The SRAM write of word k is delayed to 7+k, three
 cycles behind the word's arrival, to make re-phasing possible (see Frame slots
 and banks). With ``ing_swap`` in 133 the decoding set takes the complete frame
@@ -859,6 +870,15 @@ The register map is in the interface document.
 Clock domains and crossings
 ===========================
 
+``clk`` runs at 1.15 GHz (0.8696 ns), the speed grade of release 1.4. Every
+level is timed at SS, 0.63 V and 100 C with 5% on-chip variation and an
+uncertainty of 28 ps for setup, and at FF with 8 ps for hold, in functional
+and shift mode. The same layouts serve the nominal grade of releases 1.0 to
+1.3, 1.0625 GHz (0.941 ns). Every constraint file takes the core period from
+the variable ``CORE_PERIOD`` (ps), which defaults to the new grade, and the
+bounds below that are one core period follow it. ``ring_clk`` stays at
+4.0 ns and the shift clock at 10 ns.
+
 ``clk`` and ``ring_clk`` are asynchronous. The configuration and the counters
 cross between them as held data behind a toggle, and the core's ready level
 crosses alone. The SRAM port clocks of release 1.3 are ``clk`` behind clock
@@ -1320,21 +1340,25 @@ distance to the nearest M6 strap. Each SRAM is taken at 4 mW in the
 analysis.
 
 Power at the workload is measured by the sign-off power check on the
-testbench's workload run at 0.941 ns in functional mode, at TT. The top
-counts each partition at the power of its own run. Release 1.3 sets these
-targets, which each level's sign-off configuration holds as a goal on
-``power_mw``.
+testbench's workload run at 0.8696 ns in functional mode, at TT. The top
+counts each partition at the power of its own run. Power at the workload
+scales with the clock, so release 1.4 keeps release 1.3's energy per frame,
+and its targets are release 1.3's times 1.15 / 1.0625. Each level's sign-off
+configuration holds its target as a goal on ``power_mw``. The power at the
+nominal grade (0.941 ns) is held to release 1.3's targets, so that the
+leakage of the faster cells shows.
 
-==========  =========  =============  ===============
-level       target     release 1.2    release 1.3
-==========  =========  =============  ===============
-block       135.0 mW   179.92 mW      132.54 mW
-slice       29.0 mW    39.90 mW       27.91 mW
-crossbar    3.07 mW    3.01 mW        3.01 mW
-==========  =========  =============  ===============
+==========  ==========  ===========  =============  ===============
+level       target      at 0.941 ns  release 1.2    release 1.3
+==========  ==========  ===========  =============  ===============
+block       146.1 mW    135.0 mW     179.92 mW      132.54 mW
+slice       31.39 mW    29.0 mW      39.90 mW       27.91 mW
+crossbar    3.32 mW     3.07 mW      3.01 mW        3.01 mW
+==========  ==========  ===========  =============  ===============
 
-The crossbar's target is its power in release 1.2 plus 2%. The figures of
-release 1.2 are those of run r15 and those of release 1.3 of run r16. The
+The crossbar's target at 0.941 ns is its power in release 1.2 plus 2%. The
+figures of release 1.2 are those of run r15 and those of release 1.3 of run
+r16, both at 0.941 ns. The
 SRAM's typical view charges its power to the clock pins alone, so gating
 the port clocks (see Scan and clock gating) cuts the slice's SRAM share from
 17.61 to 5.41 mW. The 4 mW of each SRAM in the IR analysis are a fixed
@@ -1346,28 +1370,36 @@ Port budgets
 
 All partition ports except ``clk``, ``scan_en``, ``scan_in``, ``scan_out``
 and the static ``slice_id`` come straight from a register or go straight
-into one. Each is constrained at its partition with an input delay and an
-output delay of 0.6 ns of the 0.941 ns period, counted from the mean clock
-arrival at the registers. ``rst_n`` is included. With the 28 ps setup
-uncertainty each partition keeps 0.941 - 0.6 - 0.028 = 0.313 ns between its
-port register and its pin. A register at its pin needs about 0.1 ns of this
-(clock to output or setup, and a pin buffer, estimate).
+into one. Each is constrained at its partition with an input delay of
+0.56 ns or an output delay of 0.6 ns, counted from the mean clock arrival at
+the registers. ``rst_n`` is included. With the 28 ps setup uncertainty each
+partition keeps 0.8696 - 0.56 - 0.028 = 0.282 ns between an input pin and its
+register, and 0.8696 - 0.6 - 0.028 = 0.242 ns between a register and its
+output pin. In run r17 at 0.941 ns the longest of these paths took 239 ps
+at an input (``ing_restart`` into the slice, with its hold buffers) and
+185 ps at an output (the crossbar's ``s*_fold_*``), so the inputs get the
+larger share.
 
 A path between two partitions, or between a partition and a top station,
 passes one partition's output side, the top's wire and the other's input
-side. The two partition sides use at most 2 x 0.313 = 0.626 ns of the
-0.913 ns that a cycle leaves after uncertainty, so 0.6 + 0.6 - 0.941 + 0.028
-= 0.287 ns remain for the top-level wire between the pins (at most about
-50 um across a channel, or one station hop). Flat timing with extracted
-parasitics across both levels checks each such path. Budgets of 0.45 ns would
-give each side 0.463 ns, 13 ps more in all than the cycle holds.
+side. The two partition sides use at most 0.242 + 0.282 = 0.524 ns of the
+0.842 ns that a cycle leaves after uncertainty, so 0.6 + 0.56 - 0.8696 + 0.028
+= 0.318 ns remain for the top-level wire between the pins (one channel or
+one station hop). In run r17 the worst crossing was slice 1's ``egr_data``
+into the top's return register, 776.4 ps in all with 101 ps inside the
+slice, and the latest arrival at a slice input pin was 512 ps after the mean
+clock arrival (``ing_data`` of slice 2), which leaves 48 ps to the input
+budget. Flat timing with extracted parasitics across both levels checks
+each such path and each pin against these budgets. The budgets stay the same
+at the nominal grade, where each partition keeps 71.4 ps more.
 
-===========================  ============  ============  ===============
-ports                        clock         delay (ns)    period (ns)
-===========================  ============  ============  ===============
-partition ports              ``clk``       0.6 in, out   0.941
-``in_*``                     ``clk``       0.376 in      0.941
-``out_*``                    ``clk``       0.424 out     0.941
-``ring_*``                   ``ring_clk``  1.8 in, out   4.0
-all ports, shift mode        both          2.5 in, out   10.0
-===========================  ============  ============  ===============
+===========================  ============  ===============  ===============
+ports                        clock         delay (ns)       period (ns)
+===========================  ============  ===============  ===============
+partition inputs             ``clk``       0.56 in          0.8696
+partition outputs            ``clk``       0.6 out          0.8696
+``in_*``                     ``clk``       0.376 in         0.8696
+``out_*``                    ``clk``       0.424 out        0.8696
+``ring_*``                   ``ring_clk``  1.8 in, out      4.0
+all ports, shift mode        both          2.5 in, out      10.0
+===========================  ============  ===============  ===============

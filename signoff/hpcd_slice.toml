@@ -51,7 +51,12 @@ scheme = "static"
 from = ["slice_id"]
 reason = "tied at the top to the instance number; it never changes while the clock runs"
 
-# power at the workload at TT, release 1.3 target of the specification
+# power at the workload at TT, release 1.4 target of the specification (release 1.3's energy per frame at 1.15 GHz)
 [[goal]]
 figure = "power_mw"
-max = 29.0
+max = 31.39
+
+# core clock period of the 1.15 GHz grade
+[[goal]]
+figure = "period_ns"
+max = 0.8696

@@ -61,7 +61,12 @@ scheme = "qualified"
 from = ["u_crossing.config_held", "u_crossing.counters_held"]
 reason = "held data, taken only after the toggle that follows it has been synchronized"
 
-# power at the workload at TT, release 1.3 target of the specification
+# power at the workload at TT, release 1.4 target of the specification (release 1.3's energy per frame at 1.15 GHz)
 [[goal]]
 figure = "power_mw"
-max = 135.0
+max = 146.1
+
+# core clock period of the 1.15 GHz grade
+[[goal]]
+figure = "period_ns"
+max = 0.8696

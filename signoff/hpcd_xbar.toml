@@ -47,7 +47,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
-# power at the workload at TT, release 1.3 target of the specification
+# power at the workload at TT, release 1.4 target of the specification (release 1.3's energy per frame at 1.15 GHz)
 [[goal]]
 figure = "power_mw"
-max = 3.07
+max = 3.32
+
+# core clock period of the 1.15 GHz grade
+[[goal]]
+figure = "period_ns"
+max = 0.8696
