@@ -9,7 +9,7 @@ source $SET_RC_TCL
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# outline
+# cell area
 # The area counts every plain flop at the size of its scan twin, which replaces it after the floorplan.
 set cell_area 0.0
 set macro_area 0.0
@@ -26,7 +26,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $CORE_UTILIZATION}]
+
+# outline
+# The die is the stated one, and its core must be a whole number of rows and sites.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $PLACE_SITE]
   if {$site ne "NULL"} {
@@ -35,18 +37,31 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_width [expr {sqrt($core_area / $CORE_ASPECT_RATIO)}]
-set rows [expr {int(ceil($core_width * $CORE_ASPECT_RATIO / $row_height))}]
-set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %d rows of %d sites" \
-  $cell_area $macro_area $rows $sites]
 set margin_x [expr {round($CORE_MARGIN / $site_width) * $site_width}]
 set margin_y [expr {round($CORE_MARGIN / $row_height) * $row_height}]
-set core_right [expr {$margin_x + $sites * $site_width}]
-set core_top [expr {$margin_y + $rows * $row_height}]
-initialize_floorplan -site $PLACE_SITE \
-  -die_area [list 0 0 [expr {$core_right + $margin_x}] [expr {$core_top + $margin_y}]] \
-  -core_area [list $margin_x $margin_y $core_right $core_top]
+lassign $DIE_AREA die_left die_bottom die_right die_top
+set sites [expr {($die_right - $die_left - 2 * $margin_x) / $site_width}]
+set rows [expr {($die_top - $die_bottom - 2 * $margin_y) / $row_height}]
+if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+  error [format "DIE_AREA {%s} less CORE_MARGIN on each side is %.3f sites by %.3f rows, not whole ones" \
+    $DIE_AREA $sites $rows]
+}
+set sites [expr {round($sites)}]
+set rows [expr {round($rows)}]
+set core_area [expr {$sites * $site_width * $rows * $row_height}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set free_utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+puts [format "outline: %.3f x %.3f um, core %d rows of %d sites, cells %.1f um2, macros %.1f um2" \
+  [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] $rows $sites $cell_area $macro_area]
+puts [format "utilization: %.2f%% of the core (planned %s%%), %.2f%% of the core outside the macros" \
+  $utilization $CORE_UTILIZATION $free_utilization]
+if {$free_utilization > $CORE_UTILIZATION_MAX} {
+  error [format "the cells take %.2f%% of the core outside the macros, over CORE_UTILIZATION_MAX\
+    of %s%%, so the netlist does not fit the outline of DIE_AREA {%s}" $free_utilization $CORE_UTILIZATION_MAX $DIE_AREA]
+}
+initialize_floorplan -site $PLACE_SITE -die_area $DIE_AREA \
+  -core_area [list [expr {$die_left + $margin_x}] [expr {$die_bottom + $margin_y}] \
+    [expr {$die_right - $margin_x}] [expr {$die_top - $margin_y}]]
 source $MAKE_TRACKS
 
 set core [$block getCoreArea]
