@@ -3,6 +3,8 @@
 
 import argparse
 import fnmatch
+import functools
+import math
 import os
 import re
 import subprocess
@@ -31,8 +33,8 @@ def settings(level):
     script = f"""
 source flow/asap7.tcl
 source flow/{level}.cfg
-foreach name {{CORE_UTILIZATION CORE_ASPECT_RATIO MAX_ROUTING_LAYER MACRO_ORIENTATION MACRO_PLACE_HALO
-              MACRO_PIN_CHANNEL PARTITION_CHANNEL PARTITION_HALO}} {{
+foreach name {{DIE_AREA CORE_MARGIN CORE_UTILIZATION CORE_ASPECT_RATIO EDGE_MARGIN MAX_ROUTING_LAYER
+              MACRO_ORIENTATION MACRO_PLACE_HALO MACRO_PIN_CHANNEL PARTITION_CHANNEL PARTITION_HALO PLACE_SITE}} {{
   if {{[info exists $name]}} {{ puts "$name\\t[set $name]" }}
 }}
 if {{![info exists PARTITION_LEF_FILES]}} {{
@@ -82,10 +84,12 @@ def read_lef(paths):
     masters = {}
     layers = []
     directions = {}
+    sites = {}
     for path in paths:
         master = None
         pin = None
         layer = None
+        site = None
         for line in open(path):
             words = line.split()
             if not words:
@@ -95,6 +99,12 @@ def read_lef(paths):
                 layer = words[1]
             elif words[0] == "DIRECTION" and master is None and layer is not None:
                 directions[layer] = words[1]
+            elif words[0] == "SITE" and len(words) == 2 and master is None:
+                site = words[1]
+            elif site is not None and words[0] == "SIZE":
+                sites[site] = (float(words[1]), float(words[3]))
+            elif site is not None and words[0] == "END":
+                site = None
             elif words[0] == "MACRO":
                 master = {"size": (0.0, 0.0), "class": "", "outputs": set(), "inputs": set(), "pin_shapes": [],
                           "supplies": set()}
@@ -119,11 +129,24 @@ def read_lef(paths):
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
     routing = [layer for layer in dict.fromkeys(layers) if re.fullmatch(r"M\d+", layer)]
-    return masters, routing, directions
+    return masters, routing, directions, sites
 
 
 def unescape(name):
     return name.replace("\\", "")
+
+
+def die_area(words):
+    numbers = [float(word) for word in words if re.fullmatch(r"-?\d+", word)]
+    return (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+
+
+def read_outline(path):
+    for line in open(path):
+        words = line.split()
+        if words and words[0] == "DIEAREA":
+            return die_area(words)
+    return None
 
 
 def read_def(path):
@@ -139,8 +162,7 @@ def read_def(path):
             if words[0] == "UNITS":
                 design["dbu"] = float(words[3])
             elif words[0] == "DIEAREA":
-                numbers = [float(word) for word in words if re.fullmatch(r"-?\d+", word)]
-                design["die"] = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+                design["die"] = die_area(words)
             elif words[0] == "TRACKS":
                 design["tracks"].setdefault((words[1], words[-2]), []).append((float(words[2]), float(words[6])))
             elif words[0] == "ROW":
@@ -249,6 +271,32 @@ def is_spare(name):
     return SPARE.match(name) is not None
 
 
+@functools.cache
+def partition_outline(level):
+    return tuple(float(value) for value in settings(level)["DIE_AREA"].split())
+
+
+# The top's outline follows from the partitions' stated outlines as its floorplan script
+# derives it, in the same order of operations, so that the rounding to rows agrees.
+def top_outline(flow, placed, masters, row_height, dbu, check):
+    widths = {"west": 0.0, "centre": 0.0, "east": 0.0}
+    for name, column, row, orientation in flow["PARTITION"]:
+        if name not in placed["components"]:
+            check(False, f"partition {name} is in the layout")
+            continue
+        master = placed["components"][name]["master"]
+        left, bottom, right, top = partition_outline(master)
+        width, height = masters[master]["size"]
+        check(round(width * dbu) == round((right - left) * dbu) and round(height * dbu) == round((top - bottom) * dbu),
+              f"{name} abstract {width:.3f} x {height:.3f} um, stated {right - left:.3f} x {top - bottom:.3f} um"
+              f" in flow/{master}.cfg")
+        widths[column] = max(widths[column], right - left)
+    columns = widths["west"] + widths["centre"] + widths["east"] + 2 * float(flow["PARTITION_CHANNEL"])
+    ratio = float(flow["CORE_ASPECT_RATIO"])
+    height = math.ceil((columns + 2 * float(flow["EDGE_MARGIN"])) * ratio / row_height) * row_height
+    return 0.0, 0.0, height / ratio, height
+
+
 def is_cell(master):
     return master["class"].startswith("CORE") and "WELLTAP" not in master["class"] and "SPACER" not in master["class"]
 
@@ -269,9 +317,10 @@ def main():
     config_path = arguments.config or f"signoff/{level}.toml"
     target = TARGETS[level]
     flow = settings(level)
-    masters, routing_layers, directions = read_lef(flow["LEF"])
+    masters, routing_layers, directions, sites = read_lef(flow["LEF"])
     placed = read_def(placed_path)
-    floorplan = read_def(os.path.join(os.path.dirname(placed_path), "floorplan.def"))
+    floorplan_path = os.path.join(os.path.dirname(placed_path), "floorplan.def")
+    floorplan = read_def(floorplan_path)
     dbu = placed["dbu"]
     misses = []
 
@@ -300,6 +349,31 @@ def main():
     print(f"      placed utilization {now:.2f}% with the placer's buffers, spare cells aside")
     spare_share = 100 * area_um2(floorplan, masters, is_cell, spares=True) / core_um2
     print(f"      spare cells take {spare_share:.2f}% of the core on top of that")
+
+    # outline
+    site_width, row_height = sites[flow["PLACE_SITE"]]
+    if "DIE_AREA" in flow:
+        stated = tuple(float(value) for value in flow["DIE_AREA"].split())
+        source = f"stated by DIE_AREA of flow/{level}.cfg"
+    else:
+        stated = top_outline(flow, placed, masters, row_height, dbu, check)
+        source = "derived from the partitions' stated outlines"
+    stated = tuple(round(value * dbu) for value in stated)
+    for path in dict.fromkeys((floorplan_path, placed_path, routed_path)):
+        if not os.path.isfile(path):
+            continue
+        die = read_outline(path) or (0, 0, 0, 0)
+        check(die == stated, f"{os.path.basename(path)} outline {(die[2] - die[0]) / dbu:.3f} x "
+              f"{(die[3] - die[1]) / dbu:.3f} um, {(stated[2] - stated[0]) / dbu:.3f} x "
+              f"{(stated[3] - stated[1]) / dbu:.3f} um {source}")
+    margin_x = round(round(float(flow["CORE_MARGIN"]) / site_width) * site_width * dbu)
+    margin_y = round(round(float(flow["CORE_MARGIN"]) / row_height) * row_height * dbu)
+    wanted = (stated[0] + margin_x, stated[1] + margin_y, stated[2] - margin_x, stated[3] - margin_y)
+    site_x = round(site_width * dbu)
+    site_y = round(row_height * dbu)
+    check(core == wanted, f"core {(core[3] - core[1]) / site_y:.0f} rows of {(core[2] - core[0]) / site_x:.0f} sites"
+          f" at {core[0] / dbu:.3f} {core[1] / dbu:.3f} um, {(wanted[3] - wanted[1]) / site_y:.0f} of"
+          f" {(wanted[2] - wanted[0]) / site_x:.0f} inside CORE_MARGIN")
 
     # macros
     macros = {name: component for name, component in placed["components"].items() if is_macro(masters[component["master"]])}
