@@ -6,8 +6,9 @@ from pathlib import Path
 
 LEVELS = ("hpcd_slice", "hpcd_xbar", "hpcd_top")
 PARTITIONS = ("u_slice0", "u_slice1", "u_slice2", "u_slice3", "u_xbar")
-PERIOD = 941.0
-PORT_BUDGET = 600.0
+PERIOD = None
+INPUT_BUDGET = 560.0
+OUTPUT_BUDGET = 600.0
 UNCERTAINTY = 28.0
 
 # LVT and SLVT against RVT cell delay at the slow corner, from the kit's Liberty tables (0.75 to
@@ -337,11 +338,11 @@ def flat_tables(flat_dir, paths_dir, count):
         for index, (side, used) in enumerate(segments):
             partition_side = side != "top"
             if partition_side:
-                budget = PERIOD - PORT_BUDGET - UNCERTAINTY
+                budget = PERIOD - (OUTPUT_BUDGET if index == 0 else INPUT_BUDGET) - UNCERTAINTY
             elif 0 < index < len(segments) - 1:
-                budget = 2 * PORT_BUDGET - PERIOD + UNCERTAINTY
+                budget = OUTPUT_BUDGET + INPUT_BUDGET - PERIOD + UNCERTAINTY
             else:
-                budget = PORT_BUDGET
+                budget = OUTPUT_BUDGET if index > 0 else INPUT_BUDGET
             cells.append(f"{side} {used:.0f} of {budget:.0f}")
         rows.append([str(rank), ps(path["slack"], True), literal(register(path["start"])), literal(register(path["end"])),
                      ", ".join(cells), ps(detail["skew"], True)])
@@ -364,6 +365,15 @@ def write_lists(signoff, list_dir, count):
         (list_dir / f"{level}.list").write_text("\n".join(lines) + "\n")
 
 
+def core_period(signoff):
+    path = signoff / "hpcd_top" / "timing" / "func" / "SS" / "sta.tsv"
+    for line in read(path).splitlines():
+        fields = line.split("\t")
+        if fields[:4] == ["sdc", "create_clock", "-name", "clk"] and len(fields) > 5 and fields[4] == "-period":
+            return 1000.0 * float(fields[5])
+    raise ReportError(f"{path} has no period of clk")
+
+
 def main():
     parser = argparse.ArgumentParser(description="timing baseline tables from the sign-off timing reports")
     parser.add_argument("--signoff", type=Path, default=Path("build/signoff"))
@@ -374,7 +384,9 @@ def main():
     parser.add_argument("--out", type=Path)
     arguments = parser.parse_args()
 
+    global PERIOD
     try:
+        PERIOD = core_period(arguments.signoff)
         if arguments.lists:
             write_lists(arguments.signoff, arguments.lists, arguments.count)
             print(f"wrote the path lists to {arguments.lists}")
@@ -385,7 +397,7 @@ def main():
             text, summary = level_tables(arguments.signoff, arguments.paths, level, arguments.count)
             parts.append(text)
             summaries.append(summary)
-        rows = [[s["level"], ps(s["worst"], True), f"{PERIOD:.0f} {'-' if s['worst'] >= 0 else '+'} {abs(s['worst']):.1f} = {s['needed']:.1f}",
+        rows = [[s["level"], ps(s["worst"], True), f"{PERIOD:g} {'-' if s['worst'] >= 0 else '+'} {abs(s['worst']):.1f} = {s['needed']:.1f}",
                  ps(s["lvt_gain"]), ps(s["with_lvt"]), ps(s["slvt_gain"]), ps(s["with_slvt"])] for s in summaries]
         parts.append(table("shortest period of each level with the RTL as it is (ps)",
                            ["level", "worst slack", "period as routed", "LVT gain, worst path",
