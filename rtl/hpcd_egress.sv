@@ -1,6 +1,8 @@
 module hpcd_egress (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic             line_rst_n,
+  input  logic             flag_rst_n,
+  input  logic [3:0][3:0]  station_rst_n,
 
   input  logic             word_valid,
   input  logic             word_sof,
@@ -24,8 +26,8 @@ module hpcd_egress (
   logic [268:1]     valid_line;
   logic [268:1]     sof_line;
   logic [3:0][63:0] return_data;
-  logic [255:0]     second_data;
-  logic [255:0]     third_data;
+  logic [3:0][63:0] second_data;
+  logic [3:0][63:0] third_data;
   logic [3:0]       nonzero;
   logic             slot_flag;
   logic             returned;
@@ -33,7 +35,7 @@ module hpcd_egress (
   logic             counted;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!line_rst_n) begin
       valid_line <= '0;
       sof_line <= '0;
     end else begin
@@ -44,24 +46,39 @@ module hpcd_egress (
 
   assign read_valid = valid_line[259];
 
-  // stations, each cleared where no valid word passes
+  // stations, each cleared where no valid word passes, with a reset copy for every
+  // station of every slice's return
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      return_data <= '0;
-      second_data <= '0;
-      third_data <= '0;
-      out_data <= '0;
-    end else begin
-      return_data <= valid_line[265] ? egr_data : '0;
-      second_data <= valid_line[266] ? return_data : '0;
-      third_data <= valid_line[267] ? second_data : '0;
-      out_data <= valid_line[268] ? third_data : '0;
+    for (int slice = 0; slice < 4; slice++) begin
+      if (!station_rst_n[0][slice]) begin
+        return_data[slice] <= '0;
+      end else begin
+        return_data[slice] <= valid_line[265] ? egr_data[slice] : '0;
+      end
+
+      if (!station_rst_n[1][slice]) begin
+        second_data[slice] <= '0;
+      end else begin
+        second_data[slice] <= valid_line[266] ? return_data[slice] : '0;
+      end
+
+      if (!station_rst_n[2][slice]) begin
+        third_data[slice] <= '0;
+      end else begin
+        third_data[slice] <= valid_line[267] ? second_data[slice] : '0;
+      end
+
+      if (!station_rst_n[3][slice]) begin
+        out_data[64*slice +: 64] <= '0;
+      end else begin
+        out_data[64*slice +: 64] <= valid_line[268] ? third_data[slice] : '0;
+      end
     end
   end
 
   // slot flag
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!flag_rst_n) begin
       nonzero <= 4'd0;
     end else begin
       nonzero <= stat_nonzero;
@@ -72,7 +89,7 @@ module hpcd_egress (
   assign counted = valid_line[268] && (return_start || !returned);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!flag_rst_n) begin
       out_valid <= 1'b0;
       out_sof <= 1'b0;
       out_uncorrectable <= 1'b0;

@@ -1,6 +1,8 @@
 module hpcd_ingress (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              station_rst_n,
+  input  logic [4:0]        port_rst_n,
 
   input  logic              in_valid,
   input  logic              in_sof,
@@ -114,7 +116,7 @@ module hpcd_ingress (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!station_rst_n) begin
       second_events <= '0;
       second_data <= '0;
       second_flush <= 1'b0;
@@ -125,16 +127,24 @@ module hpcd_ingress (
     end
   end
 
-  // port registers, one set for every partition
+  // port registers, one set and one reset copy for every partition
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      port_events <= '0;
-      port_data <= '0;
+    for (int slice = 0; slice < 4; slice++) begin
+      if (!port_rst_n[slice]) begin
+        port_events[slice] <= '0;
+        port_data[slice] <= '0;
+      end else begin
+        port_events[slice] <= second_events;
+        port_data[slice] <= second_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n[4]) begin
       xbar_ing_swap <= 1'b0;
       xbar_ing_flush <= 1'b0;
     end else begin
-      port_events <= {4{second_events}};
-      port_data <= {4{second_data}};
       xbar_ing_swap <= second_events.swap;
       xbar_ing_flush <= second_flush;
     end

@@ -1,17 +1,21 @@
 module hpcd_reset_control (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       ring_clk,
-  input  logic       ring_rst_n,
-  input  logic       test_mode,
-  output logic       ingress_rst_n,
-  output logic       scheduler_rst_n,
-  output logic       egress_rst_n,
-  output logic       counters_rst_n,
-  output logic       crossing_rst_n,
-  output logic [4:0] partition_rst_n,
-  output logic       ring_domain_rst_n,
-  output logic       core_ready
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            ring_clk,
+  input  logic            ring_rst_n,
+  input  logic            test_mode,
+  output logic            ingress_rst_n,
+  output logic            ingress_station_rst_n,
+  output logic [4:0]      ingress_port_rst_n,
+  output logic            scheduler_rst_n,
+  output logic            egress_line_rst_n,
+  output logic            egress_flag_rst_n,
+  output logic [3:0][3:0] egress_station_rst_n,
+  output logic            counters_rst_n,
+  output logic            crossing_rst_n,
+  output logic [4:0]      partition_rst_n,
+  output logic            ring_domain_rst_n,
+  output logic            core_ready
 );
 
   logic core_rst_n;
@@ -63,12 +67,18 @@ module hpcd_reset_control (
     .reset_out_n(ring_domain_rst_n)
   );
 
-  // one register for every unit and every partition (slices 0 to 3, crossbar),
-  // so that all leave reset in the same cycle and no reset net is too large
+  // One register for every unit and every partition (slices 0 to 3, crossbar), so that all
+  // leave reset in the same cycle. The wide ingress and egress stations take one copy for
+  // each group of loads, so that no reset passes a long buffer tree. Synthesis must keep
+  // these equal registers apart.
   always_ff @(posedge clk) begin
     ingress_rst_n <= core_rst_n;
+    ingress_station_rst_n <= core_rst_n;
+    ingress_port_rst_n <= {5{core_rst_n}};
     scheduler_rst_n <= core_rst_n;
-    egress_rst_n <= core_rst_n;
+    egress_line_rst_n <= core_rst_n;
+    egress_flag_rst_n <= core_rst_n;
+    egress_station_rst_n <= {16{core_rst_n}};
     counters_rst_n <= core_rst_n;
     crossing_rst_n <= core_rst_n;
     partition_rst_n <= {5{core_rst_n}};

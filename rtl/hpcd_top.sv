@@ -32,14 +32,18 @@ module hpcd_top
   localparam int F = FOLD_PORTS;
 
   // resets
-  logic       ingress_rst_n;
-  logic       scheduler_rst_n;
-  logic       egress_rst_n;
-  logic       counters_rst_n;
-  logic       crossing_rst_n;
-  logic [4:0] partition_rst_n;
-  logic       ring_domain_rst_n;
-  logic       core_ready;
+  logic            ingress_rst_n;
+  logic            ingress_station_rst_n;
+  logic [4:0]      ingress_port_rst_n;
+  logic            scheduler_rst_n;
+  logic            egress_line_rst_n;
+  logic            egress_flag_rst_n;
+  logic [3:0][3:0] egress_station_rst_n;
+  logic            counters_rst_n;
+  logic            crossing_rst_n;
+  logic [4:0]      partition_rst_n;
+  logic            ring_domain_rst_n;
+  logic            core_ready;
 
   hpcd_reset_control u_reset_control (
     .clk(clk),
@@ -48,8 +52,12 @@ module hpcd_top
     .ring_rst_n(ring_rst_n),
     .test_mode(test_mode),
     .ingress_rst_n(ingress_rst_n),
+    .ingress_station_rst_n(ingress_station_rst_n),
+    .ingress_port_rst_n(ingress_port_rst_n),
     .scheduler_rst_n(scheduler_rst_n),
-    .egress_rst_n(egress_rst_n),
+    .egress_line_rst_n(egress_line_rst_n),
+    .egress_flag_rst_n(egress_flag_rst_n),
+    .egress_station_rst_n(egress_station_rst_n),
     .counters_rst_n(counters_rst_n),
     .crossing_rst_n(crossing_rst_n),
     .partition_rst_n(partition_rst_n),
@@ -129,6 +137,8 @@ module hpcd_top
   hpcd_ingress u_ingress (
     .clk(clk),
     .rst_n(ingress_rst_n),
+    .station_rst_n(ingress_station_rst_n),
+    .port_rst_n(ingress_port_rst_n),
     .in_valid(in_valid),
     .in_sof(in_sof),
     .in_data(in_data),
@@ -209,7 +219,9 @@ module hpcd_top
 
   hpcd_egress u_egress (
     .clk(clk),
-    .rst_n(egress_rst_n),
+    .line_rst_n(egress_line_rst_n),
+    .flag_rst_n(egress_flag_rst_n),
+    .station_rst_n(egress_station_rst_n),
     .word_valid(word_valid),
     .word_sof(word_sof),
     .read_valid(read_valid),
