@@ -8,7 +8,7 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 SCAN_TIMEOUT ?= 600
 OWN_LEVELS := hpcd_slice hpcd_xbar hpcd_top
-OWN_CHECKS := bus correction fourstate slvt ir floorplan scan flat survivors
+OWN_CHECKS := bus correction fourstate reset slvt ir floorplan scan flat survivors
 
 # the top's RTL, the SRAM model and the clock gate model, as the sign-off bench builds them
 bench_sources := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
@@ -52,6 +52,17 @@ own-correction:
 # no control output unknown after reset, in a four-state simulation from an all-X start
 own-fourstate:
 	@sh tools/fourstate.sh hpcd_fourstate_bench $(CHECKS_OUT)/fourstate $(bench_sources) tests/fourstate_bench.sv
+
+# every reset copy equal to the distribution register of release 1.3 from the first clk edge
+# on, proved by induction on the reset control alone
+.PHONY: own-reset
+
+own-reset:
+	@mkdir -p $(CHECKS_OUT); timeout 300 sby -f -d $(CHECKS_OUT)/reset tests/reset_copies.sby > /dev/null 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q 'DONE (PASS' $(CHECKS_OUT)/reset/logfile.txt; then \
+	  echo "PASS reset copies: every copy equals ingress_rst_n in every cycle (k-induction)"; \
+	else grep -hE 'Assert failed|summary: engine' $(CHECKS_OUT)/reset/logfile.txt 2>/dev/null | cut -c1-200; \
+	  echo "FAIL reset copies: the proof ended with status $$status, see $(CHECKS_OUT)/reset/logfile.txt"; exit 1; fi
 
 own-slvt:
 	@python3 scripts/check_slvt.py --max $(SLVT_SHARE_MAX) --stage final $(BUILD)
