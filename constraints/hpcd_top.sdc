@@ -114,6 +114,12 @@ set_input_delay {*}$ring_outside -max $ring_budget $ring_scan_in
 set_input_delay {*}$ring_outside -min 0 $ring_scan_in
 set_output_delay {*}$ring_outside -max $ring_budget $ring_scan_out
 set_output_delay {*}$ring_outside -min 0 $ring_scan_out
+if {$sdc_mode eq "func"} {
+  # With scan_en held at 0 every flop takes its data input, so nothing launched at a scan input
+  # is captured in this mode, which the equivalence proofs with scan_en at 0 show. Setup from
+  # these ports is false here, and hold is kept.
+  set_false_path -setup -from [concat $core_scan_in $ring_scan_in]
+}
 
 # resets
 if {$sdc_mode eq "shift"} {

@@ -925,7 +925,15 @@ reset port to the logic in functional mode. A bypass mux merged into a larger
 gate would keep such a path through one of its inputs.
 
 The core reset passes the synchronizer, ``hpcd_sync`` and one distribution
-register in front of every unit of the top and every partition. Each partition
+register in front of every unit of the top and every partition. The wide
+ingress and egress stations take one copy of that register per group of
+loads: in the egress one for each station of each slice's 64-bit return, one
+for the valid and sof line and one for the flag registers, and in the ingress
+one for the input register and first station, one for the second station and
+one for each partition's port registers. Every copy is loaded from the
+synchronized core reset in the same cycle as the other distribution
+registers, so all copies are equal in every cycle, and no reset net into a
+wide station needs a long buffer tree. Each partition
 registers it once more at its input, so the five partitions enter and leave
 reset together, one cycle after the top's units. A word accepted in the first
 cycle after reset reaches the slices four cycles later. The top's logic is in
@@ -1033,6 +1041,15 @@ scan load, and their contents are undefined after one, as before.
 
 Chains never mix clocks, and a chain never ends on the first stage of a
 synchronizer, whose captured value is unpredictable.
+
+In functional mode ``scan_en`` is 0, so a scan input reaches only the scan
+data pin of the first flop of its chain, which then takes its data input.
+The top's constraints therefore take setup from ``scan_in`` as a false path
+in functional mode and keep its hold check. The equivalence proofs of every
+level, with ``scan_en`` at 0 and the scan outputs left out, show that no
+register and no functional output depends on a scan input. Without the
+exception the port delay and the wire across the die into slice 2's chains
+needed 878.6 ps in run r17.
 
 ==========  ======  ============  ======================================  =============
 level       chains  clock         top-level ports                         flops a chain
