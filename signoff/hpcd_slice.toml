@@ -13,6 +13,7 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/hpcd_slice.sdc"]
+vars = { CORE_PERIOD = "$core_period" }
 
 [[mode]]
 name = "shift"
@@ -22,7 +23,7 @@ sdc = ["constraints/hpcd_slice.sdc"]
 [[timing.port]]
 name = ["ing_*", "cor_credit*", "fold_*", "flip_*", "rst_n", "scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.56]
 
 [[timing.port]]
 name = ["egr_*", "cor_valid*", "cor_component*", "cor_position*", "cor_time*", "stat_*", "scan_out*"]
@@ -60,3 +61,11 @@ max = 31.39
 [[goal]]
 figure = "period_ns"
 max = 0.8696
+
+# core period in ps and the power workload, which -D sets for a run at the nominal grade (make power-nominal)
+[vars]
+core_period = "869.6"
+power_workload = "test=workload,revision=13"
+
+[power]
+workload = "$power_workload"

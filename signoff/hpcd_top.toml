@@ -26,6 +26,7 @@ lib = { slow = "build/hpcd_xbar/views/hpcd_xbar_slow.lib", typical = "build/hpcd
 [[mode]]
 name = "func"
 sdc = ["constraints/hpcd_top.sdc"]
+vars = { CORE_PERIOD = "$core_period" }
 
 [[mode]]
 name = "shift"
@@ -70,3 +71,8 @@ max = 146.1
 [[goal]]
 figure = "period_ns"
 max = 0.8696
+
+# core period in ps and the power workload, which -D sets for a run at the nominal grade (make power-nominal)
+[vars]
+core_period = "869.6"
+power_workload = "test=workload,revision=13"

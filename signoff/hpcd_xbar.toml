@@ -14,6 +14,7 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/hpcd_xbar.sdc"]
+vars = { CORE_PERIOD = "$core_period" }
 
 [[mode]]
 name = "shift"
@@ -23,7 +24,7 @@ sdc = ["constraints/hpcd_xbar.sdc"]
 [[timing.port]]
 name = ["s*_cor_valid*", "s*_cor_component*", "s*_cor_position*", "s*_cor_time*", "ing_*", "rst_n", "scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.56]
 
 [[timing.port]]
 name = ["s*_cor_credit*", "s*_fold_*", "s*_flip_*", "stat_*", "scan_out*"]
@@ -56,3 +57,11 @@ max = 3.32
 [[goal]]
 figure = "period_ns"
 max = 0.8696
+
+# core period in ps and the power workload, which -D sets for a run at the nominal grade (make power-nominal)
+[vars]
+core_period = "869.6"
+power_workload = "test=workload,revision=13"
+
+[power]
+workload = "$power_workload"
