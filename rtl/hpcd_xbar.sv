@@ -66,7 +66,6 @@ module hpcd_xbar
   logic       reset_n;
   logic       swap;
   logic       flush;
-  logic [6:0] window;
   logic [6:0] window_next;
 
   logic [LANES-1:0]      cor_valid;
@@ -126,14 +125,15 @@ module hpcd_xbar
     end
   end
 
-  // window cycle counter
-  assign window_next = swap ? 7'd0 : window + 7'd1;
-
+  // window cycle counter, kept in a register of its own so that the lanes and banks read it without an adder
+  // it holds 1 after reset because the count starts from 0 in the reset cycle
   always_ff @(posedge clk) begin
     if (!reset_n)
-      window <= '0;
+      window_next <= 7'd1;
+    else if (ing_swap)
+      window_next <= 7'd0;
     else
-      window <= window_next;
+      window_next <= window_next + 7'd1;
   end
 
   // lanes
@@ -157,6 +157,7 @@ module hpcd_xbar
       .rst_n(reset_n),
       .scan_en(scan_en),
       .flush(flush),
+      .swap(swap),
       .window_next(window_next),
       .cor_valid(cor_valid[l]),
       .cor_component(cor_component[l]),
