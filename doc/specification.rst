@@ -269,6 +269,12 @@ Frame timeline
      - top
      - out register, sampled by the framer at edge 270+k
 
+The input register takes ``in_data`` in every cycle, whether ``in_valid``
+is set or not, and the first station clears the data of a word whose
+registered valid bit is low, so that ``in_valid`` drives no 256-bit
+multiplexer. Every station from the first on holds the same values as if
+the input register had cleared the data itself.
+
 Ingress takes 4 cycles to each slice and to the crossbar. The slot offset
 leaves the ingress from the first station instead of the second, so it is in
 the slice's input register in 3+k, one cycle ahead of its word. The slice
@@ -443,6 +449,27 @@ that cycle. The credit pulse is then in the crossbar's output register in I+2
 and in the slice's input register in I+3, and the credit is spent again on a
 correction in the ``cor_`` register in I+4. The round trip is 4 cycles, so four
 credits carry one correction per cycle.
+
+The valid queue entries are packed from entry 0, which is the lane head
+whenever it is valid, so the bank reads a queued head from registers and no
+read pointer selects it. While the queue is empty the input register is the
+head, so a correction can still be picked in the cycle after the ``cor_``
+register. A pop moves every queued entry one place toward entry 0 in that
+cycle. Whenever the queue has room, the input register is written into the
+first entry left free, except when it leaves as the head of an empty queue
+in that cycle. An entry is clocked only when it is written or moved.
+
+The stale test of a queued head (see Arbiters) is prepared a cycle ahead.
+Each entry keeps, from the cycle in which it is written, whether it would be
+stale if the window counter restarted at 0. Each lane registers, for the
+entry that will be the head in the next cycle, whether it would be stale at
+the next window cycle if the counter steps on. In the head's cycle the
+registered ``ing_swap`` selects between the two. The input register's own
+test is made in the cycle in which it is the head, against the crossbar's
+window counter. That counter is held as the window cycle at which the
+decisions of a cycle are judged, 1 after reset and 0 in the cycle in which
+``ing_swap`` is registered. Latencies, credits and outcomes are those of a
+lane with a read pointer.
 
 Crossbar pipeline
 -----------------
