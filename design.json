@@ -69,18 +69,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +revision=13",
-      "+test=single_error +revision=13",
-      "+test=heavy +revision=13",
-      "+test=fragments +revision=13",
-      "+test=early_rephase +revision=13",
-      "+test=core_reset +revision=13",
-      "+test=ring_reset +revision=13",
-      "+test=config +revision=13",
-      "+test=radius +revision=13",
-      "+test=random +revision=13",
-      "+test=resend +ring_period_ns=30 +revision=13",
-      "+test=uncorrectable_count +revision=13"
+      "+test=workload +revision=14",
+      "+test=single_error +revision=14",
+      "+test=heavy +revision=14",
+      "+test=fragments +revision=14",
+      "+test=early_rephase +revision=14",
+      "+test=core_reset +revision=14",
+      "+test=ring_reset +revision=14",
+      "+test=config +revision=14",
+      "+test=radius +revision=14",
+      "+test=random +revision=14",
+      "+test=resend +ring_period_ns=30 +revision=14",
+      "+test=uncorrectable_count +revision=14"
     ]
   },
   "spec": "doc/specification.rst",

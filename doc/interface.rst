@@ -619,7 +619,7 @@ T0 + 266 for a capture), or one edge later when the first synchronizer stage
 resolves late.
 
 REVISION and STATUS exist from release 1.1. REVISION reads 0x11 in release
-1.1 and 0x12 in release 1.2. In release 1.0 both addresses read 0, as
+1.1, 0x12 in release 1.2, 0x13 in release 1.3 and 0x14 in release 1.4. In release 1.0 both addresses read 0, as
 unlisted registers do. Writes to either are ignored and leave FLAGGED as it
 is.
 

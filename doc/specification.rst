@@ -875,7 +875,7 @@ next idle cycle. A ring reset counts as an idle cycle, so a packet cut by a
 reset is a short run downstream and costs only that packet.
 
 Two read-only registers report the release and flagged frames. REVISION
-(0x0A) reads the release number, 0x12 from release 1.2 on. Each of its bits
+(0x0A) reads the release number, 0x14 in release 1.4. Each of its bits
 is driven by a tie cell of its own (``hpcd_tie_cells``), which the layout
 keeps as placed, so that a later metal-only change can re-tie any bit with
 no other cell touched. STATUS (0x0B) holds FLAGGED, which lets the host learn

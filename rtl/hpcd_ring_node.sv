@@ -28,7 +28,7 @@ module hpcd_ring_node (
   localparam logic [7:0] ADDRESS_STATUS = 8'h0B;
 
   // release 1.2
-  localparam logic [7:0] REVISION = 8'h13;
+  localparam logic [7:0] REVISION = 8'h14;
 
   logic        in_valid;
   logic [7:0]  in_data;

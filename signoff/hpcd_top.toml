@@ -75,4 +75,4 @@ max = 0.8696
 # core period in ps and the power workload, which -D sets for a run at the nominal grade (make power-nominal)
 [vars]
 core_period = "869.6"
-power_workload = "test=workload,revision=13"
+power_workload = "test=workload,revision=14"
