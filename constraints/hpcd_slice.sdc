@@ -53,11 +53,15 @@ set outside [at_mean_arrival clk]
 if {$sdc_mode eq "shift"} {
   set input_budget 2500
   set output_budget 2500
+  set egress_budget 2500
 } else {
   # Inputs keep 40 ps more inside the partition than outputs, because r17's worst input paths
   # (hold buffers and the walk to their register) took up to 239 ps and its outputs 185 ps.
   set input_budget 560
   set output_budget 600
+  # The returns of slices 1 and 2 fly over slices 0 and 3 to the egress station, which took
+  # the top 601 ps behind the pin in r17, and 103 ps inside the slice.
+  set egress_budget 700
 }
 
 # reset
@@ -76,7 +80,7 @@ set_input_delay {*}$outside -max $input_budget [get_ports ing_*]
 set_input_delay {*}$outside -min 0 [get_ports ing_*]
 
 # egress
-set_output_delay {*}$outside -max $output_budget [get_ports egr_*]
+set_output_delay {*}$outside -max $egress_budget [get_ports egr_*]
 set_output_delay {*}$outside -min 0 [get_ports egr_*]
 
 # correction lanes

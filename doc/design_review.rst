@@ -242,3 +242,121 @@ figures come from the testbench runs of the RTL as built, at 2 decoders.
        100, then frames every 128 cycles. The broken slots return as
        received, the frames after them return as sent, and FRAMES and
        UNCORRECTABLE match.
+
+Release 1.4 shortens the period to 0.8696 ns with changes that keep every
+cycle at the block's ports: the slot offset one station ahead of the word
+with the fold's row mask registered in the slice (A), the input register
+without the valid multiplexer (T1), reset copies by load group (T2), the
+lane head kept in the first queue entry with its stale test prepared a cycle
+ahead (X1), port budgets derived again for the new period, and a setup false
+path from the scan inputs in functional mode. The changed specification was
+reviewed against the requirements alone, in the same way, and these faults
+were shown. The cases that were worked and found sound are listed after the
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 33 19
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - SR-10
+     - moderate
+     - The lane text held the crossbar's counter at 0 in the cycle in which
+       ``ing_swap`` is registered, while Window cycle and timestamps puts W
+       at 0 in 134. Read as W, a head read at time 0 and still queued in 163
+       (W = 29) is offered, decided at age 30 in 164 and uses bank 0's
+       decision of that cycle. Read as W + 1 everywhere, an uncontended
+       correction is aged 9 instead of 8, and a correction whose history
+       match sits at k = 11 is dropped, which the drop rule accepts.
+     - The specification names the register W + 1, the window cycle of the
+       decisions that a cycle's picks lead to (1 after reset, 0 in 133), and
+       gives each test as an age at the decision, (W + 1 - time), (W + 2 -
+       time) one cycle ahead and (1 - time) after a restart. W itself stays
+       0 in 134 in all five partitions. The register follows the same
+       recurrence as release 1.3's W + 1 (0 after a registered swap, else
+       plus one, 1 after reset).
+     - ``make own-lane`` (the lane equals release 1.3's lane at every port
+       in every cycle, by induction), bench runs test=single_error and
+       test=heavy
+   * - SR-11
+     - moderate
+     - A flush in 257 with lane 3 full. If the entries are clocked only when
+       written or moved, nothing clears them, an entry with time 114 is
+       judged fresh at W = 0 of the next window ((0 - 114) mod 128 = 14) and
+       can flip a bit of the new frame, while the slice restarts with four
+       credits on a lane that holds four. A core reset alone with full lanes
+       does the same.
+     - The valid bits of the entries and of the input register are clocked
+       in every cycle, and ``ing_flush`` and reset clear them. Only the
+       entries' data is gated.
+     - ``make own-lane`` (flush and reset in every cycle), bench runs
+       test=heavy and test=core_reset
+   * - SR-12
+     - moderate
+     - Slice 1's ``egr_data`` into the top's return register. Of the 776.4 ps
+       of run r17, 101 ps lie in the slice and about 601 ps behind the pin,
+       against an output budget of 0.6 ns. Flat timing passes only because
+       the slice side is fast, and a top laid out to the budget would miss
+       by up to 75 ps.
+     - ``egr_*`` takes an output delay of 0.7 ns, so the slice keeps 142 ps
+       (103 ps used in r17) and the top 0.7 ns. A fourth egress station is
+       not possible, because the word latency of 270 cycles has no cycle to
+       spare.
+     - port margins of the flat timing check (``make own-flat``) and the
+       slice's sign-off run, both at 0.8696 ns
+   * - SR-13
+     - moderate
+     - Two reset copies with the same input, as specified, were merged into
+       one flop by a generic synthesis script, which would bring back the
+       long reset tree that T2 removes.
+     - None in the logic. The project's synthesis keeps every register by
+       policy, as Tools states, and the synthesized top holds each copy as a
+       register of its own with its own loads.
+     - the synthesized netlist of the top in the release record, and ``make
+       own-reset`` (every copy equals the distribution register)
+   * - SR-14
+     - minor
+     - The restart test of a queued entry and its ``ing_swap`` select never
+       decide an outcome, because the flush at 257 empties every lane before
+       the swap at 261.
+     - None. The test is kept so that the lane gives a read-pointer lane's
+       outputs for every input sequence and its proof needs no assumption on
+       the window schedule. The specification says so.
+     - ``make own-lane``
+   * - SR-15
+     - minor
+     - With three entries queued and C in the input register, the lane text
+       did not say that the input register holds. One that reloaded from
+       the ``cor_`` register would lose C and a credit for the rest of the
+       window.
+     - The specification states that the input register holds its
+       correction while the queue is full and no head leaves.
+     - ``make own-lane``, bench run test=heavy
+   * - SR-16
+     - minor
+     - Four figures still assumed 0.941 ns: 0.537 ns from ``in_*`` to
+       ``in_reg``, about 0.8 ns of a cycle after clock to output, 3.8 ns for
+       four core cycles and 120 ns for 128 of them. A limit built from
+       0.537 ns would pass an input path of 0.50 ns that fails by 34 ps.
+     - The figures are restated at 0.8696 ns (0.466 ns, 0.74 ns, 3.48 ns and
+       111 ns). The conclusions drawn from them hold.
+     - none needed beyond the sign-off timing of the top
+
+These cases were worked and found sound: A across an ``in_sof`` re-phase,
+with a core reset alone in mid-frame and the first word after it (the
+slot offset and the word reach the slice one cycle apart in every case, and
+the slice is out of reset before either); T1 with an invalid word after a
+valid one and in the first cycle after a core or a ring reset (the first
+station holds valid 0 and data 0); T2 with a reset asserted and released in
+any cycle (all copies equal, stage counts unchanged); X1 with a stale head,
+with a pop and a credit return in one cycle, with a full queue and with all
+eight lanes on one bank, which a cycle model compared with a read-pointer
+lane over 400 runs of 3,000 cycles; the window counter's wrap at 128; every
+figure of the port budgets; the SRAM paths at the new period; the power
+targets; the core reset's resend; and the scan-input false path, since a
+scan flop takes its data input while ``scan_en`` is 0 and no clock gate
+reads a scan input.

@@ -457,19 +457,35 @@ head, so a correction can still be picked in the cycle after the ``cor_``
 register. A pop moves every queued entry one place toward entry 0 in that
 cycle. Whenever the queue has room, the input register is written into the
 first entry left free, except when it leaves as the head of an empty queue
-in that cycle. An entry is clocked only when it is written or moved.
+in that cycle. The input register holds its correction while the queue is
+full and no head leaves. An entry's data is clocked only when the entry is
+written or moved, while the valid bits of the entries and of the input
+register are clocked in every cycle, so that ``ing_flush`` and reset empty
+the lane at once.
 
-The stale test of a queued head (see Arbiters) is prepared a cycle ahead.
-Each entry keeps, from the cycle in which it is written, whether it would be
-stale if the window counter restarted at 0. Each lane registers, for the
-entry that will be the head in the next cycle, whether it would be stale at
-the next window cycle if the counter steps on. In the head's cycle the
-registered ``ing_swap`` selects between the two. The input register's own
-test is made in the cycle in which it is the head, against the crossbar's
-window counter. That counter is held as the window cycle at which the
-decisions of a cycle are judged, 1 after reset and 0 in the cycle in which
-``ing_swap`` is registered. Latencies, credits and outcomes are those of a
-lane with a read pointer.
+The stale test of a head picked in window cycle W uses the age at its
+decision, (W + 1 - time) mod 128, against 30 (see Arbiters). The crossbar
+therefore holds W + 1 in a register of its own, the window cycle of the
+decisions that the picks of a cycle lead to. It reads 1 after reset, as W
+reads 0, and 0 in cycle 133, in which ``ing_swap`` is in the crossbar's
+input register, so that W is 0 in 134 in all five partitions. For a queued
+head the test is prepared a cycle ahead. Each lane registers in cycle n-1,
+at window cycle W, for the entry that will be the head in cycle n, whether
+(W + 2 - time) mod 128 is 30 or more, with W + 2 taken as the counter plus
+one. Each entry also keeps,
+from the cycle in which it is written, its test for a window that restarts,
+(1 - time) mod 128, and in the head's cycle the registered ``ing_swap``
+selects between the two. The input register's own test is made in the cycle
+in which it is the head, against the counter. Latencies, credits and
+outcomes are those of a lane with a read pointer, for any sequence of
+inputs.
+
+The restart test never decides an outcome in normal operation, because the
+flush at 257 empties every lane before the swap at 261, and the first
+correction of the next window reaches a lane in 269 at the earliest. It is
+kept so that the lane gives a read-pointer lane's outputs for every input
+sequence, also with corrections queued across a swap, and the proof of that
+equality (``make own-lane``) needs no assumption on the window schedule.
 
 Crossbar pipeline
 -----------------
@@ -918,7 +934,7 @@ sends the configuration (loads the held data and flips its toggle) in the
 first ring cycle after its own reset, after each write to CONTROL or
 PASS_LIMIT, and when it sees ``core_ready`` rise. The held data changes only
 with a send or a ring reset, at most once per ring cycle, and the core takes it
-at most four ``clk`` cycles (3.8 ns) after the toggle changes, within one ring
+at most four ``clk`` cycles (3.48 ns) after the toggle changes, within one ring
 period. The core ignores transfers
 while it is in reset. It holds ``core_ready`` low in reset and for 16 cycles
 after, longer than two ring periods, so the ring node always sees the level
@@ -931,7 +947,7 @@ least 128 cycles after the first slot start and 134 cycles after ``rst_n``
 rises, so it always has the resent values.
 
 Counters cross the other way once per slot, as described under Counters. A
-copy every 128 ``clk`` cycles (120 ns) leaves far more than the four ring
+copy every 128 ``clk`` cycles (111 ns) leaves far more than the four ring
 cycles (16 ns) that the ring node needs to take it, so a ring read does not
 wait on ``clk``.
 
@@ -1290,7 +1306,7 @@ Buses
 
 Each bus is registered at stations in the top. The number of stations is set
 by fan-out and by the register that a partition boundary needs on both
-sides, not by wire delay. A cycle leaves about 0.8 ns after clock to output,
+sides, not by wire delay. A cycle leaves about 0.74 ns after clock to output,
 setup and the 28 ps uncertainty. The platform's M7 has 12.5 ohm/um and
 0.147 fF/um, so 200 um of unrepeated M7 has an Elmore delay of about
 0.5 x 12.5 x 0.147 x 200^2 fs = 37 ps, well under 0.1 ns with its driver
@@ -1336,7 +1352,7 @@ to the far end of S2's pin edge, would still fit in one cycle unrepeated
      - partition output register, top input register
      - 1
 
-Ingress needs at least ``in_reg`` (the 0.376 ns input delay leaves 0.537 ns,
+Ingress needs at least ``in_reg`` (the 0.376 ns input delay leaves 0.466 ns,
 so it sits at the pins), the top's boundary register and the slice's input
 register. The two stations between them carry the broadcast along the strip,
 and station 3 splits it by partition, so the last hop carries a fan-out of
@@ -1416,13 +1432,18 @@ All partition ports except ``clk``, ``scan_en``, ``scan_in``, ``scan_out``
 and the static ``slice_id`` come straight from a register or go straight
 into one. Each is constrained at its partition with an input delay of
 0.56 ns or an output delay of 0.6 ns, counted from the mean clock arrival at
-the registers. ``rst_n`` is included. With the 28 ps setup uncertainty each
+the registers, except the slice's ``egr_*``, whose output delay is 0.7 ns.
+``rst_n`` is included. With the 28 ps setup uncertainty each
 partition keeps 0.8696 - 0.56 - 0.028 = 0.282 ns between an input pin and its
 register, and 0.8696 - 0.6 - 0.028 = 0.242 ns between a register and its
 output pin. In run r17 at 0.941 ns the longest of these paths took 239 ps
 at an input (``ing_restart`` into the slice, with its hold buffers) and
 185 ps at an output (the crossbar's ``s*_fold_*``), so the inputs get the
-larger share.
+larger share. The returns of slices 1 and 2 fly over slices 0 and 3 to the
+egress station, which took the top 601 ps behind slice 1's ``egr_data`` pin
+in r17, while the slice used 103 ps before it. ``egr_*`` therefore keeps
+0.8696 - 0.7 - 0.028 = 0.142 ns inside the slice and leaves 0.7 ns to the
+top.
 
 A path between two partitions, or between a partition and a top station,
 passes one partition's output side, the top's wire and the other's input
@@ -1442,6 +1463,7 @@ ports                        clock         delay (ns)       period (ns)
 ===========================  ============  ===============  ===============
 partition inputs             ``clk``       0.56 in          0.8696
 partition outputs            ``clk``       0.6 out          0.8696
+slice ``egr_*``              ``clk``       0.7 out          0.8696
 ``in_*``                     ``clk``       0.376 in         0.8696
 ``out_*``                    ``clk``       0.424 out        0.8696
 ``ring_*``                   ``ring_clk``  1.8 in, out      4.0

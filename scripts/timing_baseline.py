@@ -9,6 +9,7 @@ PARTITIONS = ("u_slice0", "u_slice1", "u_slice2", "u_slice3", "u_xbar")
 PERIOD = None
 INPUT_BUDGET = 560.0
 OUTPUT_BUDGET = 600.0
+EGRESS_BUDGET = 700.0
 UNCERTAINTY = 28.0
 
 # LVT and SLVT against RVT cell delay at the slow corner, from the kit's Liberty tables (0.75 to
@@ -334,15 +335,16 @@ def flat_tables(flat_dir, paths_dir, count):
                 current = side
             previous_time = time
         segments.append((current, points[-1][3] - boundary + detail["setup"]))
+        output_budget = EGRESS_BUDGET if "egr_data" in path["start"] else OUTPUT_BUDGET
         cells = []
         for index, (side, used) in enumerate(segments):
             partition_side = side != "top"
             if partition_side:
-                budget = PERIOD - (OUTPUT_BUDGET if index == 0 else INPUT_BUDGET) - UNCERTAINTY
+                budget = PERIOD - (output_budget if index == 0 else INPUT_BUDGET) - UNCERTAINTY
             elif 0 < index < len(segments) - 1:
-                budget = OUTPUT_BUDGET + INPUT_BUDGET - PERIOD + UNCERTAINTY
+                budget = output_budget + INPUT_BUDGET - PERIOD + UNCERTAINTY
             else:
-                budget = OUTPUT_BUDGET if index > 0 else INPUT_BUDGET
+                budget = output_budget if index > 0 else INPUT_BUDGET
             cells.append(f"{side} {used:.0f} of {budget:.0f}")
         rows.append([str(rank), ps(path["slack"], True), literal(register(path["start"])), literal(register(path["end"])),
                      ", ".join(cells), ps(detail["skew"], True)])

@@ -26,7 +26,12 @@ modes = ["func"]
 input_ns = [0.0, 0.56]
 
 [[timing.port]]
-name = ["egr_*", "cor_valid*", "cor_component*", "cor_position*", "cor_time*", "stat_*", "scan_out*"]
+name = ["egr_*"]
+modes = ["func"]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["cor_valid*", "cor_component*", "cor_position*", "cor_time*", "stat_*", "scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.6]
 
