@@ -66,6 +66,7 @@ module hpcd_xbar
   logic       reset_n;
   logic       swap;
   logic       flush;
+  logic [6:0] window;
   logic [6:0] window_next;
 
   logic [LANES-1:0]      cor_valid;
@@ -125,15 +126,14 @@ module hpcd_xbar
     end
   end
 
-  // window cycle counter, kept in a register of its own so that the lanes and banks read it without an adder
-  // it holds 1 after reset because the count starts from 0 in the reset cycle
+  // window cycle counter
+  assign window_next = swap ? 7'd0 : window + 7'd1;
+
   always_ff @(posedge clk) begin
     if (!reset_n)
-      window_next <= 7'd1;
-    else if (ing_swap)
-      window_next <= 7'd0;
+      window <= '0;
     else
-      window_next <= window_next + 7'd1;
+      window <= window_next;
   end
 
   // lanes
@@ -157,7 +157,6 @@ module hpcd_xbar
       .rst_n(reset_n),
       .scan_en(scan_en),
       .flush(flush),
-      .swap(swap),
       .window_next(window_next),
       .cor_valid(cor_valid[l]),
       .cor_component(cor_component[l]),

@@ -5,7 +5,6 @@ module hpcd_xbar_lane
   input  logic       rst_n,
   input  logic       scan_en,
   input  logic       flush,
-  input  logic       swap,
   input  logic [6:0] window_next,
   input  logic       cor_valid,
   input  logic [7:0] cor_component,
@@ -26,7 +25,6 @@ module hpcd_xbar_lane
 );
 
   localparam int DEPTH = CREDITS - 1;
-  localparam logic [6:0] STALE_AGE = 7'(HISTORY - 2);
 
   logic       input_valid;
   logic [7:0] input_component;
@@ -34,42 +32,35 @@ module hpcd_xbar_lane
   logic [6:0] input_time;
   logic [7:0] input_element;
   logic [6:0] input_word;
-  logic       input_stale;
-  logic       input_step_stale;
-  logic       input_restart_stale;
 
   logic [DEPTH-1:0]      slot_valid;
+  logic [DEPTH-1:0]      read_select;
+  logic [DEPTH-1:0]      write_select;
   logic [DEPTH-1:0]      slot_clk;
   logic [DEPTH-1:0][7:0] slot_component;
   logic [DEPTH-1:0][7:0] slot_position;
   logic [DEPTH-1:0][6:0] slot_time;
   logic [DEPTH-1:0][7:0] slot_element;
   logic [DEPTH-1:0][6:0] slot_word;
-  logic [DEPTH-1:0]      slot_restart_stale;
-  logic [1:0]            slot_step_test;
 
-  logic             queue_empty;
-  logic             queue_full;
-  logic             move;
-  logic             hold;
-  logic             shift;
-  logic             store;
-  logic [DEPTH-1:0] successor_valid;
-  logic [DEPTH-1:0] remaining;
-  logic [DEPTH-1:0] write;
-  logic [DEPTH-1:0] load;
-  logic             step_stale_next;
-  logic             head_step_stale;
-  logic [7:0]       head_element;
-  logic             slot_stale;
+  logic       fifo_empty;
+  logic       fifo_full;
+  logic       move;
+  logic       hold;
+  logic [7:0] slot_head_component;
+  logic [7:0] slot_head_position;
+  logic [6:0] slot_head_time;
+  logic [7:0] slot_head_element;
+  logic [6:0] slot_head_word;
+  logic [7:0] head_element;
 
-  // queue control, with the valid entries packed from entry 0, which is the head
-  assign queue_empty = ~slot_valid[0];
-  assign queue_full = slot_valid[DEPTH-1];
-  assign move = input_valid & ~queue_full;
+  // queue control
+  assign fifo_empty = ~|slot_valid;
+  assign fifo_full = &slot_valid;
+  assign move = input_valid & ~fifo_full;
 
   // with the queue full the input register keeps its entry for one more cycle, even if the head leaves, because credits allow no arrival then
-  assign hold = input_valid & queue_full;
+  assign hold = input_valid & fifo_full;
 
   // input register
   always_ff @(posedge clk) begin
@@ -93,49 +84,27 @@ module hpcd_xbar_lane
   assign input_element = element_position(input_component, input_position);
   assign input_word = element_word(input_component, input_position);
 
-  // an input register that leaves as the head from an empty queue is not stored
-  assign shift = pop & slot_valid[0];
-  assign store = move & ~(pop & queue_empty);
-  assign successor_valid = slot_valid >> 1;
-  assign remaining = shift ? successor_valid : slot_valid;
-  assign write = {DEPTH{store}} & ~remaining & {remaining[DEPTH-2:0], 1'b1};
-  assign load = ({DEPTH{shift}} & successor_valid) | write;
-
+  // queue slots
+  // the input register is written to the queue whenever there is room, also when it leaves as the head in that cycle
+  // an empty queue has both pointers on one slot, so the write and the pop cancel
   always_ff @(posedge clk) begin
-    if (!rst_n || flush)
+    if (!rst_n || flush) begin
       slot_valid <= '0;
-    else
-      slot_valid <= remaining | write;
+      read_select <= DEPTH'(1);
+      write_select <= DEPTH'(1);
+    end else begin
+      slot_valid <= (slot_valid | (write_select & {DEPTH{move}})) & ~(read_select & {DEPTH{pop}});
+      if (pop)
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      if (move)
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+    end
   end
 
-  // stale tests for the head of the next cycle
-  // each entry keeps its test against a window restarting at 0, and the head's test against a window stepping on is registered here, so swap only selects between them
-  assign input_step_stale = (window_next + 7'd1 - input_time) >= STALE_AGE;
-  assign input_restart_stale = (7'd0 - input_time) >= STALE_AGE;
-
-  always_comb begin
-    for (int k = 0; k < 2; k++)
-      slot_step_test[k] = (window_next + 7'd1 - slot_time[k]) >= STALE_AGE;
-  end
-
-  always_comb begin
-    if (shift & slot_valid[1])
-      step_stale_next = slot_step_test[1];
-    else if (write[0])
-      step_stale_next = input_step_stale;
-    else
-      step_stale_next = slot_step_test[0];
-  end
-
-  always_ff @(posedge clk) begin
-    head_step_stale <= step_stale_next;
-  end
-
-  // queue slots, each clocked only when it is written or shifted
   for (genvar k = 0; k < DEPTH; k++) begin : g_slot
     hpcd_clock_gate u_gate (
       .clk(clk),
-      .enable(load[k]),
+      .enable(move & write_select[k]),
       .test_enable(scan_en),
       .gated_clk(slot_clk[k])
     );
@@ -145,36 +114,13 @@ module hpcd_xbar_lane
     logic [6:0] read_time;
     logic [7:0] element;
     logic [6:0] word;
-    logic       restart_stale;
 
-    // a slot whose successor is valid can only be loaded by a shift, so the valid flag alone selects
-    if (k < DEPTH - 1) begin : g_shift
-      always_ff @(posedge slot_clk[k]) begin
-        if (slot_valid[k+1]) begin
-          component <= slot_component[k+1];
-          position <= slot_position[k+1];
-          read_time <= slot_time[k+1];
-          element <= slot_element[k+1];
-          word <= slot_word[k+1];
-          restart_stale <= slot_restart_stale[k+1];
-        end else begin
-          component <= input_component;
-          position <= input_position;
-          read_time <= input_time;
-          element <= input_element;
-          word <= input_word;
-          restart_stale <= input_restart_stale;
-        end
-      end
-    end else begin : g_last
-      always_ff @(posedge slot_clk[k]) begin
-        component <= input_component;
-        position <= input_position;
-        read_time <= input_time;
-        element <= input_element;
-        word <= input_word;
-        restart_stale <= input_restart_stale;
-      end
+    always_ff @(posedge slot_clk[k]) begin
+      component <= input_component;
+      position <= input_position;
+      read_time <= input_time;
+      element <= input_element;
+      word <= input_word;
     end
 
     assign slot_component[k] = component;
@@ -182,28 +128,39 @@ module hpcd_xbar_lane
     assign slot_time[k] = read_time;
     assign slot_element[k] = element;
     assign slot_word[k] = word;
-    assign slot_restart_stale[k] = restart_stale;
   end
 
   // head of the lane
-  assign head_valid = input_valid | slot_valid[0];
-  assign head_component = queue_empty ? input_component : slot_component[0];
-  assign head_position = queue_empty ? input_position : slot_position[0];
-  assign head_time = queue_empty ? input_time : slot_time[0];
-  assign head_element = queue_empty ? input_element : slot_element[0];
-  assign head_word = queue_empty ? input_word : slot_word[0];
+  always_comb begin
+    slot_head_component = '0;
+    slot_head_position = '0;
+    slot_head_time = '0;
+    slot_head_element = '0;
+    slot_head_word = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      slot_head_component = slot_head_component | (slot_component[k] & {8{read_select[k]}});
+      slot_head_position = slot_head_position | (slot_position[k] & {8{read_select[k]}});
+      slot_head_time = slot_head_time | (slot_time[k] & {7{read_select[k]}});
+      slot_head_element = slot_head_element | (slot_element[k] & {8{read_select[k]}});
+      slot_head_word = slot_head_word | (slot_word[k] & {7{read_select[k]}});
+    end
+  end
+
+  assign head_valid = input_valid | ~fifo_empty;
+  assign head_component = fifo_empty ? input_component : slot_head_component;
+  assign head_position = fifo_empty ? input_position : slot_head_position;
+  assign head_time = fifo_empty ? input_time : slot_head_time;
+  assign head_element = fifo_empty ? input_element : slot_head_element;
+
   assign head_bank = head_element[7:6];
   assign head_bit = head_element[5:0];
+  assign head_word = fifo_empty ? input_word : slot_head_word;
 
   // age at the decision, one cycle after a pick
   assign head_age = window_next - head_time;
 
-  // the input register is the head only in the cycle after it took the port, so its test stays here and off the port path
-  assign input_stale = (window_next - input_time) >= STALE_AGE;
-  assign slot_stale = swap ? slot_restart_stale[0] : head_step_stale;
-
   // a head that would be judged stale leaves at once, so that it takes no decision cycle of its bank
-  assign head_stale = queue_empty ? (input_valid & input_stale) : slot_stale;
+  assign head_stale = head_valid & (head_age >= 7'(HISTORY - 2));
 
   // credit return
   always_ff @(posedge clk) begin
