@@ -252,7 +252,10 @@ ahead (X1), port budgets derived again for the new period, and a setup false
 path from the scan inputs in functional mode. The changed specification was
 reviewed against the requirements alone, in the same way, and these faults
 were shown. The cases that were worked and found sound are listed after the
-table.
+table. X1 was built and proven equal to release 1.3's lane, and then taken
+out again, because it grew the crossbar to 52.6% of its fixed core at the
+floorplan against the 50% target and raised its power (run r18). The rows on
+X1 are kept with that outcome.
 
 .. list-table::
    :header-rows: 1
@@ -272,16 +275,12 @@ table.
        decision of that cycle. Read as W + 1 everywhere, an uncontended
        correction is aged 9 instead of 8, and a correction whose history
        match sits at k = 11 is dropped, which the drop rule accepts.
-     - The specification names the register W + 1, the window cycle of the
-       decisions that a cycle's picks lead to (1 after reset, 0 in 133), and
-       gives each test as an age at the decision, (W + 1 - time), (W + 2 -
-       time) one cycle ahead and (1 - time) after a restart. W itself stays
-       0 in 134 in all five partitions. The register follows the same
-       recurrence as release 1.3's W + 1 (0 after a registered swap, else
-       plus one, 1 after reset).
-     - ``make own-lane`` (the lane equals release 1.3's lane at every port
-       in every cycle, by induction), bench runs test=single_error and
-       test=heavy
+     - The X1 text named the register W + 1, the window cycle of the
+       decisions that a cycle's picks lead to, and gave each test as an age
+       at the decision. X1 was then taken out, and the lane keeps release
+       1.3's W with its age taken at the decision, as Arbiters states.
+     - the X1 trial's lane proof (commit 901a6a1), bench runs
+       test=single_error and test=heavy
    * - SR-11
      - moderate
      - A flush in 257 with lane 3 full. If the entries are clocked only when
@@ -290,11 +289,11 @@ table.
        can flip a bit of the new frame, while the slice restarts with four
        credits on a lane that holds four. A core reset alone with full lanes
        does the same.
-     - The valid bits of the entries and of the input register are clocked
-       in every cycle, and ``ing_flush`` and reset clear them. Only the
-       entries' data is gated.
-     - ``make own-lane`` (flush and reset in every cycle), bench runs
-       test=heavy and test=core_reset
+     - In the X1 trial the valid bits were clocked in every cycle and cleared
+       by ``ing_flush`` and reset, and only the entries' data was gated.
+       Release 1.3's lane, which stays, does the same with its slot valid
+       bits.
+     - the X1 trial's lane proof, bench runs test=heavy and test=core_reset
    * - SR-12
      - moderate
      - Slice 1's ``egr_data`` into the top's return register. Of the 776.4 ps
@@ -323,19 +322,17 @@ table.
      - The restart test of a queued entry and its ``ing_swap`` select never
        decide an outcome, because the flush at 257 empties every lane before
        the swap at 261.
-     - None. The test is kept so that the lane gives a read-pointer lane's
-       outputs for every input sequence and its proof needs no assumption on
-       the window schedule. The specification says so.
-     - ``make own-lane``
+     - None needed, since X1 was taken out.
+     - none
    * - SR-15
      - minor
      - With three entries queued and C in the input register, the lane text
        did not say that the input register holds. One that reloaded from
        the ``cor_`` register would lose C and a credit for the rest of the
        window.
-     - The specification states that the input register holds its
-       correction while the queue is full and no head leaves.
-     - ``make own-lane``, bench run test=heavy
+     - X1 was taken out. Release 1.3's lane holds its input register while
+       the queue is full, as the specification's lane text states.
+     - bench run test=heavy
    * - SR-16
      - minor
      - Four figures still assumed 0.941 ns: 0.537 ns from ``in_*`` to

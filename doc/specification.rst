@@ -438,7 +438,10 @@ Lanes and credits
 
 Each decoder has one lane into the crossbar, so the crossbar has eight lanes,
 numbered 2s + d for decoder d of slice s. A lane is a FIFO of ``CREDITS`` = 4
-entries, the lane input register and three queue entries. A slice starts each
+entries, the lane input register and three queue entries. While the queue
+entries are full, the input register keeps its correction for one more
+cycle, even if the head leaves in that cycle, because the credits allow no
+arrival then. A slice starts each
 window with four credits per lane, spends one for each correction it puts into
 a ``cor_`` register and gets one back for each ``cor_credit`` pulse. The
 crossbar returns the credit when the correction leaves the lane head, picked by
@@ -449,43 +452,6 @@ that cycle. The credit pulse is then in the crossbar's output register in I+2
 and in the slice's input register in I+3, and the credit is spent again on a
 correction in the ``cor_`` register in I+4. The round trip is 4 cycles, so four
 credits carry one correction per cycle.
-
-The valid queue entries are packed from entry 0, which is the lane head
-whenever it is valid, so the bank reads a queued head from registers and no
-read pointer selects it. While the queue is empty the input register is the
-head, so a correction can still be picked in the cycle after the ``cor_``
-register. A pop moves every queued entry one place toward entry 0 in that
-cycle. Whenever the queue has room, the input register is written into the
-first entry left free, except when it leaves as the head of an empty queue
-in that cycle. The input register holds its correction while the queue is
-full and no head leaves. An entry's data is clocked only when the entry is
-written or moved, while the valid bits of the entries and of the input
-register are clocked in every cycle, so that ``ing_flush`` and reset empty
-the lane at once.
-
-The stale test of a head picked in window cycle W uses the age at its
-decision, (W + 1 - time) mod 128, against 30 (see Arbiters). The crossbar
-therefore holds W + 1 in a register of its own, the window cycle of the
-decisions that the picks of a cycle lead to. It reads 1 after reset, as W
-reads 0, and 0 in cycle 133, in which ``ing_swap`` is in the crossbar's
-input register, so that W is 0 in 134 in all five partitions. For a queued
-head the test is prepared a cycle ahead. Each lane registers in cycle n-1,
-at window cycle W, for the entry that will be the head in cycle n, whether
-(W + 2 - time) mod 128 is 30 or more, with W + 2 taken as the counter plus
-one. Each entry also keeps,
-from the cycle in which it is written, its test for a window that restarts,
-(1 - time) mod 128, and in the head's cycle the registered ``ing_swap``
-selects between the two. The input register's own test is made in the cycle
-in which it is the head, against the counter. Latencies, credits and
-outcomes are those of a lane with a read pointer, for any sequence of
-inputs.
-
-The restart test never decides an outcome in normal operation, because the
-flush at 257 empties every lane before the swap at 261, and the first
-correction of the next window reaches a lane in 269 at the earliest. It is
-kept so that the lane gives a read-pointer lane's outputs for every input
-sequence, also with corrections queued across a swap, and the proof of that
-equality (``make own-lane``) needs no assumption on the window schedule.
 
 Crossbar pipeline
 -----------------
