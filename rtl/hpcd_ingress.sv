@@ -76,20 +76,24 @@ module hpcd_ingress (
   logic              first_flush;
   logic              second_flush;
 
-  // input register, data cleared when not valid
+  // input register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
       word_sof <= 1'b0;
-      word_data <= '0;
     end else begin
       word_valid <= in_valid;
       word_sof <= in_valid && in_sof;
-      word_data <= in_valid ? in_data : '0;
     end
   end
 
+  always_ff @(posedge clk) begin
+    word_data <= in_data;
+  end
+
   // first station takes the scheduler's events for the word
+  // The data of an invalid word is cleared here rather than at the input
+  // register, to keep in_valid off a select of all 256 bits.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_events <= '0;
@@ -112,7 +116,7 @@ module hpcd_ingress (
       first_events.read_addr <= read_addr;
       first_events.read_bank <= read_bank;
       first_addr <= load_addr;
-      first_data <= word_data;
+      first_data <= word_valid ? word_data : '0;
       first_flush <= flush;
     end
   end
