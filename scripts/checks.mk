@@ -50,11 +50,14 @@ PIPELINE_TIMEOUT ?= 1800
 .PHONY: own-pipeline
 
 own-pipeline:
-	@mkdir -p $(CHECKS_OUT)/pipeline; failed=; \
+	@mkdir -p $(CHECKS_OUT)/pipeline; rm -f $(CHECKS_OUT)/pipeline/*.status; failed=; \
 	for task in $(PIPELINE_TASKS); do \
-	  timeout $(PIPELINE_TIMEOUT) sby -f -d $(CHECKS_OUT)/pipeline/$$task tests/pipeline_proof.sby $$task \
-	    > $(CHECKS_OUT)/pipeline/$$task.log 2>&1; status=$$?; \
-	  if [ $$status -eq 0 ] && grep -q 'DONE (PASS' $(CHECKS_OUT)/pipeline/$$task.log; then \
+	  { timeout $(PIPELINE_TIMEOUT) sby -f -d $(CHECKS_OUT)/pipeline/$$task tests/pipeline_proof.sby $$task \
+	    > $(CHECKS_OUT)/pipeline/$$task.log 2>&1; echo $$? > $(CHECKS_OUT)/pipeline/$$task.status; } & \
+	done; wait; \
+	for task in $(PIPELINE_TASKS); do \
+	  status=$$(cat $(CHECKS_OUT)/pipeline/$$task.status 2>/dev/null || echo missing); \
+	  if [ "$$status" = 0 ] && grep -q 'DONE (PASS' $(CHECKS_OUT)/pipeline/$$task.log; then \
 	    echo "proved    $$task"; \
 	  else \
 	    grep -E 'Assert failed|summary|ERROR' $(CHECKS_OUT)/pipeline/$$task.log | head -8; \
