@@ -247,8 +247,9 @@ uses bit f, bits 6f+5:6f or bits 8f+7:8f.
    * - ``ing_addr``
      - in
      - 7
-     - 4+k
-     - Offset k, the SRAM address of the word.
+     - 3+k
+     - Offset k, the SRAM address of the word, one cycle ahead of it, so
+       that the fold's row mask is decoded before the word arrives.
      -
    * - ``ing_bank``
      - in

@@ -278,9 +278,10 @@ the input register had cleared the data itself.
 Ingress takes 4 cycles to each slice and to the crossbar. The slot offset
 leaves the ingress from the first station instead of the second, so it is in
 the slice's input register in 3+k, one cycle ahead of its word. The slice
-decodes from it the row mask of the fold, the pad position, the row test and
-the syndrome contributions of the word's two row components, and registers
-them in 4+k beside ``ing_data``. In 4+k the fold is then only the AND of the
+decodes from it the row mask of the fold, the high-row bits of its own 64
+positions, the row test and the syndrome contributions of the word's two row
+components, and registers them in 4+k beside ``ing_data``, together with the
+offset itself for the store path. In 4+k the fold is then only the AND of the
 word with the registered mask and the XOR tree. The first station takes the
 slot offset from the scheduler together with the word's events, so skipping
 the second station needs no look-ahead, and a re-phase moves the offset and
