@@ -255,7 +255,10 @@ were shown. The cases that were worked and found sound are listed after the
 table. X1 was built and proven equal to release 1.3's lane, and then taken
 out again, because it grew the crossbar to 52.6% of its fixed core at the
 floorplan against the 50% target and raised its power (run r18). The rows on
-X1 are kept with that outcome.
+X1 are kept with that outcome. A was built and proven as well, and taken out
+for the same reason: its 364 registers a slice took the slice to 53.9% of its
+fixed core against the 52% target, and the slice met the new period without
+it (run r18).
 
 .. list-table::
    :header-rows: 1

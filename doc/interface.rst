@@ -247,9 +247,8 @@ uses bit f, bits 6f+5:6f or bits 8f+7:8f.
    * - ``ing_addr``
      - in
      - 7
-     - 3+k
-     - Offset k, the SRAM address of the word, one cycle ahead of it, so
-       that the fold's row mask is decoded before the word arrives.
+     - 4+k
+     - Offset k, the SRAM address of the word.
      -
    * - ``ing_bank``
      - in
@@ -620,8 +619,8 @@ T0 + 266 for a capture), or one edge later when the first synchronizer stage
 resolves late.
 
 REVISION and STATUS exist from release 1.1. REVISION reads 0x11 in release
-1.1, 0x12 in release 1.2, 0x13 in release 1.3 and 0x14 in release 1.4. In release 1.0 both addresses read 0, as
-unlisted registers do. Writes to either are ignored and leave FLAGGED as it
+1.1, 0x12 in release 1.2, 0x13 in release 1.3 and 0x14 in release 1.4. In
+release 1.0 both addresses read 0, as unlisted registers do. Writes to either are ignored and leave FLAGGED as it
 is.
 
 FLAGGED is set at the edge that loads a copy whose UNCORRECTABLE count differs

@@ -202,13 +202,10 @@ Frame timeline
    * - k+1 to k+3
      - top
      - ingress station registers
-   * - 3+k
-     - slice
-     - ``ing_addr`` = k, one station ahead of the word
    * - 4+k
      - slice
-     - ``ing_valid``, ``ing_data``, ``ing_bank``, and ``ing_restart`` with
-       k = 0, beside the fold's row mask and row terms of word k
+     - ``ing_valid``, ``ing_data``, ``ing_addr`` = k, ``ing_bank``, and
+       ``ing_restart`` with k = 0
    * - 5+k
      - slice
      - fold stage register (column terms and row partial sums of word k)
@@ -275,17 +272,8 @@ registered valid bit is low, so that ``in_valid`` drives no 256-bit
 multiplexer. Every station from the first on holds the same values as if
 the input register had cleared the data itself.
 
-Ingress takes 4 cycles to each slice and to the crossbar. The slot offset
-leaves the ingress from the first station instead of the second, so it is in
-the slice's input register in 3+k, one cycle ahead of its word. The slice
-decodes from it the row mask of the fold, the high-row bits of its own 64
-positions, the row test and the syndrome contributions of the word's two row
-components, and registers them in 4+k beside ``ing_data``, together with the
-offset itself for the store path. In 4+k the fold is then only the AND of the
-word with the registered mask and the XOR tree. The first station takes the
-slot offset from the scheduler together with the word's events, so skipping
-the second station needs no look-ahead, and a re-phase moves the offset and
-the word alike. The slice registers the fold terms of word k in 5+k, so its loading set includes word k in 6+k and
+Ingress takes 4 cycles to each slice and to the crossbar. The slice registers
+the fold terms of word k in 5+k, so its loading set includes word k in 6+k and
 is complete in 133 = 6 + 127. The SRAM write of word k is delayed to 7+k, three
 cycles behind the word's arrival, to make re-phasing possible (see Frame slots
 and banks). With ``ing_swap`` in 133 the decoding set takes the complete frame

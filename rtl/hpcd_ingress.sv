@@ -49,6 +49,7 @@ module hpcd_ingress (
 
   typedef struct packed {
     logic       valid;
+    logic [6:0] addr;
     logic [1:0] bank;
     logic       restart;
     logic       swap;
@@ -66,12 +67,10 @@ module hpcd_ingress (
 
   logic [255:0]      word_data;
   events_t           first_events;
-  logic [6:0]        first_addr;
   logic [255:0]      first_data;
   events_t           second_events;
   logic [255:0]      second_data;
   events_t [3:0]     port_events;
-  logic [3:0][6:0]   port_addr;
   logic [3:0][255:0] port_data;
   logic              first_flush;
   logic              second_flush;
@@ -97,11 +96,11 @@ module hpcd_ingress (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_events <= '0;
-      first_addr <= '0;
       first_data <= '0;
       first_flush <= 1'b0;
     end else begin
       first_events.valid <= word_valid;
+      first_events.addr <= load_addr;
       first_events.bank <= load_bank;
       first_events.restart <= restart;
       first_events.swap <= swap;
@@ -115,7 +114,6 @@ module hpcd_ingress (
       first_events.read <= read;
       first_events.read_addr <= read_addr;
       first_events.read_bank <= read_bank;
-      first_addr <= load_addr;
       first_data <= word_valid ? word_data : '0;
       first_flush <= flush;
     end
@@ -134,17 +132,13 @@ module hpcd_ingress (
   end
 
   // port registers, one set and one reset copy for every partition
-  // The slot offset is taken from the first station, so it reaches the slices a
-  // cycle ahead of its word for the fold's address decode.
   always_ff @(posedge clk) begin
     for (int slice = 0; slice < 4; slice++) begin
       if (!port_rst_n[slice]) begin
         port_events[slice] <= '0;
-        port_addr[slice] <= '0;
         port_data[slice] <= '0;
       end else begin
         port_events[slice] <= second_events;
-        port_addr[slice] <= first_addr;
         port_data[slice] <= second_data;
       end
     end
@@ -164,7 +158,7 @@ module hpcd_ingress (
     for (int slice = 0; slice < 4; slice++) begin
       ing_valid[slice] = port_events[slice].valid;
       ing_data[slice] = port_data[slice];
-      ing_addr[slice] = port_addr[slice];
+      ing_addr[slice] = port_events[slice].addr;
       ing_bank[slice] = port_events[slice].bank;
       ing_restart[slice] = port_events[slice].restart;
       ing_swap[slice] = port_events[slice].swap;

@@ -49,7 +49,7 @@ module hpcd_slice #(
   logic                    reset_n;
   logic                    word_valid;
   logic [255:0]            word_data;
-  logic [6:0]              next_addr;
+  logic [6:0]              word_addr;
   logic [1:0]              word_bank;
   logic                    word_restart;
   logic                    swap;
@@ -144,7 +144,7 @@ module hpcd_slice #(
 
   always_ff @(posedge clk) begin
     word_data <= ing_data;
-    next_addr <= ing_addr;
+    word_addr <= ing_addr;
     word_bank <= ing_bank;
     decode <= ing_decode;
     pass_limit <= ing_pass_limit;
@@ -164,7 +164,7 @@ module hpcd_slice #(
     .slice_id(slice_id),
     .word_valid(word_valid),
     .word_data(word_data),
-    .next_addr(next_addr),
+    .word_addr(word_addr),
     .word_bank(word_bank),
     .word_restart(word_restart),
     .stage_valid(stage_valid),

@@ -4,7 +4,7 @@ module hpcd_slice_fold (
   input  logic [1:0]        slice_id,
   input  logic              word_valid,
   input  logic [255:0]      word_data,
-  input  logic [6:0]        next_addr,
+  input  logic [6:0]        word_addr,
   input  logic [1:0]        word_bank,
   input  logic              word_restart,
   output logic              stage_valid,
@@ -38,21 +38,13 @@ module hpcd_slice_fold (
   logic [127:0]      at;
   logic [255:0]      low_row;
   logic [255:0]      pad;
-  logic [255:0]      row_mask;
+  logic [255:0]      row_bits;
+  logic [63:0]       own_data;
+  logic [63:0]       own_high;
   logic [7:0]        low_index;
   logic [7:0]        high_index;
   logic [17:0]       low_syndrome;
   logic [17:0]       high_syndrome;
-
-  logic [6:0]        word_addr;
-  logic [255:0]      word_mask;
-  logic [63:0]       word_high;
-  logic [17:0]       word_low_syndrome;
-  logic [17:0]       word_high_syndrome;
-  logic              word_row_match;
-
-  logic [255:0]      row_bits;
-  logic [63:0]       own_data;
   logic [GROUPS*18-1:0] partial;
 
   logic              stage_restart;
@@ -69,10 +61,8 @@ module hpcd_slice_fold (
   // slices 0 and 1 own rows w, slices 2 and 3 rows 255-w
   assign owns_high_row = slice_id[1];
 
-  // The address arrives a cycle ahead of its word. Its decodes are registered
-  // beside the word to keep them out of the fold's cycle.
-  assign at_or_above = {128{1'b1}} << next_addr;
-  assign at = 128'd1 << next_addr;
+  assign at_or_above = {128{1'b1}} << word_addr;
+  assign at = 128'd1 << word_addr;
 
   // position p is in row w when min(p, 255-p) is above w for p < 128, or below w otherwise
   for (genvar p = 0; p < 256; p++) begin : g_position
@@ -83,29 +73,8 @@ module hpcd_slice_fold (
       assign low_row[p] = !at_or_above[255 - p];
       assign pad[p] = at[255 - p];
     end
-    assign row_mask[p] = owns_high_row ? !(low_row[p] || pad[p]) : low_row[p];
+    assign row_bits[p] = word_data[p] & (owns_high_row ? !(low_row[p] || pad[p]) : low_row[p]);
   end
-
-  // column fold operands
-  assign low_index = {1'b0, next_addr};
-  assign high_index = {1'b1, ~next_addr};
-
-  for (genvar b = 0; b < 18; b++) begin : g_row_syndrome
-    assign low_syndrome[b] = MASKS[b*256 + int'(low_index)];
-    assign high_syndrome[b] = MASKS[b*256 + int'(high_index)];
-  end
-
-  // address decode stage
-  always_ff @(posedge clk) begin
-    word_addr <= next_addr;
-    word_mask <= row_mask;
-    word_high <= ~low_row[64*slice_id +: 64];
-    word_low_syndrome <= low_syndrome;
-    word_high_syndrome <= high_syndrome;
-    word_row_match <= next_addr[6] == ^slice_id;
-  end
-
-  assign row_bits = word_data & word_mask;
 
   // row fold, first half: one partial sum per group of positions
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
@@ -114,7 +83,16 @@ module hpcd_slice_fold (
     end
   end
 
+  // column fold operands
   assign own_data = word_data[64*slice_id +: 64];
+  assign own_high = ~low_row[64*slice_id +: 64];
+  assign low_index = {1'b0, word_addr};
+  assign high_index = {1'b1, ~word_addr};
+
+  for (genvar b = 0; b < 18; b++) begin : g_row_syndrome
+    assign low_syndrome[b] = MASKS[b*256 + int'(low_index)];
+    assign high_syndrome[b] = MASKS[b*256 + int'(high_index)];
+  end
 
   // fold stage
   always_ff @(posedge clk) begin
@@ -125,7 +103,7 @@ module hpcd_slice_fold (
     end else begin
       stage_valid <= word_valid;
       stage_restart <= word_restart;
-      stage_row_valid <= word_valid && word_row_match;
+      stage_row_valid <= word_valid && (word_addr[6] == ^slice_id);
     end
   end
 
@@ -134,9 +112,9 @@ module hpcd_slice_fold (
     stage_addr <= word_addr;
     stage_bank <= word_bank;
     stage_row <= owns_high_row ? ~word_addr[5:0] : word_addr[5:0];
-    stage_high <= word_high;
-    stage_low_syndrome <= word_low_syndrome;
-    stage_high_syndrome <= word_high_syndrome;
+    stage_high <= own_high;
+    stage_low_syndrome <= low_syndrome;
+    stage_high_syndrome <= high_syndrome;
     stage_partial <= partial;
   end
 

@@ -548,11 +548,6 @@ INGRESS_EVENTS = [
     ("``in_reg``", ("register", "u_ingress.word_valid")),
     ("``in_valid`` pin", ("port", "in_valid")),
 ]
-# the slot offset leaves the first station for the port registers, a cycle ahead of its word
-INGRESS_ADDRESS = [
-    ("station 3", ("register", "u_ingress.port_addr")),
-    ("station 1", ("register", "u_ingress.first_addr")),
-]
 CROSSBAR_EVENTS = {
     "ing_swap": ["u_ingress.xbar_ing_swap", "u_ingress.second_events", "u_ingress.first_events"],
     "ing_flush": ["u_ingress.xbar_ing_flush", "u_ingress.second_flush", "u_ingress.first_flush"],
@@ -580,10 +575,9 @@ def build_buses(top, levels, abstracts):
                           if name.startswith("ing_") and direction == "INPUT"):
             what = f"ingress {slice_name}/{pin}"
             data = pin.startswith("ing_data[")
-            address = pin.startswith("ing_addr[")
-            table = INGRESS_DATA if data else INGRESS_ADDRESS if address else INGRESS_EVENTS
-            stations = [(label + f" ({copy})" if label == "station 3" else label, pattern) for label, pattern in table]
-            if not data and not address and pin != "ing_valid":
+            stations = [(label + f" ({copy})" if label == "station 3" else label, pattern)
+                        for label, pattern in (INGRESS_DATA if data else INGRESS_EVENTS)]
+            if not data and pin != "ing_valid":
                 stations = stations[:3]
             hops = trace_back(top, (slice_name, pin), f"{copy} pins", stations, what)
             if data and bit_index(hops[0].source[1]) != bit_index(pin):

@@ -8,7 +8,7 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 SCAN_TIMEOUT ?= 600
 OWN_LEVELS := hpcd_slice hpcd_xbar hpcd_top
-OWN_CHECKS := pipeline reset bus correction fourstate slvt ir floorplan scan flat survivors
+OWN_CHECKS := ingress reset bus correction fourstate slvt ir floorplan scan flat survivors
 
 # the top's RTL, the SRAM model and the clock gate model, as the sign-off bench builds them
 bench_sources := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
@@ -40,32 +40,17 @@ BUS_PLAN_TABLES ?= doc/bus_plan_tables.rst
 bus-plan:
 	@python3 scripts/bus_plan.py --build $(BUILD) --tech-lef $(call settings,hpcd_top,TECH_LEF) --out $(BUS_PLAN_TABLES)
 
-# Release 1.3's fold and ingress (tests/cases) against the present ones, proved equal in every
-# cycle, the fold alone with its slot offset one cycle ahead, the ingress alone, and both
-# joined by slice 0's input registers through any reset. A task that times out or gives no
-# verdict fails.
-PIPELINE_TASKS := fold ingress front
-PIPELINE_TIMEOUT ?= 1800
+# release 1.3's ingress (tests/cases) against the present one, proved equal at every output in
+# every cycle once four edges have filled the stations
+.PHONY: own-ingress
 
-.PHONY: own-pipeline
-
-own-pipeline:
-	@mkdir -p $(CHECKS_OUT)/pipeline; rm -f $(CHECKS_OUT)/pipeline/*.status; failed=; \
-	for task in $(PIPELINE_TASKS); do \
-	  { timeout $(PIPELINE_TIMEOUT) sby -f -d $(CHECKS_OUT)/pipeline/$$task tests/pipeline_proof.sby $$task \
-	    > $(CHECKS_OUT)/pipeline/$$task.log 2>&1; echo $$? > $(CHECKS_OUT)/pipeline/$$task.status; } & \
-	done; wait; \
-	for task in $(PIPELINE_TASKS); do \
-	  status=$$(cat $(CHECKS_OUT)/pipeline/$$task.status 2>/dev/null || echo missing); \
-	  if [ "$$status" = 0 ] && grep -q 'DONE (PASS' $(CHECKS_OUT)/pipeline/$$task.log; then \
-	    echo "proved    $$task"; \
-	  else \
-	    grep -E 'Assert failed|summary|ERROR' $(CHECKS_OUT)/pipeline/$$task.log | head -8; \
-	    echo "not proved $$task: exit status $$status, see $(CHECKS_OUT)/pipeline/$$task.log"; failed="$$failed $$task"; \
-	  fi; \
-	done; \
-	if [ -n "$$failed" ]; then echo "FAIL pipeline equivalence:$$failed"; exit 1; fi; \
-	echo "PASS pipeline equivalence: $(PIPELINE_TASKS)"
+own-ingress:
+	@rm -rf $(CHECKS_OUT)/ingress; mkdir -p $(CHECKS_OUT); \
+	timeout 900 sby -f -d $(CHECKS_OUT)/ingress tests/ingress_proof.sby > $(CHECKS_OUT)/ingress.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q 'DONE (PASS' $(CHECKS_OUT)/ingress.log; then \
+	  echo "PASS ingress equivalence: every output equals release 1.3's in every cycle (k-induction)"; \
+	else grep -E 'Assert failed|summary|ERROR' $(CHECKS_OUT)/ingress.log | head -8; \
+	  echo "FAIL ingress equivalence: exit status $$status, see $(CHECKS_OUT)/ingress.log"; exit 1; fi
 
 # sample frames of the correction study, each from reset, against the window model
 CORRECTION_CASES ?= tests/cases/correction.hex

@@ -111,6 +111,8 @@ module hpcd_ingress_miter (
   hpcd_ingress u_new (
     .clk(clk),
     .rst_n(rst_n),
+    .station_rst_n(rst_n),
+    .port_rst_n({5{rst_n}}),
     .in_valid(in_valid),
     .in_sof(in_sof),
     .in_data(in_data),
@@ -163,10 +165,7 @@ module hpcd_ingress_miter (
       assert (new_word_sof == old_word_sof);
       assert (new_ing_valid == old_ing_valid);
       assert (new_ing_data == old_ing_data);
-      if ($past(rst_n))
-        assert (old_ing_addr == $past(new_ing_addr));
-      assert (u_new.port_addr == {4{u_old.second_events.addr}});
-      assert (u_new.first_addr == u_old.first_events.addr);
+      assert (new_ing_addr == old_ing_addr);
       assert (u_new.first_data == u_old.first_data);
       assert (u_new.second_data == u_old.second_data);
       assert (new_ing_bank == old_ing_bank);
