@@ -189,9 +189,10 @@ $(foreach level,$(PARTITIONS),$(eval $(call partition_rules,$(level))))
 ci-flow: check-hpcd_slice equiv-hpcd_slice
 
 # checks on every landing: model, sign-off of sources, bench and coverage,
-# the slice's flow through global placement, the constraints of every level
-# and the proof of the reset copies. The parts go side by side (make -j6 ci), and each sign-off run
-# writes only into its own folder under $(BUILD)/checks.
+# the slice's flow through global placement, the constraints of every level,
+# and the proofs of the reset copies and the ingress. The parts go side by
+# side (make -j6 ci), and each sign-off run writes only into its own folder
+# under $(BUILD)/checks.
 QUICK_CHECKS := lock,design,bench,coverage,mutants
 EARLY_CORES := 2
 
@@ -202,7 +203,7 @@ quick_cores = $(if $(filter hpcd_top,$(1)),8,4)
 .PHONY: ci model-test $(foreach level,$(LEVELS),quick-$(level) early-$(level))
 
 ci: quick-hpcd_top $(foreach level,$(PARTITIONS),quick-$(level)) ci-flow \
-  $(foreach level,$(LEVELS),early-$(level)) model-test own-bus own-fourstate own-reset check-bump-map
+  $(foreach level,$(LEVELS),early-$(level)) model-test own-bus own-fourstate own-reset own-ingress check-bump-map
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
