@@ -44,6 +44,7 @@ module hpcd_xbar_bank
   logic [HISTORY-1:0][12:0] history_id;
   logic                     history_clk;
   logic                     history_active;
+  logic [HISTORY-1:1]       entry_clk;
 
   logic [HISTORY-1:0] in_window;
   logic [HISTORY-1:0] match;
@@ -216,8 +217,19 @@ module hpcd_xbar_bank
       shift_valid <= history_valid[HISTORY-2:0];
   end
 
-  always_ff @(posedge history_clk) begin
-    shift_id <= history_id[HISTORY-2:0];
+  // an entry's id is clocked only when a valid decision moves into it, since the drop rule
+  // reads the ids of valid entries alone and the others may keep older values
+  for (genvar k = 1; k < HISTORY; k++) begin : g_entry
+    hpcd_clock_gate u_gate (
+      .clk(history_clk),
+      .enable(history_valid[k-1]),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk[k])
+    );
+
+    always_ff @(posedge entry_clk[k]) begin
+      shift_id[k] <= history_id[k-1];
+    end
   end
 
   assign busy = winner_valid | accept_valid;
