@@ -38,13 +38,15 @@ module hpcd_xbar_bank
   logic [6:0] winner_time;
   logic [6:0] winner_age;
 
+  localparam int ID_GROUP_SIZE = 8;
+  localparam int ID_GROUPS = (HISTORY - 1 + ID_GROUP_SIZE - 1) / ID_GROUP_SIZE;
+
   logic [HISTORY-1:1]       shift_valid;
   logic [HISTORY-1:1][12:0] shift_id;
   logic [HISTORY-1:0]       history_valid;
   logic [HISTORY-1:0][12:0] history_id;
   logic                     history_clk;
   logic                     history_active;
-  logic [HISTORY-1:1]       entry_clk;
 
   logic [HISTORY-1:0] in_window;
   logic [HISTORY-1:0] match;
@@ -217,18 +219,24 @@ module hpcd_xbar_bank
       shift_valid <= history_valid[HISTORY-2:0];
   end
 
-  // an entry's id is clocked only when a valid decision moves into it, since the drop rule
-  // reads the ids of valid entries alone and the others may keep older values
-  for (genvar k = 1; k < HISTORY; k++) begin : g_entry
+  // The ids are clocked in groups of eight entries, each only when a valid decision moves into
+  // one of its entries, since the drop rule reads the ids of valid entries alone. A gate an entry
+  // would cost the crossbar its starting utilization.
+  for (genvar g = 0; g < ID_GROUPS; g++) begin : g_id_group
+    localparam int FIRST = 1 + g * ID_GROUP_SIZE;
+    localparam int LAST = (FIRST + ID_GROUP_SIZE - 1 < HISTORY - 1) ? FIRST + ID_GROUP_SIZE - 1 : HISTORY - 1;
+
+    logic id_clk;
+
     hpcd_clock_gate u_gate (
-      .clk(history_clk),
-      .enable(history_valid[k-1]),
+      .clk(clk),
+      .enable(|history_valid[LAST-1:FIRST-1]),
       .test_enable(scan_en),
-      .gated_clk(entry_clk[k])
+      .gated_clk(id_clk)
     );
 
-    always_ff @(posedge entry_clk[k]) begin
-      shift_id[k] <= history_id[k-1];
+    always_ff @(posedge id_clk) begin
+      shift_id[LAST:FIRST] <= history_id[LAST-1:FIRST-1];
     end
   end
 
