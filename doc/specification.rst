@@ -505,15 +505,6 @@ A winner (x, y, time) decided in cycle n, at window cycle W, has the age
 
 Otherwise it asks for fold slots. A dropped correction changes nothing.
 
-The valid bits shift in every cycle in which the history runs, and the
-history stops while the bank has no winner and no valid entry. The ids of
-entries 1 to 31 are clocked in four groups (entries 1 to 8, 9 to 16, 17 to 24
-and 25 to 31), each through a clock gate of its own, enabled when a valid bit
-moves into one of the group's entries. An invalid entry may therefore keep an
-older id, which the drop rule never compares, so no decision differs from a
-history that shifts every id. At 0.8696 ns the ids shifting in every active
-cycle took 0.706 mW of the crossbar's 3.394 mW at the workload (run r18).
-
 The rule follows from the fixed fold latency. Entry k was accepted in cycle
 n - k - 1, so its folds became visible in n + 3 - k. The winner's read was in
 n - age, and it missed those folds when n + 3 - k > n - age, that is when
@@ -1013,9 +1004,7 @@ Full scan uses SDFH flops, which have no asynchronous reset. In shift mode
 are ``hpcd_clock_gate`` instances whose test enable is ``scan_en``. They gate
 register groups that load on a condition: the loading syndrome set in groups of
 eight rows and each decoding syndrome row in the slices, and each lane queue
-entry, winner register and history in the crossbar. From release 1.4 the ids
-of each bank's history are gated once more, in four groups of eight entries
-(see History and drop rule).
+entry, winner register and history in the crossbar.
 
 From release 1.3 each SRAM port is clocked through a gate of its own as well,
 six gates in a slice, because the SRAMs took 65.8% of the block's power at the

@@ -38,9 +38,6 @@ module hpcd_xbar_bank
   logic [6:0] winner_time;
   logic [6:0] winner_age;
 
-  localparam int ID_GROUP_SIZE = 8;
-  localparam int ID_GROUPS = (HISTORY - 1 + ID_GROUP_SIZE - 1) / ID_GROUP_SIZE;
-
   logic [HISTORY-1:1]       shift_valid;
   logic [HISTORY-1:1][12:0] shift_id;
   logic [HISTORY-1:0]       history_valid;
@@ -219,25 +216,8 @@ module hpcd_xbar_bank
       shift_valid <= history_valid[HISTORY-2:0];
   end
 
-  // The ids are clocked in groups of eight entries, each only when a valid decision moves into
-  // one of its entries, since the drop rule reads the ids of valid entries alone. A gate an entry
-  // would cost the crossbar its starting utilization.
-  for (genvar g = 0; g < ID_GROUPS; g++) begin : g_id_group
-    localparam int FIRST = 1 + g * ID_GROUP_SIZE;
-    localparam int LAST = (FIRST + ID_GROUP_SIZE - 1 < HISTORY - 1) ? FIRST + ID_GROUP_SIZE - 1 : HISTORY - 1;
-
-    logic id_clk;
-
-    hpcd_clock_gate u_gate (
-      .clk(clk),
-      .enable(|history_valid[LAST-1:FIRST-1]),
-      .test_enable(scan_en),
-      .gated_clk(id_clk)
-    );
-
-    always_ff @(posedge id_clk) begin
-      shift_id[LAST:FIRST] <= history_id[LAST-1:FIRST-1];
-    end
+  always_ff @(posedge history_clk) begin
+    shift_id <= history_id[HISTORY-2:0];
   end
 
   assign busy = winner_valid | accept_valid;

@@ -8,7 +8,7 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 SCAN_TIMEOUT ?= 600
 OWN_LEVELS := hpcd_slice hpcd_xbar hpcd_top
-OWN_CHECKS := ingress reset bank bus correction fourstate slvt ir floorplan scan flat survivors
+OWN_CHECKS := ingress reset bus correction fourstate slvt ir floorplan scan flat survivors
 
 # the top's RTL, the SRAM model and the clock gate model, as the sign-off bench builds them
 bench_sources := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
@@ -16,15 +16,6 @@ bench_sources := $(shell python3 -c 'import json; print(" ".join(json.load(open(
   tests/models/TIEHIx1_ASAP7_75t_R.sv tests/models/TIELOx1_ASAP7_75t_R.sv
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))
-
-# the crossbar bank proved equal at its ports to release 1.3's bank, by k-induction
-own-bank:
-	@rm -rf $(CHECKS_OUT)/bank; mkdir -p $(CHECKS_OUT); \
-	timeout 900 sby -f -d $(CHECKS_OUT)/bank tests/bank_equivalence.sby > $(CHECKS_OUT)/bank.log 2>&1; status=$$?; \
-	grep -E 'summary: (engine|successful|  failed)' $(CHECKS_OUT)/bank.log; \
-	if [ $$status -ne 0 ] || ! grep -q 'DONE (PASS' $(CHECKS_OUT)/bank.log; then \
-	  tail -3 $(CHECKS_OUT)/bank.log; echo "FAIL bank equivalence: no proof, exit status $$status"; exit 1; fi; \
-	echo "PASS bank equivalence: the bank equals release 1.3's at every port in every cycle"
 
 # bus stations, counted in cycles by a bench of their own
 $(CHECKS_OUT)/bus/obj/bus_bench: $(bench_sources) tests/bus_bench.sv
