@@ -48,7 +48,12 @@ if {[dict size $sram_gates] != 2 * $srams} {
 # clock tree
 # Clock wires are estimated on M5, where the tree's trunks are routed.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -max_skew $CTS_MAX_SKEW
+# A level with setup to spare may build its tree without buffers placed for timing.
+set tree_options {}
+if {[info exists CTS_NO_TIMING] && $CTS_NO_TIMING} {
+  lappend tree_options -no_timing
+}
+clock_tree_synthesis -max_skew $CTS_MAX_SKEW {*}$tree_options
 
 # SRAM clock gates on the tree
 # Each gate takes the clock two levels above the register leaf nearest its SRAM pin, and a
