@@ -1224,7 +1224,11 @@ so that the skew between port registers on the slice to crossbar and top to
 slice paths stays small. Flat timing measures it. ``ring_clk`` enters on the
 west edge next to the ring node and clocks only the ring node.
 
-Each partition's tree is bounded to 25 ps of skew. In the routed layouts of
+Each partition's tree is bounded to 25 ps of skew. The crossbar builds its
+tree without buffers placed for timing, because at 0.8696 ns the
+timing-driven tree held 258 buffers and took the crossbar over its power
+goal, while the plain tree held 163 and left +40.5 ps of setup slack (run
+r18). The slice and the top keep timing-driven trees. In the routed layouts of
 run r05 at SS, the top's registers are clocked at about 570 ps and the
 partitions' clock pins at 278 to 324 ps, and with the partitions' own tree
 delays from their views (281 ps slice, 228 ps crossbar) their registers land
