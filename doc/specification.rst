@@ -1128,6 +1128,16 @@ partitions as in the table above, and the outline stays 350.46 x 175.23 um.
 The channels are 11.958 to 11.976 um between the columns and 12.000 um
 between the rows (run r16).
 
+From release 1.4 each partition's outline is a stated figure of its
+floorplan settings, release 1.3's as routed in run r17: the slice 141.48 x
+69.12 um with a core of 248 rows of 2,580 sites, and the crossbar 31.05 x
+149.85 um with 547 rows of 535 sites. Synthesis no longer moves the outline.
+The floorplan step reports the utilization that results and stops when the
+cells would take more than 70% of the core outside the SRAMs, and the
+floorplan check holds every level's outline to its stated figure, the top's
+to the one derived from the partitions. At 0.8696 ns the slice starts at
+52.0% and the crossbar at 50.3% (run r18).
+
 The west column is R0 and the east column MY, so each slice faces the
 crossbar with its own east edge and the strip with its south edge. Slice
 pins for ``ing_``, ``egr_``, ``stat_``, clock, reset and scan are on the
