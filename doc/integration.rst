@@ -4,7 +4,10 @@ Stralsund-HPCD integration notes
 
 Stralsund-HPCD is handed to chip integration as the routed hard macro
 ``hpcd_top``, the half-product-code decoder of one lane, built in ASAP7 for a
-core clock ``clk`` of 1.0625 GHz (0.941 ns). Its GDS contains the four slices
+core clock ``clk`` of 1.15 GHz (0.8696 ns) from release 1.4. The same
+layouts serve the nominal grade of releases 1.0 to 1.3, 1.0625 GHz
+(0.941 ns), and every constraint file takes the core period from the
+variable ``CORE_PERIOD`` (ps), 869.6 unless it is set. Its GDS contains the four slices
 (``hpcd_slice``) and the fold crossbar (``hpcd_xbar``), which are hardened
 partitions with layouts of their own. Their abstracts, timing views and port
 budgets are handed over with the top, so that timing can be repeated flat
@@ -118,7 +121,7 @@ Clocks
      - clocks
    * - ``clk``
      - y = 9.324 um
-     - 0.941 ns
+     - 0.8696 ns (0.941 ns at the nominal grade)
      - 10 ns
      - the top's registers and all five partitions
    * - ``ring_clk``
@@ -414,7 +417,7 @@ Timing
      - ``scan_en``
      - ``test_mode``
    * - ``func``
-     - 0.941 ns
+     - 0.8696 ns (0.941 ns)
      - 4.0 ns
      - 0
      - 0
@@ -449,11 +452,11 @@ that the port belongs to.
    * - ``in_*``
      - ``clk``
      - 0.376 in
-     - 0.941
+     - 0.8696
    * - ``out_*``
      - ``clk``
      - 0.424 out
-     - 0.941
+     - 0.8696
    * - ``ring_*``
      - ``ring_clk``
      - 1.8 in, out
@@ -462,18 +465,26 @@ that the port belongs to.
      - as the data ports of their clock
      - 0.376 in, 0.424 out, or 1.8 for chain 24
      -
-   * - partition ports
+   * - partition inputs
      - ``clk``
-     - 0.6 in, out
-     - 0.941
+     - 0.56 in
+     - 0.8696
+   * - partition outputs
+     - ``clk``
+     - 0.6 out, the slice's ``egr_*`` 0.7 out
+     - 0.8696
    * - all ports in ``shift``
      - both
      - 2.5 in, out
      - 10.0
 
-Each partition port keeps 0.941 − 0.6 − 0.028 = 0.313 ns inside its
-partition, and 0.287 ns are left for the top's wire between two partition
-pins (Stralsund-HPCD specification, section Port budgets). Flat timing
+At 0.8696 ns a partition input keeps 0.8696 − 0.56 − 0.028 = 0.282 ns inside
+its partition, an output 0.242 ns and the slice's ``egr_*`` 0.142 ns, and
+0.318 ns are left for the top's wire between two partition pins
+(Stralsund-HPCD specification, section Port budgets). The budgets are the
+same at the nominal grade, where every partition keeps 71.4 ps more.
+The ``in_*``, ``out_*`` and ``ring_*`` budgets are absolute and do not
+follow the period. Flat timing
 (``flow/flat_timing.tcl``) reads every level's netlist and parasitics
 together, takes each partition's groups of ports from the partition's own
 constraints, and measures at each pin how much of its budget the top leaves.
@@ -611,21 +622,26 @@ constraints give.
      - Functional mode takes both resets through their synchronizers. Test
        mode passes both reset ports straight to the logic.
    * - top
-     - paths between ``clk`` and ``ring_clk`` bounded to 0.941 ns without
-       clock latency, with no hold check
+     - paths between ``clk`` and ``ring_clk`` bounded to one core period
+       (0.8696 ns) without clock latency, with no hold check
      - Configuration and counters cross as held data behind a toggle that
        passes two synchronizer flops, so a crossing path only has to settle
        within one core period.
    * - top, ``func``
-     - paths from ``rst_n`` and ``ring_rst_n`` bounded to 0.941 ns and
-       4.0 ns without clock latency, with no hold check, their input delays
-       taken at the clock edge
+     - paths from ``rst_n`` and ``ring_rst_n`` bounded to one core period
+       (0.8696 ns) and 4.0 ns without clock latency, with no hold check,
+       their input delays taken at the clock edge
      - Both resets assert asynchronously at their synchronizers and are
        released through two flops, so the paths need only a bound of one
        period of their clock and have no removal requirement.
+   * - top, ``func``
+     - no setup check from ``scan_in``, hold kept
+     - With ``scan_en`` held at 0 every flop takes its data input, so
+       nothing launched at a scan input is captured in this mode, which the
+       equivalence proofs with ``scan_en`` at 0 show.
    * - slice
-     - paths from ``slice_id`` bounded to 0.941 ns without clock latency,
-       with no hold check
+     - paths from ``slice_id`` bounded to one core period (0.8696 ns)
+       without clock latency, with no hold check
      - ``slice_id`` is tied at the top and never changes while the clock
        runs, so it has no port budget.
    * - slice, flat timing
@@ -707,6 +723,12 @@ cells.
 ``make handoff-flat`` runs flat timing on such a folder alone, with the
 platform's cell libraries, in both modes at SS and FF, and passes only when
 all four sessions pass. ``HANDOFF_FLAT_OUT`` names the folder of its reports.
+
+The constraints carry both speed grades. They read the core period in ps
+from the environment variable ``CORE_PERIOD`` and take 869.6 when it is not
+set, and the one-period bounds of the exceptions follow it. The partitions'
+timing views do not depend on the period. ``CORE_PERIOD=941 make
+handoff-flat`` times the hand-off folder at the nominal grade.
 
 
 Estimates and open items
