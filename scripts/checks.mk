@@ -224,8 +224,9 @@ timing-baseline:
 	python3 scripts/timing_baseline.py --signoff $(SIGNOFF_OUT) --paths $(BASELINE_OUT)/paths \
 	  --flat $(BASELINE_OUT)/flat --out $(BASELINE_OUT)/timing.rst
 
-# power of every level at the nominal grade, from each level's power check alone in a folder of
-# its own; the partitions go first, since the top counts each at the power of its own run
+# power and IR drop of every level at the nominal grade, from each level's power and IR checks
+# alone in a folder of its own; the partitions go first, since the top counts each at the power
+# of its own run
 POWER_NOMINAL_OUT ?= $(BUILD)/power-nominal
 NOMINAL_PERIOD_NS := 0.941
 NOMINAL_PERIOD_PS := 941
@@ -236,11 +237,13 @@ nominal_workload = $(shell sed -n 's/^power_workload = "\(.*\)"/\1/p' signoff/hp
 power-nominal:
 	@mkdir -p $(POWER_NOMINAL_OUT); failed=; \
 	for level in $(PARTITIONS) hpcd_top; do \
-	  signoff run -j 4 signoff/$$level.toml --only power -D core_period=$(NOMINAL_PERIOD_PS) \
+	  signoff run -j 4 signoff/$$level.toml --only power,ir -D core_period=$(NOMINAL_PERIOD_PS) \
 	    -D "power_workload=$(nominal_workload)" --out $(POWER_NOMINAL_OUT)/$$level > $(POWER_NOMINAL_OUT)/$$level.log 2>&1; \
 	  line=$$(grep -E '^figures:' $(POWER_NOMINAL_OUT)/$$level.log | tail -1); \
-	  if grep -q '^PASS  power' $(POWER_NOMINAL_OUT)/$$level.log; then echo "$$level at $(NOMINAL_PERIOD_NS) ns: $$line"; \
+	  if grep -q '^PASS  power' $(POWER_NOMINAL_OUT)/$$level.log && grep -q '^PASS  ir' $(POWER_NOMINAL_OUT)/$$level.log; \
+	  then echo "$$level at $(NOMINAL_PERIOD_NS) ns: $$line"; \
 	  else tail -5 $(POWER_NOMINAL_OUT)/$$level.log; failed="$$failed $$level"; fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "FAIL power at the nominal grade:$$failed"; exit 1; fi; \
-	echo "PASS power at the nominal grade: runs in $(POWER_NOMINAL_OUT)"
+	python3 scripts/check_ir_sum.py --max $(IR_DROP_MAX) $(POWER_NOMINAL_OUT) || failed="$$failed ir-sum"; \
+	if [ -n "$$failed" ]; then echo "FAIL power and IR at the nominal grade:$$failed"; exit 1; fi; \
+	echo "PASS power and IR at the nominal grade: runs in $(POWER_NOMINAL_OUT)"
