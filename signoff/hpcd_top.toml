@@ -62,6 +62,13 @@ scheme = "qualified"
 from = ["u_crossing.config_held", "u_crossing.counters_held"]
 reason = "held data, taken only after the toggle that follows it has been synchronized"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in", "u_xbar.scan_in"]
+modes = ["func"]
+reason = "scan_en holds every flop on its data input in functional mode, so a scan input reaches only a scan data pin that no flop takes; the constraints take setup from it as false there, and the equivalence proofs with scan_en at 0 show that no register depends on it"
+
 # power at the workload at TT, release 1.4 target of the specification (release 1.3's energy per frame at 1.15 GHz)
 [[goal]]
 figure = "power_mw"
