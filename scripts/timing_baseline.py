@@ -253,8 +253,10 @@ def level_tables(signoff, paths_dir, level, count):
         detail = breakdown(path, where)
         signed = signoff_paths.get(key)
         if signed is not None:
-            cells = [c for _, c, _, _, d in signed["points"] if d and c]
-            mine = [c for _, c, _, _, d in path["points"] if d and c]
+            # a path from a port starts its data at the port; the clock path before it ends at
+            # whichever register each session takes for the mean arrival
+            cells = [c for _, c, _, _, d in data_points(signed) if d and c]
+            mine = [c for _, c, _, _, d in data_points(path) if d and c]
             if cells[-len(mine):] != mine[-len(cells):]:
                 raise ReportError(f"{where}: the router's path differs in its cells from the sign-off report's")
             listed = "yes"
@@ -365,6 +367,14 @@ def write_lists(signoff, list_dir, count):
         ends = endpoint_slacks(signoff / level / "timing" / "func" / "SS" / "sta.tsv")
         lines = [f"{start}\t{end}" for _, start, end in ends[:count]]
         (list_dir / f"{level}.list").write_text("\n".join(lines) + "\n")
+
+
+def data_points(path):
+    points = path["points"]
+    for index, point in enumerate(points):
+        if point[0] == path["start"]:
+            return points[index:]
+    return points
 
 
 def core_period(signoff):
