@@ -127,9 +127,12 @@ top         +89.7       +18.9       18.93       146.1                    25 of 3
 ==========  ==========  ==========  ==========  ==========  ===========  ==========
 
 The top's power here is its own logic, because the partitions' runs were
-not beside it. The slice's worst path is now ``egr_data`` to its pin, which
+not beside it. The slice's worst paths are now its input ports, such as
+``ing_data`` into ``word_data`` through the port buffer and five hold
+buffers, under the input budget of 0.56 ns. ``egr_data`` to its pin, which
 keeps 142 ps inside the slice since the review moved that port's budget to
-0.7 ns (finding SR-12). The crossbar's draw is r17's, and one of its mutants
+0.7 ns (finding SR-12), has +46.2 ps in sign-off, though the router put it
+at +3.6 ps. The crossbar's draw is r17's, and one of its mutants
 (the rotating priority's reset) that r17's runs caught at 0.941 ns now
 survives, so it passes with 26 of 30 instead of 27. The top's draw holds
 the five survivors of r17, numbered 9, 10, 11, 12 and 26.
