@@ -225,8 +225,9 @@ timing-baseline:
 	  --flat $(BASELINE_OUT)/flat --out $(BASELINE_OUT)/timing.rst
 
 # power and IR drop of every level at the nominal grade, from each level's power and IR checks
-# alone in a folder of its own; the partitions go first, since the top counts each at the power
-# of its own run
+# alone in a folder of its own. The top counts each partition at the power of its whole run
+# under $(SIGNOFF_OUT), which its levels check must find, so its figures hold the partitions at
+# the new grade.
 POWER_NOMINAL_OUT ?= $(BUILD)/power-nominal
 NOMINAL_PERIOD_NS := 0.941
 NOMINAL_PERIOD_PS := 941
@@ -237,7 +238,8 @@ nominal_workload = $(shell sed -n 's/^power_workload = "\(.*\)"/\1/p' signoff/hp
 power-nominal:
 	@mkdir -p $(POWER_NOMINAL_OUT); failed=; \
 	for level in $(PARTITIONS) hpcd_top; do \
-	  signoff run -j 4 signoff/$$level.toml --only power,ir -D core_period=$(NOMINAL_PERIOD_PS) \
+	  checks=power,ir; if [ $$level = hpcd_top ]; then checks=power,ir,levels; fi; \
+	  signoff run -j 4 signoff/$$level.toml --only $$checks -D core_period=$(NOMINAL_PERIOD_PS) \
 	    -D "power_workload=$(nominal_workload)" --out $(POWER_NOMINAL_OUT)/$$level > $(POWER_NOMINAL_OUT)/$$level.log 2>&1; \
 	  line=$$(grep -E '^figures:' $(POWER_NOMINAL_OUT)/$$level.log | tail -1); \
 	  if grep -q '^PASS  power' $(POWER_NOMINAL_OUT)/$$level.log && grep -q '^PASS  ir' $(POWER_NOMINAL_OUT)/$$level.log; \
