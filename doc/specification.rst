@@ -1058,9 +1058,10 @@ top         4       ``clk``       ``scan_in[23:20]``                      994 to
 top         1       ``ring_clk``  ``scan_in[24]``                         148
 ==========  ======  ============  ======================================  =============
 
-The lengths are those of the stitched layouts of release 1.4 (run r19). The
+The lengths are those of the stitched layouts of release 1.4 (run r21). The
 slice's and the crossbar's are those of releases 1.2 and 1.3, and the top's
-clk chains hold 4 to 6 flops more each, the reset copies by load group. The spare flops of each level join its chains: 15 in
+four clk chains hold 23 flops more than in release 1.3, the reset copies by
+load group. The spare flops of each level join its chains: 15 in
 a slice, 8 in the crossbar, and at the top 7 on ``clk`` and 8 on
 ``ring_clk``. The ring chain also holds the STATUS flop. The longest chain
 has 996 flops, so a full load takes 9.96 us at 100 MHz. Each chain runs out
