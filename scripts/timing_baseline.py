@@ -246,6 +246,9 @@ def level_tables(signoff, paths_dir, level, count):
     for rank, (slack, start, end) in enumerate(worst, 1):
         key = (register(start), register(end))
         path = router.get(key)
+        if path is None and "/" in start:
+            # the router names a partition's output pin by its instance, as the launching register
+            path = router.get((start.split("/", 1)[0], register(end)))
         if path is None:
             raise ReportError(f"{level}: no path detail for {start} to {end}; run the session on the path list first")
         where = f"{level} path {rank}"
