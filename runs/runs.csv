@@ -69,3 +69,24 @@ r17,9281d8e,hpcd_top,2,whole sign-off run,21810,3111.5,350.5 x 175.2,78.0,+32.1,
 r17,9281d8e,hpcd_slice,2,release sign-off run,32516,4451.8,141.5 x 69.1,57.3,+56.0,0,+11.5,0,0,release 1.3 at the release bars from the same build; SIGNOFF PASS (28 checks; record within 2% of the run before)
 r17,9281d8e,hpcd_xbar,2,release sign-off run,14325,2325.1,31.1 x 149.9,55.4,+35.9,0,+8.8,0,0,release 1.3 at the release bars from the same build; SIGNOFF PASS (27 checks)
 r17,9281d8e,hpcd_top,2,release sign-off run,21810,3111.5,350.5 x 175.2,78.0,+32.1,0,+12.2,0,0,release 1.3 at the release bars; SIGNOFF FAIL on mutants alone (25 of 30 under a tool: row); hand-off flat +25.7 / +10.2 ps and port margin +9.0 ps
+r18,0501f02,hpcd_slice,2,routed (working build),32191,,141.5 x 69.1,,+46.6,0,+12.3,0,,RTL of release 1.3 at 0.8696 ns; router's figures; outline still from the cell area
+r18,0501f02,hpcd_xbar,2,routed (working build),15041,,31.1 x 149.9,56.7,+22.7,0,+10.1,0,,RTL of release 1.3 at 0.8696 ns; router's figures
+r18,0501f02,hpcd_top,2,global route (working build),20796,,350.5 x 175.2,,-38.6,,+11.1,,not routed,stopped by the routing gate: scan_in into slice 2's chains -38.6 ps and in_valid into word_data +0.2 ps
+r18,d075a3f,hpcd_top,2,routed (working build),,,350.5 x 175.2,,+64.1,0,+7.7,0,,reset copies and scan exception; sign-off slack check; hold below r17's +12.2 ps
+r18,9e50211,hpcd_top,2,routed (working build),23311,,350.5 x 175.2,,+46.4,0,+18.4,0,,hold repaired to 16 ps; sign-off slack check
+r18,2f9656f,hpcd_xbar,2,routed (working build),17148,,31.1 x 149.9,60.5,+49.4,0,+9.8,0,,X1; starting utilization 52.64% against 50%; power 3.394 mW against 3.32; taken out
+r18,3d7cd3d,hpcd_slice,2,routed (working build),32259,,141.5 x 69.1,57.1,,,,0,,A; starting utilization 53.86% against 52%; taken out; router +8.3 ps with egr_* at 0.7 ns
+r18,cce2ecc,hpcd_xbar,2,routed (working build),14778,,31.1 x 149.9,56.4,+31.1,0,+11.1,0,,history ids gated in groups; power 2.824 mW; mutants 24 of 30 (26 needed); taken out
+r18,53b73d8,hpcd_xbar,2,routed (working build),14729,2350.7,31.1 x 149.9,56.0,+40.5,0,+10.7,0,,tree without timing-driven buffers; power 3.220 mW; mutants 26 of 30
+r19,4eeca95,hpcd_slice,2,whole sign-off run,32677,4469.1,141.5 x 69.1,57.5,+28.2,0,+12.1,0,0,first release build of 1.4 at 0.8696 ns; SIGNOFF PASS (28 checks); power 29.09 mW; IR 0.20% and 0.21%
+r19,4eeca95,hpcd_xbar,2,whole sign-off run,14729,2350.7,31.1 x 149.9,56.0,+40.5,0,+10.7,0,0,SIGNOFF PASS (27 checks); power 3.22 mW; mutants 26 of 30
+r19,4eeca95,hpcd_top,2,whole sign-off run,23106,3170.3,350.5 x 175.2,78.1,+89.7,0,+18.9,0,0,SIGNOFF FAIL on crossings (scan inputs unlisted) with mutants open; own scan check failed on the specification's chain lengths; stopped before the release bars
+r20,08543a4,hpcd_slice,2,whole sign-off run,32677,4469.1,141.5 x 69.1,57.5,+28.2,0,+12.1,0,0,second release build of 1.4; SIGNOFF PASS (28 checks); layout equal to r19's
+r20,08543a4,hpcd_xbar,2,whole sign-off run,14729,2350.7,31.1 x 149.9,56.0,+40.5,0,+10.7,0,0,SIGNOFF PASS (27 checks); layout equal to r19's
+r20,08543a4,hpcd_top,2,whole sign-off run,23106,3170.3,350.5 x 175.2,78.1,+89.7,0,+18.9,0,0,SIGNOFF OPEN (28 pass; mutants 25 of 30 under a tool: row); own checks pass; 35 west-edge pins moved from r17's places; stopped in the release runs
+r21,0894732,hpcd_slice,2,whole sign-off run,32677,4469.1,141.5 x 69.1,57.5,+28.2,0,+12.1,0,0,release 1.4 from a clean clone beside the project's checkout; SIGNOFF PASS (28 checks); power 29.09 mW; IR 0.20% and 0.21%
+r21,0894732,hpcd_xbar,2,whole sign-off run,14729,2350.7,31.1 x 149.9,56.0,+40.5,0,+10.7,0,0,SIGNOFF PASS (27 checks); power 3.22 mW; tree without timing-driven buffers
+r21,0894732,hpcd_top,2,whole sign-off run,24190,3264.7,350.5 x 175.2,78.3,+83.5,0,+18.5,0,0,SIGNOFF OPEN (28 pass; mutants 25 of 30 under a tool: row); power 138.98 mW; IR 1.56% and 1.50%; own checks pass; every pin at r17's place
+r21,0894732,hpcd_slice,2,release sign-off run,32677,4469.1,141.5 x 69.1,57.5,+28.2,0,+12.1,0,0,release 1.4 at the release bars from the same build; SIGNOFF PASS (29 checks)
+r21,0894732,hpcd_xbar,2,release sign-off run,14729,2350.7,31.1 x 149.9,56.0,+40.5,0,+10.7,0,0,release 1.4 at the release bars from the same build; SIGNOFF PASS (28 checks)
+r21,0894732,hpcd_top,2,release sign-off run,24190,3264.7,350.5 x 175.2,78.3,+83.5,0,+18.5,0,0,release 1.4 at the release bars; SIGNOFF FAIL on mutants alone (25 of 30 under a tool: row); hand-off flat +27.6 / +11.4 ps and port margin +3.6 ps; at 0.941 ns +99.0 / +11.4 / +8.4 ps
