@@ -30,7 +30,10 @@ cross the macro. The bumps that feed the mesh are described under Power.
 A strip 22.7 um high along the south edge holds the top's own logic, with
 the ring node at its west end. The partitions stand above it in two columns
 of slices, one on each side of the crossbar, with 12 um channels between
-them (Stralsund-HPCD specification, section Floorplan).
+them (Stralsund-HPCD specification, section Floorplan). In the routed top of
+run r21 the outline and the places below are unchanged, and the channels
+measure 11.958 to 11.976 um between the columns and 12.000 um between the
+rows.
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +149,7 @@ pin, ports and views are used as before. In shift mode ``scan_en`` opens
 them, and every SRAM clock runs in every cycle.
 
 The insertion delays below were measured by flat timing with extracted
-parasitics across both levels in run r17. Each arrival is midway between
+parasitics across both levels in run r21. Each arrival is midway between
 early and late and counts from the top's clock pin, without source latency.
 
 .. list-table::
@@ -156,33 +159,33 @@ early and late and counts from the top's clock pin, without source latency.
      - SS (ps)
      - FF (ps)
    * - ``clk`` at the top's registers
-     - 494.5 to 522.7
-     - 263.6 to 283.2
+     - 458.4 to 472.6
+     - 244.0 to 265.6
    * - ``clk`` at the partitions' clock pins
-     - 238.5 to 271.3
-     - 132.5 to 157.4
+     - 233.0 to 236.0
+     - 135.9 to 137.5
    * - ``clk`` at the slices' registers
-     - 471.4 to 503.5
-     - 256.7 to 280.5
+     - 440.7 to 463.9
+     - 245.2 to 260.9
    * - ``clk`` at the crossbar's registers
-     - 489.9 to 509.3
-     - 275.9 to 285.2
+     - 442.3 to 459.7
+     - 243.3 to 253.2
    * - ``clk`` at the SRAMs' clock pins, behind their gates
-     - 493.8 to 515.4
-     - 267.6 to 284.5
+     - 374.3 to 475.2
+     - 209.1 to 264.7
    * - ``ring_clk`` at the ring node's registers
-     - 149.7 to 154.3
-     - 79.1 to 81.2
+     - 150.8 to 153.1
+     - 79.2 to 81.0
 
 On the paths that cross a partition pin, the capture arrival less the launch
-arrival lay between −27.1 and +39.5 ps at SS and between −19.7 and +20.3 ps
-at FF. Between the top's registers and a partition's it was at most 39.5 ps
-at SS and 11.2 ps at FF.
+arrival lay between −25.8 and +25.7 ps at SS and between −10.4 and +14.6 ps
+at FF. Between the top's registers and a partition's it was at most 25.8 ps
+at SS and 11.0 ps at FF.
 
 The budgets of ``in_*`` and ``out_*`` count from the mean clock arrival at
 the top's registers. They assume that the DSP's launching registers and the
-framer's capturing registers are clocked at that arrival, which lay 494 to
-523 ps after the macro's ``clk`` pin at SS in run r17.
+framer's capturing registers are clocked at that arrival, which lay 458 to
+473 ps after the macro's ``clk`` pin at SS in run r21.
 
 
 Resets
@@ -243,7 +246,7 @@ mixes clocks. Clock gates take ``scan_en`` as their test enable, the SRAM
 port gates of release 1.3 among them, so that in shift mode every SRAM clock
 runs in every cycle and the SRAMs' contents are undefined after a scan load.
 In shift mode ``scan_en`` and ``test_mode`` are held at 1 and both clocks run
-at 100 MHz. The longest chain has 990 flops, so a full load takes 9.9 us.
+at 100 MHz. The longest chain has 996 flops, so a full load takes 9.96 us.
 
 .. list-table::
    :header-rows: 1
@@ -253,36 +256,41 @@ at 100 MHz. The longest chain has 990 flops, so a full load takes 9.9 us.
      - clock
      - flops a chain
      - ``scan_out`` inverted
-   * - 4s+c (0 to 15)
-     - slice s, chain c
+   * - 4s (0, 4, 8, 12)
+     - slice s, chain 0
      - ``clk``
-     - 937
+     - 940
+     - no
+   * - 4s+c, c = 1 to 3
+     - slice s, chains 1 to 3
+     - ``clk``
+     - 941
      - yes
    * - 16 to 19
      - crossbar, chains 0 to 3
      - ``clk``
-     - 859
+     - 861
      - yes
-   * - 20 to 22
+   * - 20
      - top
      - ``clk``
-     - 987, 988, 987
+     - 995
      - yes
-   * - 23
+   * - 21 to 23
      - top
      - ``clk``
-     - 987
+     - 996, 994, 994
      - no
    * - 24
      - top, ring node
      - ``ring_clk``
-     - 139
-     - no
+     - 148
+     - yes
 
 The lengths and inversions were traced by ``scripts/scan_chains.py`` in the
-routed netlists of the hand-off. The shift simulation through every chain
-(``make own-scan``) passed on the layouts of run r08 and has not been repeated
-on these.
+routed netlists of release 1.4 (run r21), whose top holds the reset copies in
+its clk chains. The shift simulation through every chain (``make own-scan``)
+passed on these layouts, at every level.
 
 
 Power
@@ -353,56 +361,66 @@ partition, with each SRAM taken at 4 mW.
      - run
    * - slice
      - 0.75%
-     - 0.16%
-     - 0.16%
-     - r17
+     - 0.20%
+     - 0.21%
+     - r21
    * - crossbar
      - 0.75%
-     - 0.16%
-     - 0.15%
-     - r17
+     - 0.19%
+     - 0.17%
+     - r21
    * - top
      - 2.25%
+     - 1.56%
      - 1.50%
-     - 1.44%
-     - r17
+     - r21
 
-The sum over the two levels is 1.67% on VDD and 1.60% on VSS. The top's
+The drops were taken at the workload's power at 0.8696 ns. The sum over the
+two levels is 1.77% on VDD and 1.71% on VSS. The top's
 worst drop lies at a slice's single load point, where the sign-off command
 draws the slice's whole current. The sign-off power check ran the
-testbench's workload at 0.941 ns in functional mode and reported it at TT,
+testbench's workload at 0.8696 ns in functional mode and reported it at TT,
 with each SRAM taken at 4 mW on top of what its typical view states, so the
-figures below are estimates. The top counts each partition at the power of
-its own run.
+figures below are estimates. ``make power-nominal`` ran the same check on
+the workload at 0.941 ns. The top counts each partition at the power of its
+own run.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - release 1.3 target
+     - release 1.4 target
+     - release 1.4 (r21)
+     - at 0.941 ns (r21)
      - release 1.3 (r17)
-     - release 1.2 (r15)
    * - block (``hpcd_top``)
-     - 135.0 mW
+     - 146.1 mW
+     - 138.98 mW
+     - 132.38 mW
      - 132.54 mW
-     - 179.92 mW
    * - top cells alone
      -
+     - 19.40 mW
+     - 17.97 mW
      - 17.87 mW
-     - 17.30 mW
    * - slice, each
-     - 29.0 mW
+     - 31.39 mW
+     - 29.09 mW
+     - 27.86 mW
      - 27.91 mW
-     - 39.90 mW
    * - crossbar
-     - 3.07 mW
-     - 3.01 mW
+     - 3.32 mW
+     - 3.22 mW
+     - 2.98 mW
      - 3.01 mW
 
-The three SRAMs of a slice take 17.41 mW of its power, 12 mW of it the fixed
-figure of the analysis, against 29.61 mW in release 1.2 (Stralsund-HPCD
-specification, section Power). The run record Power of release 1.3 gives
-every unit.
+The run of the top at 0.941 ns counted each partition at its power at
+0.8696 ns and gave 137.55 mW, so the block's figure at 0.941 ns in the table
+is the sum of the top's cells and the partitions' own runs at that period.
+The three SRAMs of a slice take 17.81 mW of its power at
+0.8696 ns and 17.41 mW at 0.941 ns, 12 mW of it the fixed figure of the
+analysis, against 29.61 mW in release 1.2 (Stralsund-HPCD specification,
+section Power). The run record Power of release 1.4 gives every unit.
 
 
 Timing
@@ -509,92 +527,94 @@ while the early margins are those of ``func``.
    * - slice
      - ``rst_n``
      - in
-     - 600
-     - 313
-     - +419.2 / +51.9
-     - +517.8 / +8.2
+     - 560
+     - 282
+     - +212.6 / +82.5
+     - +396.4 / +28.7
    * - slice
      - ``ing_*``
      - in
-     - 600
-     - 313
-     - +153.8 / +40.4
-     - +396.8 / +3.2
+     - 560
+     - 282
+     - +71.4 / +76.9
+     - +328.4 / +26.4
    * - slice
      - ``cor_credit*``
      - in
-     - 600
-     - 313
-     - +357.3 / +101.5
-     - +481.7 / +40.2
+     - 560
+     - 282
+     - +335.2 / +62.0
+     - +451.4 / +26.7
    * - slice
      - ``fold_* flip_*``
      - in
-     - 600
-     - 313
-     - +243.1 / +63.3
-     - +422.5 / +22.6
+     - 560
+     - 282
+     - +255.9 / +41.0
+     - +413.5 / +18.6
    * - slice
      - ``egr_*``
      - out
-     - 600
-     - 313
-     - +147.6 / +30.4
-     - +227.8 / +11.9
+     - 700
+     - 142
+     - +3.6 / +22.8
+     - +69.8 / +9.2
    * - slice
      - ``cor_valid* cor_component* cor_position* cor_time*``
      - out
      - 600
-     - 313
-     - +132.3 / +25.8
-     - +219.4 / +8.3
+     - 242
+     - +69.8 / +28.3
+     - +155.0 / +11.4
    * - slice
      - ``stat_*``
      - out
      - 600
-     - 313
-     - +173.7 / +28.6
-     - +241.0 / +10.2
+     - 242
+     - +78.5 / +31.6
+     - +158.1 / +15.2
    * - crossbar
      - ``rst_n ing_swap ing_flush``
      - in
-     - 600
-     - 313
-     - +440.1 / +39.8
-     - +533.8 / +9.4
+     - 560
+     - 282
+     - +340.0 / +89.2
+     - +464.5 / +35.3
    * - crossbar
      - ``s*_cor_valid* s*_cor_component* s*_cor_position* s*_cor_time*``
      - in
-     - 600
-     - 313
-     - +347.3 / +19.4
-     - +463.8 / +14.6
+     - 560
+     - 282
+     - +315.9 / +57.4
+     - +433.0 / +34.2
    * - crossbar
      - ``s*_cor_credit*``
      - out
      - 600
-     - 313
-     - +144.3 / +42.1
-     - +232.3 / +17.1
+     - 242
+     - +98.4 / +33.7
+     - +169.5 / +12.2
    * - crossbar
      - ``s*_fold_* s*_flip_*``
      - out
      - 600
-     - 313
-     - +123.1 / +30.5
-     - +218.5 / +10.3
+     - 242
+     - +74.9 / +25.9
+     - +156.6 / +8.4
    * - crossbar
      - ``stat_*``
      - out
      - 600
-     - 313
-     - +165.9 / +46.1
-     - +238.0 / +19.5
+     - 242
+     - +92.5 / +41.1
+     - +170.3 / +17.0
 
-These margins come from flat timing on the final layouts of run r10, which
-gave the same figures on the build and on the hand-off folder alone
-(``make handoff-flat``): setup slack +24.3 ps, hold slack +9.0 ps and a
-worst port margin of +3.2 ps. The ``clk`` pins,
+These margins come from flat timing at 0.8696 ns on the final layouts of run
+r21, which gave the same figures on the build and on the hand-off folder
+alone (``make handoff-flat``): setup slack +27.6 ps, hold slack +11.4 ps
+and a worst port margin of +3.6 ps. At the nominal grade the hand-off
+folder gave setup slack +99.0 ps, hold slack +11.4 ps and a worst port
+margin of +8.4 ps. The ``clk`` pins,
 ``scan_en``, ``scan_in``, ``scan_out`` and the static ``slice_id`` hold no
 budget, because they are not registered at the pin or are bounded by an
 exception. Flat timing covers their paths whole.
@@ -741,6 +761,27 @@ GDS and must be filled in by the chip's SRAM.
 
 The hand-off holds no abstract or timing view of ``hpcd_top`` itself. The
 chip times it flat from the netlists and parasitics of the three levels.
+
+Release 1.4 is the layouts of commit 0894732, built from a clean checkout at
+0.8696 ns in run r21, and its hand-off folder was written from that build by
+``make handoff-copy``. ``make handoff-flat`` on that folder alone passed in
+both modes at SS and FF, at 0.8696 ns with setup +27.6 ps, hold +11.4 ps
+and a worst port budget margin of +3.6 ps, and at 0.941 ns with setup
++99.0 ps, hold +11.4 ps and +8.4 ps. Release 1.4 is not signed
+off, for the same reason as releases 1.2 and 1.3: the top's mutant check is
+open at 25 of 30 caught, with an own check standing in. Every other check of
+the sign-off command and every own check passes, and the slice and the
+crossbar pass the release bars.
+
+Release 1.4 runs the core at 1.15 GHz with the new port budgets, times no
+setup from ``scan_in`` in functional mode, copies the top's reset by load
+group and takes ``in_data`` into the input register in every cycle. The top
+repairs hold to 16 ps, and REVISION reads 0x14. The slice and crossbar RTL
+are those of release 1.3, and every level was laid out again within release
+1.3's outlines, the crossbar with a clock tree built without timing-driven
+buffers. Every pin of the top is at its place of release 1.3, so the macro
+can replace release 1.3's. Figures in these notes that name run r21 were
+measured on release 1.4.
 
 Release 1.3 is the layouts of commit 9281d8e, built from a clean checkout in
 run r17, and its hand-off folder was written from that build by
