@@ -203,7 +203,7 @@ quick_cores = $(if $(filter hpcd_top,$(1)),8,4)
 .PHONY: ci model-test $(foreach level,$(LEVELS),quick-$(level) early-$(level))
 
 ci: quick-hpcd_top $(foreach level,$(PARTITIONS),quick-$(level)) ci-flow \
-  $(foreach level,$(LEVELS),early-$(level)) model-test own-bus own-fourstate own-reset own-ingress check-bump-map
+  $(foreach level,$(LEVELS),early-$(level)) model-test own-bus own-ring own-fourstate own-reset own-crossing own-ingress check-bump-map
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py

@@ -8,7 +8,7 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 SCAN_TIMEOUT ?= 600
 OWN_LEVELS := hpcd_slice hpcd_xbar hpcd_top
-OWN_CHECKS := ingress reset bus correction fourstate slvt ir floorplan scan flat survivors
+OWN_CHECKS := ingress reset crossing ring bus correction fourstate slvt ir floorplan scan flat survivors
 
 # the top's RTL, the SRAM model and the clock gate model, as the sign-off bench builds them
 bench_sources := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
@@ -16,6 +16,36 @@ bench_sources := $(shell python3 -c 'import json; print(" ".join(json.load(open(
   tests/models/TIEHIx1_ASAP7_75t_R.sv tests/models/TIELOx1_ASAP7_75t_R.sv
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))
+
+# register ring cases at the top's ports, by a bench of their own: long read runs, and
+# counter copies across a core reset
+$(CHECKS_OUT)/ring/obj/ring_bench: $(bench_sources) tests/ring_bench.sv
+	rm -rf $(CHECKS_OUT)/ring
+	mkdir -p $(CHECKS_OUT)/ring
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 8 \
+	  --top-module hpcd_ring_bench -Mdir $(CHECKS_OUT)/ring/obj -o ring_bench $^ \
+	  > $(CHECKS_OUT)/ring/build.log 2>&1 \
+	  || { tail -20 $(CHECKS_OUT)/ring/build.log; echo "FAIL ring bench: the bench did not build"; exit 1; }
+
+.PHONY: own-ring
+
+own-ring: $(CHECKS_OUT)/ring/obj/ring_bench
+	@timeout 300 $< > $(CHECKS_OUT)/ring/run.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|ok|info)' $(CHECKS_OUT)/ring/run.log; \
+	if [ $$status -ne 0 ] || ! tail -5 $(CHECKS_OUT)/ring/run.log | grep -q '^PASS ring bench'; then \
+	  tail -3 $(CHECKS_OUT)/ring/run.log; echo "FAIL ring bench: exit status $$status"; exit 1; fi
+
+# held data of both crossings changes only at an edge that flips its toggle, proved by
+# induction on the crossing from any start and under any inputs and resets
+.PHONY: own-crossing
+
+own-crossing:
+	@rm -rf $(CHECKS_OUT)/crossing; mkdir -p $(CHECKS_OUT); \
+	timeout 300 sby -f -d $(CHECKS_OUT)/crossing tests/crossing_held.sby > $(CHECKS_OUT)/crossing_proof.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q 'DONE (PASS' $(CHECKS_OUT)/crossing_proof.log; then \
+	  echo "PASS crossing held data: changes only with its toggle, in both directions (k-induction)"; \
+	else grep -E 'failed assertion|summary|ERROR' $(CHECKS_OUT)/crossing_proof.log | head -8; \
+	  echo "FAIL crossing held data: exit status $$status, see $(CHECKS_OUT)/crossing_proof.log"; exit 1; fi
 
 # bus stations, counted in cycles by a bench of their own
 $(CHECKS_OUT)/bus/obj/bus_bench: $(bench_sources) tests/bus_bench.sv
