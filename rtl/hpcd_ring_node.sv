@@ -27,7 +27,7 @@ module hpcd_ring_node (
   localparam logic [7:0] ADDRESS_REVISION = 8'h0A;
   localparam logic [7:0] ADDRESS_STATUS = 8'h0B;
 
-  // release 1.2
+  // release 1.4
   localparam logic [7:0] REVISION = 8'h14;
 
   logic        in_valid;
@@ -55,6 +55,7 @@ module hpcd_ring_node (
   logic        address_byte;
   logic        data_byte;
   logic        read_here;
+  logic        read_done;
   logic        write_here;
   logic [7:0]  read_value;
   logic [7:0]  forward_data;
@@ -81,6 +82,9 @@ module hpcd_ring_node (
   assign address_byte = in_valid && run_length == 3'd1;
   assign data_byte = in_valid && run_length == 3'd2;
   assign read_here = data_byte && header_here && !header_write;
+  // A read's clear and snapshot wait for the idle cycle after the data byte, which this edge
+  // samples, since a longer run is forwarded but never executed.
+  assign read_done = read_here && !ring_in_valid;
   assign write_here = !in_valid && run_length == 3'd3 && header_here && header_write;
 
   // the reset counts as idle, so a packet may start in the first cycle after it
@@ -141,7 +145,7 @@ module hpcd_ring_node (
       frames_high <= 8'h00;
       uncorrectable_high <= 8'h00;
       corrected_high <= 8'h00;
-    end else if (read_here) begin
+    end else if (read_done) begin
       if (address == ADDRESS_FRAMES_LOW) begin
         frames_high <= frames[15:8];
       end
@@ -160,7 +164,7 @@ module hpcd_ring_node (
       status_flagged <= 1'b0;
     end else if (flagged) begin
       status_flagged <= 1'b1;
-    end else if (read_here && address == ADDRESS_STATUS) begin
+    end else if (read_done && address == ADDRESS_STATUS) begin
       status_flagged <= 1'b0;
     end
   end
