@@ -32,14 +32,22 @@ module hpcd_crossing (
   logic        counters_update;
   logic        uncorrectable_news;
 
+  // Held data changes only with a send, which flips its toggle, so the receiver never takes
+  // it while it changes. A reset clears the toggle alone: a toggle cleared from 1 makes the
+  // receiver take the last data sent once more.
+
   // configuration, ring to core
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      config_held <= CONFIG_DEFAULT;
       config_toggle <= 1'b0;
     end else if (ring_config_send) begin
-      config_held <= ring_config;
       config_toggle <= !config_toggle;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst_n && ring_config_send) begin
+      config_held <= ring_config;
     end
   end
 
@@ -80,11 +88,15 @@ module hpcd_crossing (
   // counters, core to ring
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      counters_held <= '0;
       counters_toggle <= 1'b0;
     end else if (core_counters_send) begin
-      counters_held <= core_counters;
       counters_toggle <= !counters_toggle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n && core_counters_send) begin
+      counters_held <= core_counters;
     end
   end
 
