@@ -40,7 +40,8 @@ the pin order ``flow/hpcd_top.pins`` lists it.
      - in
      - 1
      -
-     - 0.941 ns functional, 10 ns in shift mode
+     - 0.8696 ns (0.941 ns at the nominal grade) functional, 10 ns in shift
+       mode
      -
    * - ``rst_n``
      - in
@@ -598,9 +599,9 @@ unused bits of CONTROL and PASS_LIMIT.
    * - 0x0A
      - REVISION
      - ro
-     - bits 7:4 the major and bits 3:0 the minor number of the release, 0x12
-       in release 1.2
-     - 0x12, constant
+     - bits 7:4 the major and bits 3:0 the minor number of the release, 0x14
+       in release 1.4
+     - 0x14, constant
    * - 0x0B
      - STATUS
      - ro
@@ -615,8 +616,9 @@ copies, refreshed from the core at the capture of every slot that runs to its
 boundary and once after a core reset. The rules for counting are in the
 specification's section on counters. The ring node loads a copy at the third
 ``ring_clk`` edge after the ``clk`` edge that sends it (the edge that ends
-T0 + 266 for a capture), or one edge later when the first synchronizer stage
-resolves late.
+T0 + 266 for a capture, and the 22nd ``clk`` edge after ``rst_n`` rises for
+the copy after a core reset), or one edge later when the first synchronizer
+stage resolves late.
 
 REVISION and STATUS exist from release 1.1. REVISION reads 0x11 in release
 1.1, 0x12 in release 1.2, 0x13 in release 1.3 and 0x14 in release 1.4. In

@@ -794,9 +794,9 @@ The core keeps five counters, and the ring node holds a copy of them.
      - rule
    * - FRAMES
      - 16, wrapping
-     - slots that returned at least one valid word, counted as the first of
-       them is in the out register (T0 + 269 + k for the first valid offset
-       k)
+     - slots that returned at least one valid word, counted at the edge that
+       ends the cycle in which the first of them is in the out register
+       (T0 + 269 + k for the first valid offset k)
    * - UNCORRECTABLE
      - 16, wrapping
      - the same slots whose flag is set, counted in the same cycle
@@ -901,10 +901,11 @@ after a core reset uses the configuration latched at the first boundary, at
 least 128 cycles after the first slot start and 134 cycles after ``rst_n``
 rises, so it always has the resent values.
 
-Counters cross the other way once per slot, as described under Counters. A
-copy every 128 ``clk`` cycles (111 ns) leaves far more than the four ring
-cycles (16 ns) that the ring node needs to take it, so a ring read does not
-wait on ``clk``.
+Counters cross the other way once per slot, as described under Counters. The
+ring node takes a copy at the third ``ring_clk`` edge after the send, over a
+data path of one core period: about 91 ns at the slowest ring clock of 30 ns,
+within the 128 ``clk`` cycles (111 ns) between copies. A ring read therefore
+does not wait on ``clk``.
 
 
 Resets
@@ -963,7 +964,9 @@ No port accepts a transfer while the logic behind it is in reset.
      - Clears the ring node. CONTROL and PASS_LIMIT return to their reset
        values and are sent to the core, which uses them from its next slot
        start. The counter copies read 0 until the next copy from the core
-       brings the core's totals. Bytes in the node's two registers are lost.
+       brings the core's totals. A copy whose load edge falls while the ring
+       node is in reset is never loaded, and the next one is. Bytes in the
+       node's two registers are lost.
        Frames are not disturbed.
 
 .. list-table::
