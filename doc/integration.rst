@@ -230,12 +230,17 @@ reset of one domain clears only that domain and drops its traffic in flight
        PASS_LIMIT until the ring node resends the ring's values, which it
        does after ``core_ready`` rises at the 20th ``clk`` edge after
        ``rst_n`` rises. The ring keeps its registers and goes on forwarding
-       bytes.
+       bytes, and its counter copies keep the last count taken until the
+       zero copy that follows ``core_ready``.
    * - ``ring_rst_n``
      - CONTROL and PASS_LIMIT return to 0x03 and 0x00 and are sent to the
        core, which uses them from its next slot start. The counter copies
        read 0 until the next copy from the core. Bytes in the ring node's
        two registers are lost. Frames are not disturbed.
+   * - power-up
+     - ``rst_n`` and ``ring_rst_n`` low together for at least five
+       ``ring_clk`` periods, since the held data of the crossings has no
+       reset (interface, Register ring).
 
 
 Scan

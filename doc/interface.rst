@@ -573,7 +573,7 @@ unused bits of CONTROL and PASS_LIMIT.
    * - 0x03
      - FRAMES high
      - ro
-     - the snapshot of the last read of 0x02
+     - the snapshot of the last executed read of 0x02
      - 0
    * - 0x04, 0x05
      - UNCORRECTABLE low, high
@@ -610,15 +610,18 @@ unused bits of CONTROL and PASS_LIMIT.
      - 0x00
 
 A read returns the value that the register holds while the node's input
-register holds the packet's data byte. A write takes effect at the second edge
-after the one that samples the data byte. The counters are the ring node's
-copies, refreshed from the core at the capture of every slot that runs to its
-boundary and once after a core reset. The rules for counting are in the
-specification's section on counters. The ring node loads a copy at the third
-``ring_clk`` edge after the ``clk`` edge that sends it (the edge that ends
-T0 + 266 for a capture, and the 22nd ``clk`` edge after ``rst_n`` rises for
-the copy after a core reset), or one edge later when the first synchronizer
-stage resolves late.
+register holds the packet's data byte. Its clear of FLAGGED and its load of a
+high-byte snapshot take effect at the edge after the one that samples the data
+byte, and only when that edge samples an idle cycle. A write takes effect at
+the second edge after the one that samples the data byte, once that idle cycle
+has confirmed the length. A longer run executes neither. The counters are the
+ring node's copies, refreshed from the core at the capture of every slot that
+runs to its boundary and once after a core reset. The rules for counting are
+in the specification's section on counters. The ring node loads a copy at the
+third ``ring_clk`` edge after the ``clk`` edge that sends it (the edge that
+ends T0 + 266 for a capture, and the 22nd ``clk`` edge after ``rst_n`` rises
+for the copy after a core reset), or one edge later when the first
+synchronizer stage resolves late.
 
 REVISION and STATUS exist from release 1.1. REVISION reads 0x11 in release
 1.1, 0x12 in release 1.2, 0x13 in release 1.3 and 0x14 in release 1.4. In
@@ -629,20 +632,28 @@ FLAGGED is set at the edge that loads a copy whose UNCORRECTABLE count differs
 from the count that the copy held and is not zero, so it changes at the same
 edge as UNCORRECTABLE low. Several flagged frames between two copies set it
 once. A read of STATUS returns FLAGGED and clears it at the edge after the one
-that samples the data byte. When a set falls on that edge, the set wins and
-the next read returns the flag. This happens to the read whose data byte is in
-the input register in the cycle before the copy loads. A flag is therefore
-never lost, and all sets between two reads are returned by the later one.
+that samples the data byte, when that edge samples the idle cycle. When a set
+falls on that edge, the set wins and the next read returns the flag. This
+happens to the read whose data byte is in the input register in the cycle
+before the copy loads. A flag is therefore never lost, and all sets between
+two reads are returned by the later one.
 
 ``ring_rst_n`` clears FLAGGED and the copy of the counters. The first copy
 after a ring reset whose UNCORRECTABLE count is not zero therefore sets
 FLAGGED, even if no frame has been flagged since. ``rst_n`` neither sets nor
 clears FLAGGED. The zero count that the core sends after its reset sets
 nothing, and the first flagged frame after the reset sets FLAGGED again,
-because its count of 1 differs from the zero held. A copy on its way when
-``rst_n`` falls can be lost or carry the cleared count, as other traffic in
-flight. Note that UNCORRECTABLE wraps at 16 bits. A flagged frame whose copy
-brings the count back to exactly 0 sets no flag.
+because its count of 1 differs from the zero held. A core reset leaves the
+copies as the last copy taken brought them until the zero copy that follows
+``core_ready``. A copy on its way when ``rst_n`` falls can be lost, or be
+taken twice, since a reset clears the toggle behind which a copy crosses and
+never the held copy. It never carries a cleared or partly cleared count. The
+held data of both crossings has no reset, so at power-up ``rst_n`` and
+``ring_rst_n`` are held low together for at least five ``ring_clk`` periods:
+both toggles are then cleared and seen while both sides are in reset, and no
+held data is taken before its first send. Note that UNCORRECTABLE wraps at 16
+bits. A flagged frame whose copy brings the count back to exactly 0 sets no
+flag.
 
 A write to CONTROL or PASS_LIMIT reaches the core within four ``ring_clk``
 periods (16 ns) of the edge that samples its data byte and takes effect at the
@@ -740,7 +751,8 @@ Requests that meet
      - The set wins. The read returns FLAGGED as it was before, and the next
        read of STATUS returns 1.
    * - A read of a high byte without a read of its low byte
-     - Returns the snapshot of the last low-byte read, 0 after a ring reset.
+     - Returns the snapshot of the last executed low-byte read, 0 after a
+       ring reset.
    * - A pass limit or control change in mid-frame
      - Takes effect at the next slot start, not inside a window.
    * - A ring write while the core is in reset

@@ -839,11 +839,12 @@ by one, modulo 128. It executes a run of exactly three bytes whose hop count
 arrives as 0. For a read it replaces the data byte with the register's value
 as the byte passes. It does this before the length of the run is known, so a
 longer run can leave with a replaced third byte, which the ring master
-discards. A write takes effect two edges after the data byte is sampled, once
-the idle cycle has confirmed the length. A run of any other length is
-forwarded but never executed, and the node starts counting again after the
-next idle cycle. A ring reset counts as an idle cycle, so a packet cut by a
-reset is a short run downstream and costs only that packet.
+discards. A read's clear of FLAGGED and its high-byte snapshot, and a write,
+take effect only when the idle cycle follows the data byte: at the edge that
+samples that idle cycle for a read, and one edge later for a write. A run of
+any other length is forwarded but never executed, and the node starts counting
+again after the next idle cycle. A ring reset counts as an idle cycle, so a
+packet cut by a reset is a short run downstream and costs only that packet.
 
 Two read-only registers report the release and flagged frames. REVISION
 (0x0A) reads the release number, 0x14 in release 1.4. Each of its bits
@@ -882,13 +883,16 @@ cross between them as held data behind a toggle, and the core's ready level
 crosses alone. The SRAM port clocks of release 1.3 are ``clk`` behind clock
 gates (see Scan and clock gating), so they belong to its domain and add no
 crossing. Each toggle and the level pass through ``hpcd_sync`` (two plain
-flops) in the receiving domain.
+flops) in the receiving domain. A reset clears a toggle and never its held
+data, which changes only with a send, so a toggle cleared from 1 makes the
+receiver take the last data sent once more. At power-up the two resets are
+therefore held low together (interface, Register ring).
 
 The ring registers are the master copy of the configuration. The ring node
 sends the configuration (loads the held data and flips its toggle) in the
 first ring cycle after its own reset, after each write to CONTROL or
 PASS_LIMIT, and when it sees ``core_ready`` rise. The held data changes only
-with a send or a ring reset, at most once per ring cycle, and the core takes it
+with a send, at most once per ring cycle, and the core takes it
 at most four ``clk`` cycles (3.48 ns) after the toggle changes, within one ring
 period. The core ignores transfers
 while it is in reset. It holds ``core_ready`` low in reset and for 16 cycles
@@ -956,7 +960,8 @@ No port accepts a transfer while the logic behind it is in reset.
        corrections in flight are lost and their words do not leave.
        ``out_*`` are 0 until the first word sampled after the reset leaves.
        Counters restart from 0 and are copied to the ring domain when
-       ``core_ready`` rises, 16 cycles after the core leaves reset. The
+       ``core_ready`` rises, 16 cycles after the core leaves reset. Until
+       then the ring node's copies keep the last count taken. The
        core's configuration copy takes the
        reset values of CONTROL and PASS_LIMIT until the resend replaces them
        with the ring's values. No slot runs until the first valid word.

@@ -60,7 +60,7 @@ reason = "toggles and the core's ready level cross through two-flop synchronizer
 [[crossing]]
 scheme = "qualified"
 from = ["u_crossing.config_held", "u_crossing.counters_held"]
-reason = "held data, taken only after the toggle that follows it has been synchronized"
+reason = "held data, changed only together with its toggle and never by a reset (make own-crossing proves it), and taken only after the toggle that follows it has been synchronized"
 
 [[crossing]]
 scheme = "other"
