@@ -32,9 +32,9 @@ module hpcd_crossing (
   logic        counters_update;
   logic        uncorrectable_news;
 
-  // Held data changes only with a send, which flips its toggle, so the receiver never takes
-  // it while it changes. A reset clears the toggle alone: a toggle cleared from 1 makes the
-  // receiver take the last data sent once more.
+  // held data changes only with a send, which flips its toggle, so the receiver never takes
+  // it while it changes. A reset clears the toggle alone, and a toggle cleared from 1 makes
+  // the receiver take the last data sent once more.
 
   // configuration, ring to core
   always_ff @(posedge ring_clk) begin

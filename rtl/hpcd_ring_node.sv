@@ -82,8 +82,8 @@ module hpcd_ring_node (
   assign address_byte = in_valid && run_length == 3'd1;
   assign data_byte = in_valid && run_length == 3'd2;
   assign read_here = data_byte && header_here && !header_write;
-  // A read's clear and snapshot wait for the idle cycle after the data byte, which this edge
-  // samples, since a longer run is forwarded but never executed.
+  // a read's clear and snapshot wait for the idle cycle after the data byte, which this edge
+  // samples, because a longer run is forwarded but never executed
   assign read_done = read_here && !ring_in_valid;
   assign write_here = !in_valid && run_length == 3'd3 && header_here && header_write;
 

@@ -1,6 +1,3 @@
-// Held data behind a toggle changes only at an edge that also changes its toggle, in both
-// directions of the crossing, whatever the inputs and resets do. The registers start in any
-// state, so each domain is judged from its first edge on.
 module hpcd_crossing_held_check (
   input logic        clk,
   input logic        core_rst_n,
@@ -34,7 +31,8 @@ module hpcd_crossing_held_check (
     .ring_flagged(ring_flagged)
   );
 
-  // counters, held and sent in the clk domain
+  // counters
+  // The registers start in any state, so each domain is judged from its first edge on.
   logic        clk_seen = 1'b0;
   logic [59:0] counters_held_before;
   logic        counters_toggle_before;
@@ -45,7 +43,7 @@ module hpcd_crossing_held_check (
     counters_toggle_before <= dut.counters_toggle;
   end
 
-  // configuration, held and sent in the ring_clk domain
+  // configuration
   logic        ring_seen = 1'b0;
   logic [4:0]  config_held_before;
   logic        config_toggle_before;
@@ -56,6 +54,7 @@ module hpcd_crossing_held_check (
     config_toggle_before <= dut.config_toggle;
   end
 
+  // held data changes only together with its toggle
   always_comb begin
     if (clk_seen)
       assert (dut.counters_held == counters_held_before || dut.counters_toggle != counters_toggle_before);

@@ -1,11 +1,3 @@
-// Register ring cases at the top's ports, beside the locked testbench:
-// - a hop-0 read run longer than three bytes is forwarded but not executed, so it neither
-//   clears FLAGGED nor loads a high-byte snapshot (specification, Register ring);
-// - a core reset leaves the ring node's counter copies as the last copy brought them, until
-//   the zero copy that follows core_ready (specification, Resets and Clock domains and
-//   crossings), whether the counters' toggle was 1 or 0 when rst_n fell.
-// Every slot below is broken (valid words without in_sof), so each one that runs to its
-// boundary counts once in FRAMES and once in UNCORRECTABLE.
 module hpcd_ring_bench;
 
   timeunit 1ns;
@@ -97,7 +89,9 @@ module hpcd_ring_bench;
     end
   endfunction
 
-  // core side: nothing, or a valid word without in_sof in every cycle
+  // core side
+  // Words come without in_sof, so every slot that carries one is broken and counts once in
+  // FRAMES and once in UNCORRECTABLE.
   bit words_on;
 
   always @(negedge clk) begin
@@ -110,7 +104,6 @@ module hpcd_ring_bench;
     repeat (count) @(negedge clk);
   endtask
 
-  // one valid word without in_sof, which breaks the slot that it starts
   task automatic one_broken_word();
     @(negedge clk);
     words_on = 1'b1;
@@ -125,7 +118,7 @@ module hpcd_ring_bench;
     rst_n = 1'b1;
   endtask
 
-  // ring side: bytes driven after the falling edge, so that the next rising edge samples them
+  // ring side
   logic [7:0] returned [$];
 
   always @(posedge ring_clk) begin
@@ -147,8 +140,7 @@ module hpcd_ring_bench;
     end
   endtask
 
-  // A run of hop-0 read bytes and an idle cycle, which returns the run's third byte as it left.
-  // Four idle cycles afterwards let the whole run leave the node.
+  // a hop-0 read run and the third byte that leaves the node
   task automatic ring_run(logic [7:0] address, int length, output logic [7:0] value);
     returned.delete();
     ring_byte(8'h00);
@@ -171,7 +163,6 @@ module hpcd_ring_bench;
     ring_run(address, 3, value);
   endtask
 
-  // reads FRAMES low until it shows the given count
   task automatic wait_frames(logic [7:0] count);
     logic [7:0] value;
     longint start;
@@ -186,8 +177,7 @@ module hpcd_ring_bench;
     end while (value != count);
   endtask
 
-  // Case 1: FLAGGED survives a four-byte read of STATUS. With control, the same flag without the
-  // long run, which shows that the broken slot sets it.
+  // flag of a broken slot, read with and without a four-byte read of STATUS before
   task automatic case_long_status(bit long_run);
     logic [7:0] value;
     core_reset(40);
@@ -204,10 +194,10 @@ module hpcd_ring_bench;
     expect_byte(value, 8'h00, long_run ? "second STATUS read after the four-byte read" : "second STATUS read");
   endtask
 
-  // Case 2: a core reset with no copy in flight. FRAMES low reads as the last copy during the
-  // reset and 0 once the zero copy after core_ready has loaded. The copy that shows the count
-  // has just loaded when the reset starts, so the next one is not sent. Counts 3 and 4 are
-  // consecutive copies, so the counters' toggle is 1 at one of the two resets.
+  // copies across a core reset
+  // The reset starts just after the copy with the given count has loaded, so no copy is in
+  // flight. Counts 3 and 4 come with consecutive copies, so the counters' toggle is 1 at
+  // one of the two resets.
   task automatic case_core_reset(logic [7:0] count);
     logic [7:0] value;
     core_reset(40);
@@ -229,8 +219,7 @@ module hpcd_ring_bench;
     expect_byte(value, 8'h00, $sformatf("FRAMES low after the zero copy that follows the reset after copy %h", count));
   endtask
 
-  // Case 3: four-byte reads of FRAMES low and UNCORRECTABLE low after their high bytes have
-  // changed leave the snapshots of the last three-byte reads.
+  // high-byte snapshots across four-byte reads of the low bytes
   task automatic case_long_snapshot();
     logic [7:0] value;
     logic [7:0] frames_low;
@@ -253,7 +242,7 @@ module hpcd_ring_bench;
     expect_byte(value, 8'h00, "FRAMES high after a four-byte read of FRAMES low");
     ring_read(ADDRESS_UNCORRECTABLE_HIGH, value);
     expect_byte(value, 8'h00, "UNCORRECTABLE high after a four-byte read of UNCORRECTABLE low");
-    // the counts have passed 255, which three-byte reads show
+    // counts past 255
     ring_read(ADDRESS_FRAMES_LOW, value);
     ring_read(ADDRESS_FRAMES_HIGH, value);
     expect_byte(value, 8'h01, "FRAMES high after a three-byte read of FRAMES low");
