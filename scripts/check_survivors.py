@@ -339,7 +339,7 @@ def main():
     parser.add_argument("--out", default="build/own-checks/survivors")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--run-seconds", type=int, default=300)
-    parser.add_argument("--proof-seconds", type=int, default=300)
+    parser.add_argument("--proof-seconds", type=int, default=900)
     arguments = parser.parse_args()
     out = Path(arguments.out)
     if not out.is_absolute():
@@ -401,7 +401,7 @@ def main():
             outcome, text = prove(design, entry, files, renamed, folder / "proof", arguments.proof_seconds)
         else:
             outcome, text = "not tried", "no scope in the list"
-        result = "PASS" if not caught and not broken and outcome in ("proved", "bounded", "undecided", "not tried") else "FAIL"
+        result = "PASS" if not caught and not broken and outcome == "proved" else "FAIL"
         if result == "FAIL":
             failures.append(str(number))
         summary = f"{len(passed)} of {len(runs)} runs pass"
@@ -423,9 +423,7 @@ def main():
     if failures:
         print(f"FAIL survivors: {', '.join(failures)}")
         return 1
-    outcomes = [row[5] for row in rows]
-    counted = ", ".join(f"{outcomes.count(name)} {name}" for name in ("proved", "bounded", "undecided", "not tried") if name in outcomes)
-    print(f"PASS survivors: {len(rows)} applied once, every bench run passes on each copy; proofs in their scopes: {counted}")
+    print(f"PASS survivors: {len(rows)} applied once, every bench run passes on each copy, and each is proved in its scope")
     return 0
 
 
