@@ -31,7 +31,7 @@ A strip 22.7 um high along the south edge holds the top's own logic, with
 the ring node at its west end. The partitions stand above it in two columns
 of slices, one on each side of the crossbar, with 12 um channels between
 them (Stralsund-HPCD specification, section Floorplan). In the routed top of
-run r21 the outline and the places below are unchanged, and the channels
+run r22 the outline and the places below are unchanged, and the channels
 measure 11.958 to 11.976 um between the columns and 12.000 um between the
 rows.
 
@@ -149,7 +149,7 @@ pin, ports and views are used as before. In shift mode ``scan_en`` opens
 them, and every SRAM clock runs in every cycle.
 
 The insertion delays below were measured by flat timing with extracted
-parasitics across both levels in run r21. Each arrival is midway between
+parasitics across both levels in run r22. Each arrival is midway between
 early and late and counts from the top's clock pin, without source latency.
 
 .. list-table::
@@ -159,33 +159,34 @@ early and late and counts from the top's clock pin, without source latency.
      - SS (ps)
      - FF (ps)
    * - ``clk`` at the top's registers
-     - 458.4 to 472.6
-     - 244.0 to 265.6
+     - 457.6 to 477.4
+     - 243.3 to 260.9
    * - ``clk`` at the partitions' clock pins
-     - 233.0 to 236.0
-     - 135.9 to 137.5
+     - 231.3 to 268.6
+     - 131.7 to 151.4
    * - ``clk`` at the slices' registers
-     - 440.7 to 463.9
-     - 245.2 to 260.9
+     - 437.4 to 475.2
+     - 242.1 to 270.6
    * - ``clk`` at the crossbar's registers
-     - 442.3 to 459.7
-     - 243.3 to 253.2
+     - 472.8 to 490.2
+     - 258.0 to 267.8
    * - ``clk`` at the SRAMs' clock pins, behind their gates
-     - 374.3 to 475.2
-     - 209.1 to 264.7
+     - 371.1 to 486.5
+     - 206.0 to 274.5
    * - ``ring_clk`` at the ring node's registers
-     - 150.8 to 153.1
-     - 79.2 to 81.0
+     - 134.7 to 138.0
+     - 72.5 to 75.1
 
 On the paths that cross a partition pin, the capture arrival less the launch
-arrival lay between −25.8 and +25.7 ps at SS and between −10.4 and +14.6 ps
-at FF. Between the top's registers and a partition's it was at most 25.8 ps
-at SS and 11.0 ps at FF.
+arrival lay between −40.9 and +40.8 ps at SS and between −15.3 and +17.5 ps
+at FF, the widest between the crossbar and the slices, whose clock pins the
+top's tree reaches 21 to 37 ps apart at SS. Between the top's registers and
+a partition's it was at most 27.2 ps at SS and 16.3 ps at FF.
 
 The budgets of ``in_*`` and ``out_*`` count from the mean clock arrival at
 the top's registers. They assume that the DSP's launching registers and the
 framer's capturing registers are clocked at that arrival, which lay 458 to
-473 ps after the macro's ``clk`` pin at SS in run r21.
+477 ps after the macro's ``clk`` pin at SS in run r22.
 
 
 Resets
@@ -293,7 +294,7 @@ at 100 MHz. The longest chain has 996 flops, so a full load takes 9.96 us.
      - yes
 
 The lengths and inversions were traced by ``scripts/scan_chains.py`` in the
-routed netlists of release 1.4 (run r21), whose top holds the reset copies in
+routed netlists of release 1.4.1 (run r22), whose top holds the reset copies in
 its clk chains. The shift simulation through every chain (``make own-scan``)
 passed on these layouts, at every level.
 
@@ -368,17 +369,17 @@ partition, with each SRAM taken at 4 mW.
      - 0.75%
      - 0.20%
      - 0.21%
-     - r21
+     - r22
    * - crossbar
      - 0.75%
      - 0.19%
      - 0.17%
-     - r21
+     - r22
    * - top
      - 2.25%
      - 1.56%
      - 1.50%
-     - r21
+     - r22
 
 The drops were taken at the workload's power at 0.8696 ns. The sum over the
 two levels is 1.77% on VDD and 1.71% on VSS. The top's
@@ -395,18 +396,18 @@ own run.
 
    * - level
      - release 1.4 target
-     - release 1.4 (r21)
-     - at 0.941 ns (r21)
+     - release 1.4.1 (r22)
+     - at 0.941 ns (r22)
      - release 1.3 (r17)
    * - block (``hpcd_top``)
      - 146.1 mW
-     - 138.98 mW
-     - 132.38 mW
+     - 138.31 mW
+     - 131.76 mW
      - 132.54 mW
    * - top cells alone
      -
-     - 19.40 mW
-     - 17.97 mW
+     - 18.73 mW
+     - 17.35 mW
      - 17.87 mW
    * - slice, each
      - 31.39 mW
@@ -420,12 +421,13 @@ own run.
      - 3.01 mW
 
 The run of the top at 0.941 ns counted each partition at its power at
-0.8696 ns and gave 137.55 mW, so the block's figure at 0.941 ns in the table
+0.8696 ns and gave 136.93 mW, so the block's figure at 0.941 ns in the table
 is the sum of the top's cells and the partitions' own runs at that period.
 The three SRAMs of a slice take 17.81 mW of its power at
 0.8696 ns and 17.41 mW at 0.941 ns, 12 mW of it the fixed figure of the
 analysis, against 29.61 mW in release 1.2 (Stralsund-HPCD specification,
-section Power). The run record Power of release 1.4 gives every unit.
+section Power). The run record Power of release 1.4 gives every unit, and
+that of release 1.4.1 the changes of the top's units.
 
 
 Timing
@@ -534,92 +536,92 @@ while the early margins are those of ``func``.
      - in
      - 560
      - 282
-     - +212.6 / +82.5
-     - +396.4 / +28.7
+     - +375.6 / +72.1
+     - +477.6 / +19.8
    * - slice
      - ``ing_*``
      - in
      - 560
      - 282
-     - +71.4 / +76.9
-     - +328.4 / +26.4
+     - +106.8 / +62.8
+     - +354.2 / +17.1
    * - slice
      - ``cor_credit*``
      - in
      - 560
      - 282
-     - +335.2 / +62.0
-     - +451.4 / +26.7
+     - +331.1 / +79.0
+     - +450.8 / +31.0
    * - slice
      - ``fold_* flip_*``
      - in
      - 560
      - 282
-     - +255.9 / +41.0
-     - +413.5 / +18.6
+     - +243.5 / +61.6
+     - +411.5 / +29.8
    * - slice
      - ``egr_*``
      - out
      - 700
      - 142
-     - +3.6 / +22.8
-     - +69.8 / +9.2
+     - +2.9 / +20.7
+     - +69.4 / +7.6
    * - slice
      - ``cor_valid* cor_component* cor_position* cor_time*``
      - out
      - 600
      - 242
-     - +69.8 / +28.3
-     - +155.0 / +11.4
+     - +73.2 / +28.1
+     - +156.1 / +11.2
    * - slice
      - ``stat_*``
      - out
      - 600
      - 242
-     - +78.5 / +31.6
-     - +158.1 / +15.2
+     - +78.8 / +30.0
+     - +157.7 / +14.2
    * - crossbar
      - ``rst_n ing_swap ing_flush``
      - in
      - 560
      - 282
-     - +340.0 / +89.2
-     - +464.5 / +35.3
+     - +407.0 / +54.2
+     - +489.0 / +23.3
    * - crossbar
      - ``s*_cor_valid* s*_cor_component* s*_cor_position* s*_cor_time*``
      - in
      - 560
      - 282
-     - +315.9 / +57.4
-     - +433.0 / +34.2
+     - +329.0 / +28.7
+     - +437.9 / +17.1
    * - crossbar
      - ``s*_cor_credit*``
      - out
      - 600
      - 242
-     - +98.4 / +33.7
-     - +169.5 / +12.2
+     - +95.4 / +35.9
+     - +168.1 / +12.4
    * - crossbar
      - ``s*_fold_* s*_flip_*``
      - out
      - 600
      - 242
-     - +74.9 / +25.9
-     - +156.6 / +8.4
+     - +77.8 / +20.7
+     - +161.1 / +6.4
    * - crossbar
      - ``stat_*``
      - out
      - 600
      - 242
-     - +92.5 / +41.1
-     - +170.3 / +17.0
+     - +90.5 / +39.0
+     - +169.4 / +15.9
 
 These margins come from flat timing at 0.8696 ns on the final layouts of run
-r21, which gave the same figures on the build and on the hand-off folder
-alone (``make handoff-flat``): setup slack +27.6 ps, hold slack +11.4 ps
-and a worst port margin of +3.6 ps. At the nominal grade the hand-off
-folder gave setup slack +99.0 ps, hold slack +11.4 ps and a worst port
-margin of +8.4 ps. The ``clk`` pins,
+r22, which gave the same figures on the build and on the hand-off folder
+alone (``make handoff-flat``): setup slack +31.4 ps, hold slack +11.4 ps
+and a worst port margin of +2.9 ps. At the nominal grade the hand-off
+folder gave setup slack +102.8 ps, hold slack +11.4 ps and a worst port
+margin of +6.4 ps. The ``clk`` pins,
 ``scan_en``, ``scan_in``, ``scan_out`` and the static ``slice_id`` hold no
 budget, because they are not registered at the pin or are bounded by an
 exception. Flat timing covers their paths whole.
@@ -736,9 +738,10 @@ the path, size and sha256 of every file.
    * - ``bus_plan_tables.rst``
      - the bus plan's tables (Stralsund-HPCD bus plan, section Tables)
 
-The constraints of a mode are the level's committed constraints behind two
-lines that select the mode, as the level's sign-off configuration names it,
-and propagate the clocks. They source the sign-off command's SDC helpers for
+The constraints of a mode are the level's committed constraints behind lines
+that select the mode and set its variables, as the level's sign-off
+configuration names them, and propagate the clocks. In functional mode they
+set ``CORE_PERIOD`` to 869.6 unless the environment already holds it. They source the sign-off command's SDC helpers for
 the mean clock arrival, so reading them needs that command installed. The
 timing views were written from each partition's routed layout and
 parasitics, one corner in each session, with the functional constraints less
@@ -766,6 +769,26 @@ GDS and must be filled in by the chip's SRAM.
 
 The hand-off holds no abstract or timing view of ``hpcd_top`` itself. The
 chip times it flat from the netlists and parasitics of the three levels.
+
+Release 1.4.1 is the layouts of commit d0d87be, built from a clean checkout at
+0.8696 ns in run r22, and its hand-off folder was written from that build by
+``make handoff-copy``. It mends three faults of release 1.4. A hop-0 read run
+longer than three bytes no longer clears FLAGGED or loads a high-byte
+snapshot. A reset no longer clears the held data of a crossing, so a core
+reset leaves the ring node's counter copies at the last count taken, and
+power-up needs both resets low together (Resets). The hand-off constraints set
+``CORE_PERIOD`` to 869.6 ps unless the environment gives it, where release
+1.4's set an unexpanded placeholder in a variable that they never read. Only
+the top was laid out again. The slice and the crossbar were built from release
+1.4's inputs, with layouts, netlists and parasitics equal to the byte to a
+build at tag ``v1.4`` and the sign-off figures of r21. The outline and every
+pin are unchanged, and REVISION still reads 0x14. ``make handoff-flat`` on the
+folder alone passed in both modes at SS and FF, at 0.8696 ns with setup +31.4
+ps, hold +11.4 ps and a worst port budget margin of +2.9 ps, and at 0.941 ns
+with setup +102.8 ps, hold +11.4 ps and +6.4 ps. Like release 1.4 it is not
+signed off, by the top's mutant check alone (25 of 30 caught, with an own
+check standing in), and the slice and the crossbar pass the release bars.
+Figures in these notes that name run r22 were measured on release 1.4.1.
 
 Release 1.4 is the layouts of commit 0894732, built from a clean checkout at
 0.8696 ns in run r21, and its hand-off folder was written from that build by

@@ -90,3 +90,9 @@ r21,0894732,hpcd_top,2,whole sign-off run,24190,3264.7,350.5 x 175.2,78.3,+83.5,
 r21,0894732,hpcd_slice,2,release sign-off run,32677,4469.1,141.5 x 69.1,57.5,+28.2,0,+12.1,0,0,release 1.4 at the release bars from the same build; SIGNOFF PASS (29 checks)
 r21,0894732,hpcd_xbar,2,release sign-off run,14729,2350.7,31.1 x 149.9,56.0,+40.5,0,+10.7,0,0,release 1.4 at the release bars from the same build; SIGNOFF PASS (28 checks)
 r21,0894732,hpcd_top,2,release sign-off run,24190,3264.7,350.5 x 175.2,78.3,+83.5,0,+18.5,0,0,release 1.4 at the release bars; SIGNOFF FAIL on mutants alone (25 of 30 under a tool: row); hand-off flat +27.6 / +11.4 ps and port margin +3.6 ps; at 0.941 ns +99.0 / +11.4 / +8.4 ps
+r22,d0d87be,hpcd_slice,2,whole sign-off run,32677,4469.1,141.5 x 69.1,57.5,+28.2,0,+12.1,0,0,release 1.4.1 from a clean clone beside the project's checkout; release 1.4's inputs and layout; SIGNOFF PASS (28 checks); power 29.09 mW
+r22,d0d87be,hpcd_xbar,2,whole sign-off run,14729,2350.7,31.1 x 149.9,56.0,+40.5,0,+10.7,0,0,release 1.4's inputs and layout; SIGNOFF PASS (27 checks); power 3.22 mW
+r22,d0d87be,hpcd_top,2,whole sign-off run,22714,3114.6,350.5 x 175.2,78.0,+65.0,0,+18.6,0,0,ring node and crossing mended; SIGNOFF OPEN (28 pass; mutants 25 of 30 under a tool: row); power 138.31 mW; IR 1.56% and 1.50%; own checks pass (survivor 26's proof undecided at 300 s)
+r22,d0d87be,hpcd_slice,2,release sign-off run,32677,4469.1,141.5 x 69.1,57.5,+28.2,0,+12.1,0,0,release 1.4.1 at the release bars; SIGNOFF PASS (29 checks)
+r22,d0d87be,hpcd_xbar,2,release sign-off run,14729,2350.7,31.1 x 149.9,56.0,+40.5,0,+10.7,0,0,release 1.4.1 at the release bars; SIGNOFF PASS (28 checks)
+r22,d0d87be,hpcd_top,2,release sign-off run,22714,3114.6,350.5 x 175.2,78.0,+65.0,0,+18.6,0,0,release 1.4.1 at the release bars; SIGNOFF FAIL on mutants alone (25 of 30 under a tool: row); hand-off flat +31.4 / +11.4 ps and port margin +2.9 ps; at 0.941 ns +102.8 / +11.4 / +6.4 ps
