@@ -19,21 +19,10 @@ bench_sources := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 
 # register ring cases at the top's ports, by a bench of their own: long read runs, and
 # counter copies across a core reset
-$(CHECKS_OUT)/ring/obj/ring_bench: $(bench_sources) tests/ring_bench.sv
-	rm -rf $(CHECKS_OUT)/ring
-	mkdir -p $(CHECKS_OUT)/ring
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 8 \
-	  --top-module hpcd_ring_bench -Mdir $(CHECKS_OUT)/ring/obj -o ring_bench $^ \
-	  > $(CHECKS_OUT)/ring/build.log 2>&1 \
-	  || { tail -20 $(CHECKS_OUT)/ring/build.log; echo "FAIL ring bench: the bench did not build"; exit 1; }
-
 .PHONY: own-ring
 
-own-ring: $(CHECKS_OUT)/ring/obj/ring_bench
-	@timeout 300 $< > $(CHECKS_OUT)/ring/run.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|ok|info)' $(CHECKS_OUT)/ring/run.log; \
-	if [ $$status -ne 0 ] || ! tail -5 $(CHECKS_OUT)/ring/run.log | grep -q '^PASS ring bench'; then \
-	  tail -3 $(CHECKS_OUT)/ring/run.log; echo "FAIL ring bench: exit status $$status"; exit 1; fi
+own-ring:
+	@sh tools/ring.sh hpcd_ring_bench $(CHECKS_OUT)/ring $(bench_sources) tests/ring_bench.sv
 
 # held data of both crossings changes only at an edge that flips its toggle, proved by
 # induction on the crossing from any start and under any inputs and resets
