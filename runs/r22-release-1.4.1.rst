@@ -37,8 +37,11 @@ toggle) were committed first (78aa796) and failed on release 1.4's RTL::
     FAIL ring bench: 5 misses
     failed assertion hpcd_crossing_held_check._witness_.check_74 at crossing_held_check.sv:63 step 1
 
-Both pass on the mended RTL. A configuration whose variable named
-``$core_perod`` stopped the hand-off script with FAIL.
+Both pass on the mended RTL. In r22 the bench ran in Verilator. From commit
+100b417 it runs in the project's simulator, where it took 1.8 s, passed on
+the mended RTL and failed with the same 5 misses on release 1.4's. A
+configuration whose variable named ``$core_perod`` stopped the hand-off
+script with FAIL.
 
 Build and sign-off
 ------------------
