@@ -34,32 +34,32 @@ module hpcd_crossing_held_check (
   // counters
   // The registers start in any state, so each domain is judged from its first edge on.
   logic        clk_seen = 1'b0;
-  logic [59:0] counters_held_before;
+  logic [60:0] counters_held_before;
   logic        counters_toggle_before;
 
   always_ff @(posedge clk) begin
     clk_seen <= 1'b1;
-    counters_held_before <= dut.counters_held;
+    counters_held_before <= {dut.counters_held_tag, dut.counters_held};
     counters_toggle_before <= dut.counters_toggle;
   end
 
   // configuration
   logic        ring_seen = 1'b0;
-  logic [4:0]  config_held_before;
+  logic [5:0]  config_held_before;
   logic        config_toggle_before;
 
   always_ff @(posedge ring_clk) begin
     ring_seen <= 1'b1;
-    config_held_before <= dut.config_held;
+    config_held_before <= {dut.config_held_tag, dut.config_held};
     config_toggle_before <= dut.config_toggle;
   end
 
-  // held data changes only together with its toggle
+  // held data and its tag change only together with the toggle, and the tag is the new toggle
   always_comb begin
-    if (clk_seen)
-      assert (dut.counters_held == counters_held_before || dut.counters_toggle != counters_toggle_before);
-    if (ring_seen)
-      assert (dut.config_held == config_held_before || dut.config_toggle != config_toggle_before);
+    if (clk_seen && {dut.counters_held_tag, dut.counters_held} != counters_held_before)
+      assert (dut.counters_toggle != counters_toggle_before && dut.counters_held_tag == dut.counters_toggle);
+    if (ring_seen && {dut.config_held_tag, dut.config_held} != config_held_before)
+      assert (dut.config_toggle != config_toggle_before && dut.config_held_tag == dut.config_toggle);
   end
 
 endmodule

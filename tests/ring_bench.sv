@@ -219,6 +219,35 @@ module hpcd_ring_bench;
     expect_byte(value, 8'h00, $sformatf("FRAMES low after the zero copy that follows the reset after copy %h", count));
   endtask
 
+  // a core reset just after a ring reset
+  // The ring reset clears the copies and FLAGGED after the copy with the given count has
+  // loaded, and the core reset follows before the next copy is sent. No copy is sent between
+  // the two, so FRAMES low reads 0 and FLAGGED stays clear whatever the toggle was.
+  task automatic case_ring_then_core_reset(logic [7:0] count);
+    logic [7:0] value;
+    core_reset(40);
+    clk_cycles(20);
+    words_on = 1'b1;
+    wait_frames(count);
+    words_on = 1'b0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_idle(3);
+    ring_rst_n = 1'b1;
+    ring_idle(5);
+    @(negedge clk);
+    rst_n = 1'b0;
+    clk_cycles(60);
+    ring_read(ADDRESS_FRAMES_LOW, value);
+    expect_byte(value, 8'h00, $sformatf("FRAMES low in a core reset after a ring reset, copy %h", count));
+    rst_n = 1'b1;
+    clk_cycles(120);
+    ring_read(ADDRESS_STATUS, value);
+    expect_byte(value, 8'h00, $sformatf("STATUS after a ring reset and a core reset, copy %h", count));
+    ring_read(ADDRESS_FRAMES_LOW, value);
+    expect_byte(value, 8'h00, $sformatf("FRAMES low after the zero copy, copy %h", count));
+  endtask
+
   // high-byte snapshots across four-byte reads of the low bytes
   task automatic case_long_snapshot();
     logic [7:0] value;
@@ -268,6 +297,8 @@ module hpcd_ring_bench;
     case_long_status(1'b1);
     case_core_reset(8'h03);
     case_core_reset(8'h04);
+    case_ring_then_core_reset(8'h03);
+    case_ring_then_core_reset(8'h04);
     case_long_snapshot();
 
     $display("cycles %0d", cycle);
