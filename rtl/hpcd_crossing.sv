@@ -20,12 +20,15 @@ module hpcd_crossing (
   localparam logic [4:0] CONFIG_DEFAULT = 5'b00011;
 
   logic [4:0]  config_held;
+  logic        config_held_tag;
   logic        config_toggle;
   logic        config_toggle_synced;
   logic        config_toggle_seen;
+  logic        config_update;
   logic        core_ready_synced;
   logic        core_ready_seen;
   logic [59:0] counters_held;
+  logic        counters_held_tag;
   logic        counters_toggle;
   logic        counters_toggle_synced;
   logic        counters_toggle_seen;
@@ -33,8 +36,9 @@ module hpcd_crossing (
   logic        uncorrectable_news;
 
   // held data changes only with a send, which flips its toggle, so the receiver never takes
-  // it while it changes. A reset clears the toggle alone, and a toggle cleared from 1 makes
-  // the receiver take the last data sent once more.
+  // it while it changes. Its tag is the toggle value of that send. A reset clears the toggle
+  // alone, and the receiver takes the data only when the synchronized toggle equals the tag,
+  // so a toggle cleared by a reset loads nothing.
 
   // configuration, ring to core
   always_ff @(posedge ring_clk) begin
@@ -48,6 +52,7 @@ module hpcd_crossing (
   always_ff @(posedge ring_clk) begin
     if (ring_rst_n && ring_config_send) begin
       config_held <= ring_config;
+      config_held_tag <= !config_toggle;
     end
   end
 
@@ -59,11 +64,13 @@ module hpcd_crossing (
 
   // a toggle that arrives during reset is dropped, because the core asks for
   // the configuration again once it is ready
+  assign config_update = config_toggle_synced != config_toggle_seen && config_toggle_synced == config_held_tag;
+
   always_ff @(posedge clk) begin
     config_toggle_seen <= config_toggle_synced;
     if (!core_rst_n) begin
       core_config <= CONFIG_DEFAULT;
-    end else if (config_toggle_synced != config_toggle_seen) begin
+    end else if (config_update) begin
       core_config <= config_held;
     end
   end
@@ -97,6 +104,7 @@ module hpcd_crossing (
   always_ff @(posedge clk) begin
     if (core_rst_n && core_counters_send) begin
       counters_held <= core_counters;
+      counters_held_tag <= !counters_toggle;
     end
   end
 
@@ -106,18 +114,19 @@ module hpcd_crossing (
     .data_out(counters_toggle_synced)
   );
 
+  assign counters_update = counters_toggle_synced != counters_toggle_seen && counters_toggle_synced == counters_held_tag;
+
   always_ff @(posedge ring_clk) begin
     counters_toggle_seen <= counters_toggle_synced;
     if (!ring_rst_n) begin
       ring_counters <= '0;
-    end else if (counters_toggle_synced != counters_toggle_seen) begin
+    end else if (counters_update) begin
       ring_counters <= counters_held;
     end
   end
 
   // flagged frame news, high in the cycle whose edge loads a new uncorrectable count into the copy
   // a new count of zero is ignored, because a core reset sends one
-  assign counters_update = counters_toggle_synced != counters_toggle_seen;
   assign uncorrectable_news = counters_held[31:16] != ring_counters[31:16] && counters_held[31:16] != 16'd0;
   assign ring_flagged = counters_update && uncorrectable_news;
 
