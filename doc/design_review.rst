@@ -345,6 +345,40 @@ it (run r18).
      - The figures are restated at 0.8696 ns (0.466 ns, 0.74 ns, 3.48 ns and
        111 ns). The conclusions drawn from them hold.
      - none needed beyond the sign-off timing of the top
+   * - RR-1
+     - moderate
+     - With the crossings' held data out of reset, a core reset that
+       follows a ring reset, with the counters' toggle at 1, cleared the
+       toggle, and the ring node took the held copy of before the ring
+       reset as a send. FLAGGED was set with no flagged frame, against
+       "``rst_n`` neither sets nor clears FLAGGED".
+     - The held data carries the toggle value of its send, and the
+       receiver takes it only when the synchronized toggle changes to that
+       value, in both crossings. A toggle cleared by a reset loads nothing.
+     - ``make own-ring`` (a ring reset and a core reset after copies 3 and
+       4), ``make own-crossing``
+   * - RR-2
+     - moderate
+     - At a 30 ns ring clock, a core reset 44 to 72 ns long sent the zero
+       copy while the ring node was still taking the copy before it, so a
+       count could load part old and part zero. The copy margin of the
+       specification left out the zero copy.
+     - With ``ring_clk`` slower than 4.0 ns every core reset holds
+       ``rst_n`` low for at least three ring periods, which the interface's
+       ``ring_clk`` row requires. The zero copy then comes after any load
+       of the copy before it.
+     - none in simulation, which cannot show a torn load; the bound is
+       stated in the specification's copy margin
+   * - RR-3
+     - minor
+     - At power-up with both resets low together for five ring periods but
+       ``clk`` stopped, the core cleared its toggle only once ``clk`` ran,
+       after the ring node had left reset, which then took never-sent held
+       data and set FLAGGED.
+     - The power-up rule asks for both clocks running while both resets
+       are low.
+     - none needed beyond the rule in the interface and the integration
+       notes
 
 These cases were worked and found sound: A across an ``in_sof`` re-phase,
 with a core reset alone in mid-frame and the first word after it (the
@@ -360,3 +394,12 @@ figure of the port budgets; the SRAM paths at the new period; the power
 targets; the core reset's resend; and the scan-input false path, since a
 scan flop takes its data input while ``scan_en`` is 0 and no clock gate
 reads a scan input.
+
+The review of the crossings' held data and the ring node's executed reads
+(RR-1 to RR-3) worked read runs of three to eight bytes at STATUS and at each
+counter's low byte, with and without a following packet, at ring clocks of
+4 and 30 ns, a set of FLAGGED at the edge that samples the idle cycle, a read
+run cut by a ring reset, a ring reset at every phase of a configuration send,
+a core reset at every phase of a counter copy at a 4 ns ring clock, power-up
+from random states in every reset order, and the edge counts that the
+documents give, and found them sound.

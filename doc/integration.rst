@@ -134,7 +134,7 @@ Clocks
      - the ring node alone
 
 The two clocks are asynchronous. ``ring_clk`` may run slower, up to 30 ns,
-when every core reset holds ``rst_n`` low for at least one ring period
+when every core reset holds ``rst_n`` low for at least three ring periods
 (Stralsund-HPCD interface, section Top level). ``clk`` runs east
 along the south strip to the die centre, where it branches to the partitions'
 clock pins and the top's register groups. Each partition builds its own tree
@@ -239,9 +239,10 @@ reset of one domain clears only that domain and drops its traffic in flight
        read 0 until the next copy from the core. Bytes in the ring node's
        two registers are lost. Frames are not disturbed.
    * - power-up
-     - ``rst_n`` and ``ring_rst_n`` low together for at least five
-       ``ring_clk`` periods, since the held data of the crossings has no
-       reset (interface, Register ring).
+     - ``rst_n`` and ``ring_rst_n`` low together, with ``clk`` and
+       ``ring_clk`` running, for at least five ``ring_clk`` periods, since
+       the held data of the crossings has no reset (interface, Register
+       ring).
 
 
 Scan

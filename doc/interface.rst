@@ -105,8 +105,8 @@ the pin order ``flow/hpcd_top.pins`` lists it.
      - 1
      -
      - 4.0 ns functional, 10 ns in shift mode. It may run slower, up to
-       30 ns, when every core reset holds ``rst_n`` low for at least one ring
-       period.
+       30 ns, when every core reset holds ``rst_n`` low for at least three
+       ring periods.
      -
    * - ``ring_rst_n``
      - in
@@ -645,15 +645,16 @@ clears FLAGGED. The zero count that the core sends after its reset sets
 nothing, and the first flagged frame after the reset sets FLAGGED again,
 because its count of 1 differs from the zero held. A core reset leaves the
 copies as the last copy taken brought them until the zero copy that follows
-``core_ready``. A copy on its way when ``rst_n`` falls can be lost, or be
-taken twice, since a reset clears the toggle behind which a copy crosses and
-never the held copy. It never carries a cleared or partly cleared count. The
-held data of both crossings has no reset, so at power-up ``rst_n`` and
-``ring_rst_n`` are held low together for at least five ``ring_clk`` periods:
-both toggles are then cleared and seen while both sides are in reset, and no
-held data is taken before its first send. Note that UNCORRECTABLE wraps at 16
-bits. A flagged frame whose copy brings the count back to exactly 0 sets no
-flag.
+``core_ready``. A copy on its way when ``rst_n`` falls can be lost, since a
+reset clears the toggle behind which the copy crosses. A toggle cleared by a
+reset loads nothing, and the held copy is never cleared, so no copy carries a
+cleared or partly cleared count when ``rst_n`` is held low as the ``ring_clk``
+row requires. The held data of both crossings has no reset, so at power-up
+``rst_n`` and ``ring_rst_n`` are held low together, with ``clk`` and
+``ring_clk`` running, for at least five ``ring_clk`` periods: both toggles are
+then cleared and seen while both sides are in reset, and no held data is taken
+before its first send. Note that UNCORRECTABLE wraps at 16 bits. A flagged
+frame whose copy brings the count back to exactly 0 sets no flag.
 
 A write to CONTROL or PASS_LIMIT reaches the core within four ``ring_clk``
 periods (16 ns) of the edge that samples its data byte and takes effect at the

@@ -884,9 +884,11 @@ crosses alone. The SRAM port clocks of release 1.3 are ``clk`` behind clock
 gates (see Scan and clock gating), so they belong to its domain and add no
 crossing. Each toggle and the level pass through ``hpcd_sync`` (two plain
 flops) in the receiving domain. A reset clears a toggle and never its held
-data, which changes only with a send, so a toggle cleared from 1 makes the
-receiver take the last data sent once more. At power-up the two resets are
-therefore held low together (interface, Register ring).
+data, which changes only with a send. The held data carries the toggle value
+of its send, and the receiver takes it only when the synchronized toggle
+changes to that value, so a toggle cleared by a reset loads nothing. At
+power-up the two resets are therefore held low together (interface, Register
+ring).
 
 The ring registers are the master copy of the configuration. The ring node
 sends the configuration (loads the held data and flips its toggle) in the
@@ -909,7 +911,10 @@ Counters cross the other way once per slot, as described under Counters. The
 ring node takes a copy at the third ``ring_clk`` edge after the send, over a
 data path of one core period: about 91 ns at the slowest ring clock of 30 ns,
 within the 128 ``clk`` cycles (111 ns) between copies. A ring read therefore
-does not wait on ``clk``.
+does not wait on ``clk``. The zero copy after a core reset follows the last
+copy by the time ``rst_n`` is low and 22 cycles, so with ``ring_clk`` slower
+than 4.0 ns every core reset holds ``rst_n`` low for at least three ring
+periods (interface, ``ring_clk``).
 
 
 Resets
