@@ -59,8 +59,8 @@ reason = "toggles and the core's ready level cross through two-flop synchronizer
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_crossing.config_held", "u_crossing.counters_held"]
-reason = "held data, changed only together with its toggle and never by a reset (make own-crossing proves it), and taken only after the toggle that follows it has been synchronized"
+from = ["u_crossing.config_held", "u_crossing.config_held_tag", "u_crossing.counters_held", "u_crossing.counters_held_tag"]
+reason = "held data and its tag (the toggle value of its send), changed only together with the toggle and never by a reset (make own-crossing proves it), and taken only when the synchronized toggle changes to the tag"
 
 [[crossing]]
 scheme = "other"
