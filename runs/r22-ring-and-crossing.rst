@@ -1,7 +1,10 @@
-Release 1.4.1
-=============
+Ring node and crossing mends, first build
+=========================================
 
-Release 1.4.1 mends three faults of release 1.4 and changes nothing else.
+Run r22 was the first release build of the mends of three faults of release
+1.4. A review of it then found three more faults in the crossing (design
+review, RR-1 to RR-3), and run r23 built the release after their mend
+(Release 1.4.1). The figures below are r22's.
 
 A hop-0 read run longer than three bytes cleared FLAGGED and loaded the
 high-byte snapshots of FRAMES, UNCORRECTABLE and CORRECTED, because the ring
