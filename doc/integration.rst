@@ -278,24 +278,24 @@ at 100 MHz. The longest chain has 996 flops, so a full load takes 9.96 us.
      - ``clk``
      - 861
      - yes
-   * - 20
+   * - 20, 22
      - top
      - ``clk``
-     - 995
+     - 995, 996
      - yes
-   * - 21 to 23
+   * - 21, 23
      - top
      - ``clk``
-     - 996, 994, 994
+     - 995, 994
      - no
    * - 24
      - top, ring node
      - ``ring_clk``
-     - 148
-     - yes
+     - 149
+     - no
 
 The lengths and inversions were traced by ``scripts/scan_chains.py`` in the
-routed netlists of release 1.4.1 (run r22), whose top holds the reset copies in
+routed netlists of release 1.4.1 (run r23), whose top holds the reset copies in
 its clk chains. The shift simulation through every chain (``make own-scan``)
 passed on these layouts, at every level.
 

@@ -1068,15 +1068,16 @@ level       chains  clock         top-level ports                         flops 
 slice       4       ``clk``       ``scan_in[4s+c]`` for slice s, chain c  940 to 941
 crossbar    4       ``clk``       ``scan_in[19:16]``                      861
 top         4       ``clk``       ``scan_in[23:20]``                      994 to 996
-top         1       ``ring_clk``  ``scan_in[24]``                         148
+top         1       ``ring_clk``  ``scan_in[24]``                         149
 ==========  ======  ============  ======================================  =============
 
-The lengths are those of the stitched layouts of release 1.4 (run r21). The
-slice's and the crossbar's are those of releases 1.2 and 1.3, and the top's
-four clk chains hold 23 flops more than in release 1.3, the reset copies by
-load group. The spare flops of each level join its chains: 15 in
+The lengths are those of the stitched layouts of release 1.4.1 (run r23). The
+slice's and the crossbar's are those of releases 1.2 to 1.4, and the top's
+four clk chains hold 24 flops more than in release 1.3, the reset copies by
+load group and the counters' tag. The spare flops of each level join its chains: 15 in
 a slice, 8 in the crossbar, and at the top 7 on ``clk`` and 8 on
-``ring_clk``. The ring chain also holds the STATUS flop. The longest chain
+``ring_clk``. The ring chain also holds the STATUS flop and the
+configuration's tag. The longest chain
 has 996 flops, so a full load takes 9.96 us at 100 MHz. Each chain runs out
 from its ``scan_in`` pin and back to its ``scan_out`` pin, so that both ends
 sit at the partition's scan pins.
