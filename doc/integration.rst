@@ -14,7 +14,7 @@ budgets are handed over with the top, so that timing can be repeated flat
 across both levels. The function, the ports and the registers are specified
 in the Stralsund-HPCD specification and the Stralsund-HPCD interface.
 
-The design is not signed off. What each level's sign-off runs have passed is
+Release 1.4.1 is signed off. What each level's sign-off runs have passed is
 stated in the Status section of the project's README.
 
 
@@ -31,7 +31,7 @@ A strip 22.7 um high along the south edge holds the top's own logic, with
 the ring node at its west end. The partitions stand above it in two columns
 of slices, one on each side of the crossbar, with 12 um channels between
 them (Stralsund-HPCD specification, section Floorplan). In the routed top of
-run r22 the outline and the places below are unchanged, and the channels
+run r23 the outline and the places below are unchanged, and the channels
 measure 11.958 to 11.976 um between the columns and 12.000 um between the
 rows.
 
@@ -149,7 +149,7 @@ pin, ports and views are used as before. In shift mode ``scan_en`` opens
 them, and every SRAM clock runs in every cycle.
 
 The insertion delays below were measured by flat timing with extracted
-parasitics across both levels in run r22. Each arrival is midway between
+parasitics across both levels in run r23. Each arrival is midway between
 early and late and counts from the top's clock pin, without source latency.
 
 .. list-table::
@@ -159,34 +159,33 @@ early and late and counts from the top's clock pin, without source latency.
      - SS (ps)
      - FF (ps)
    * - ``clk`` at the top's registers
-     - 457.6 to 477.4
-     - 243.3 to 260.9
+     - 425.1 to 454.2
+     - 231.0 to 256.0
    * - ``clk`` at the partitions' clock pins
-     - 231.3 to 268.6
-     - 131.7 to 151.4
+     - 216.1 to 232.2
+     - 123.9 to 133.5
    * - ``clk`` at the slices' registers
-     - 437.4 to 475.2
-     - 242.1 to 270.6
+     - 420.2 to 451.9
+     - 232.5 to 256.2
    * - ``clk`` at the crossbar's registers
-     - 472.8 to 490.2
-     - 258.0 to 267.8
+     - 439.6 to 456.9
+     - 233.9 to 243.7
    * - ``clk`` at the SRAMs' clock pins, behind their gates
-     - 371.1 to 486.5
-     - 206.0 to 274.5
+     - 353.9 to 463.2
+     - 196.4 to 260.0
    * - ``ring_clk`` at the ring node's registers
-     - 134.7 to 138.0
-     - 72.5 to 75.1
+     - 114.2 to 116.8
+     - 59.6 to 61.4
 
 On the paths that cross a partition pin, the capture arrival less the launch
-arrival lay between −40.9 and +40.8 ps at SS and between −15.3 and +17.5 ps
-at FF, the widest between the crossbar and the slices, whose clock pins the
-top's tree reaches 21 to 37 ps apart at SS. Between the top's registers and
-a partition's it was at most 27.2 ps at SS and 16.3 ps at FF.
+arrival lay between −24.4 and +24.1 ps at SS and between −14.1 and +20.4 ps
+at FF. Between the top's registers and a partition's it was at most 24.4 ps
+at SS and 20.4 ps at FF.
 
 The budgets of ``in_*`` and ``out_*`` count from the mean clock arrival at
 the top's registers. They assume that the DSP's launching registers and the
-framer's capturing registers are clocked at that arrival, which lay 458 to
-477 ps after the macro's ``clk`` pin at SS in run r22.
+framer's capturing registers are clocked at that arrival, which lay 425 to
+454 ps after the macro's ``clk`` pin at SS in run r23.
 
 
 Resets
@@ -370,17 +369,17 @@ partition, with each SRAM taken at 4 mW.
      - 0.75%
      - 0.20%
      - 0.21%
-     - r22
+     - r23
    * - crossbar
      - 0.75%
      - 0.19%
      - 0.17%
-     - r22
+     - r23
    * - top
      - 2.25%
      - 1.56%
      - 1.50%
-     - r22
+     - r23
 
 The drops were taken at the workload's power at 0.8696 ns. The sum over the
 two levels is 1.77% on VDD and 1.71% on VSS. The top's
@@ -397,18 +396,18 @@ own run.
 
    * - level
      - release 1.4 target
-     - release 1.4.1 (r22)
-     - at 0.941 ns (r22)
+     - release 1.4.1 (r23)
+     - at 0.941 ns (r23)
      - release 1.3 (r17)
    * - block (``hpcd_top``)
      - 146.1 mW
-     - 138.31 mW
-     - 131.76 mW
+     - 138.26 mW
+     - 131.71 mW
      - 132.54 mW
    * - top cells alone
      -
-     - 18.73 mW
-     - 17.35 mW
+     - 18.68 mW
+     - 17.30 mW
      - 17.87 mW
    * - slice, each
      - 31.39 mW
@@ -422,7 +421,7 @@ own run.
      - 3.01 mW
 
 The run of the top at 0.941 ns counted each partition at its power at
-0.8696 ns and gave 136.93 mW, so the block's figure at 0.941 ns in the table
+0.8696 ns and gave 136.88 mW, so the block's figure at 0.941 ns in the table
 is the sum of the top's cells and the partitions' own runs at that period.
 The three SRAMs of a slice take 17.81 mW of its power at
 0.8696 ns and 17.41 mW at 0.941 ns, 12 mW of it the fixed figure of the
@@ -537,92 +536,92 @@ while the early margins are those of ``func``.
      - in
      - 560
      - 282
-     - +375.6 / +72.1
-     - +477.6 / +19.8
+     - +282.1 / +60.2
+     - +440.8 / +15.7
    * - slice
      - ``ing_*``
      - in
      - 560
      - 282
-     - +106.8 / +62.8
-     - +354.2 / +17.1
+     - +128.5 / +61.3
+     - +363.8 / +16.2
    * - slice
      - ``cor_credit*``
      - in
      - 560
      - 282
-     - +331.1 / +79.0
-     - +450.8 / +31.0
+     - +340.4 / +72.0
+     - +459.7 / +23.8
    * - slice
      - ``fold_* flip_*``
      - in
      - 560
      - 282
-     - +243.5 / +61.6
-     - +411.5 / +29.8
+     - +233.5 / +54.5
+     - +411.5 / +18.1
    * - slice
      - ``egr_*``
      - out
      - 700
      - 142
-     - +2.9 / +20.7
-     - +69.4 / +7.6
+     - +6.2 / +21.4
+     - +70.1 / +8.5
    * - slice
      - ``cor_valid* cor_component* cor_position* cor_time*``
      - out
      - 600
      - 242
-     - +73.2 / +28.1
-     - +156.1 / +11.2
+     - +74.8 / +29.5
+     - +157.1 / +12.3
    * - slice
      - ``stat_*``
      - out
      - 600
      - 242
-     - +78.8 / +30.0
-     - +157.7 / +14.2
+     - +82.4 / +30.9
+     - +159.3 / +14.9
    * - crossbar
      - ``rst_n ing_swap ing_flush``
      - in
      - 560
      - 282
-     - +407.0 / +54.2
-     - +489.0 / +23.3
+     - +384.8 / +58.0
+     - +476.3 / +28.2
    * - crossbar
      - ``s*_cor_valid* s*_cor_component* s*_cor_position* s*_cor_time*``
      - in
      - 560
      - 282
-     - +329.0 / +28.7
-     - +437.9 / +17.1
+     - +331.6 / +43.6
+     - +434.7 / +31.4
    * - crossbar
      - ``s*_cor_credit*``
      - out
      - 600
      - 242
-     - +95.4 / +35.9
-     - +168.1 / +12.4
+     - +95.9 / +35.5
+     - +169.9 / +14.4
    * - crossbar
      - ``s*_fold_* s*_flip_*``
      - out
      - 600
      - 242
-     - +77.8 / +20.7
-     - +161.1 / +6.4
+     - +78.7 / +22.6
+     - +159.0 / +8.1
    * - crossbar
      - ``stat_*``
      - out
      - 600
      - 242
-     - +90.5 / +39.0
-     - +169.4 / +15.9
+     - +92.5 / +40.6
+     - +171.0 / +17.5
 
 These margins come from flat timing at 0.8696 ns on the final layouts of run
-r22, which gave the same figures on the build and on the hand-off folder
+r23, which gave the same figures on the build and on the hand-off folder
 alone (``make handoff-flat``): setup slack +31.4 ps, hold slack +11.4 ps
-and a worst port margin of +2.9 ps. At the nominal grade the hand-off
+and a worst port margin of +6.2 ps. At the nominal grade the hand-off
 folder gave setup slack +102.8 ps, hold slack +11.4 ps and a worst port
-margin of +6.4 ps. The ``clk`` pins,
+margin of +8.1 ps. The ``clk`` pins,
 ``scan_en``, ``scan_in``, ``scan_out`` and the static ``slice_id`` hold no
 budget, because they are not registered at the pin or are bounded by an
 exception. Flat timing covers their paths whole.
@@ -771,25 +770,30 @@ GDS and must be filled in by the chip's SRAM.
 The hand-off holds no abstract or timing view of ``hpcd_top`` itself. The
 chip times it flat from the netlists and parasitics of the three levels.
 
-Release 1.4.1 is the layouts of commit d0d87be, built from a clean checkout at
-0.8696 ns in run r22, and its hand-off folder was written from that build by
-``make handoff-copy``. It mends three faults of release 1.4. A hop-0 read run
-longer than three bytes no longer clears FLAGGED or loads a high-byte
-snapshot. A reset no longer clears the held data of a crossing, so a core
-reset leaves the ring node's counter copies at the last count taken, and
-power-up needs both resets low together (Resets). The hand-off constraints set
-``CORE_PERIOD`` to 869.6 ps unless the environment gives it, where release
-1.4's set an unexpanded placeholder in a variable that they never read. Only
-the top was laid out again. The slice and the crossbar were built from release
-1.4's inputs, with layouts, netlists and parasitics equal to the byte to a
-build at tag ``v1.4`` and the sign-off figures of r21. The outline and every
-pin are unchanged, and REVISION still reads 0x14. ``make handoff-flat`` on the
-folder alone passed in both modes at SS and FF, at 0.8696 ns with setup +31.4
-ps, hold +11.4 ps and a worst port budget margin of +2.9 ps, and at 0.941 ns
-with setup +102.8 ps, hold +11.4 ps and +6.4 ps. Like release 1.4 it is not
-signed off, by the top's mutant check alone (25 of 30 caught, with an own
-check standing in), and the slice and the crossbar pass the release bars.
-Figures in these notes that name run r22 were measured on release 1.4.1.
+Release 1.4.1 is the layouts of commit 156aaa9, built from a clean checkout at
+0.8696 ns in run r23, and its hand-off folder was written from that build by
+``make handoff-copy``. It mends faults of release 1.4. A hop-0 read run longer
+than three bytes no longer clears FLAGGED or loads a high-byte snapshot. A
+reset clears only the toggle of a crossing and never its held data, and the
+receiver takes held data only when the synchronized toggle changes to the
+toggle value of its send, so a core reset leaves the ring node's counter
+copies at the last count taken and sets no flag. With ``ring_clk`` slower than
+4.0 ns every core reset holds ``rst_n`` low for at least three ring periods,
+and at power-up both resets are low together with both clocks running
+(Resets). The hand-off constraints set ``CORE_PERIOD`` to 869.6 ps unless the
+environment gives it, where release 1.4's set an unexpanded placeholder in a
+variable that they never read. Only the top was laid out again. The slice and
+the crossbar were built from release 1.4's inputs, with layouts, netlists and
+parasitics equal to the byte to a build at tag ``v1.4`` and the sign-off
+figures of r21. The outline and every pin are unchanged, and REVISION still
+reads 0x14. ``make handoff-flat`` on the folder alone passed in both modes at
+SS and FF, at 0.8696 ns with setup +31.4 ps, hold +11.4 ps and a worst port
+budget margin of +6.2 ps, and at 0.941 ns with setup +102.8 ps, hold +11.4 ps
+and +8.1 ps. Release 1.4.1 is signed off: the sign-off command gave ``SIGNOFF
+PASS`` at every level in ``make signoff`` and at the release bars, the top's
+mutant check among them, since the bench now catches the survivor of the
+configuration's synchronizer. Figures in these notes that name run r23 were
+measured on release 1.4.1.
 
 Release 1.4 is the layouts of commit 0894732, built from a clean checkout at
 0.8696 ns in run r21, and its hand-off folder was written from that build by

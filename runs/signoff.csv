@@ -26,19 +26,19 @@ hpcd_top,bench_passes_used_max,2
 hpcd_top,bench_traffic_end_ns,4771
 hpcd_top,bench_traffic_start_ns,80
 hpcd_top,bench_word_latency_cycles,270
-hpcd_top,cell_area_um2,3114.61
+hpcd_top,cell_area_um2,3108.65
 hpcd_top,core_area_um2,60280.3
 hpcd_top,die_area_um2,61411.1
 hpcd_top,excepted_endpoints,313
 hpcd_top,exceptions,12
-hpcd_top,hold_slack_ns,0.018578
+hpcd_top,hold_slack_ns,0.018945
 hpcd_top,max_delays_ns,4.8696
 hpcd_top,period_ns,0.8696
-hpcd_top,power_mw,138.311
-hpcd_top,setup_slack_ns,0.064982
-hpcd_top,synth_cells,10447
-hpcd_top,timed_endpoints,20163
-hpcd_top,wire_length_um,246304
+hpcd_top,power_mw,138.259
+hpcd_top,setup_slack_ns,0.083436
+hpcd_top,synth_cells,10449
+hpcd_top,timed_endpoints,20171
+hpcd_top,wire_length_um,247769
 hpcd_xbar,bench_cycles,6153
 hpcd_xbar,bench_frame_interval_cycles,128
 hpcd_xbar,bench_hold_cycles_max,2
