@@ -96,3 +96,9 @@ r22,d0d87be,hpcd_top,2,whole sign-off run,22714,3114.6,350.5 x 175.2,78.0,+65.0,
 r22,d0d87be,hpcd_slice,2,release sign-off run,32677,4469.1,141.5 x 69.1,57.5,+28.2,0,+12.1,0,0,release 1.4.1 at the release bars; SIGNOFF PASS (29 checks)
 r22,d0d87be,hpcd_xbar,2,release sign-off run,14729,2350.7,31.1 x 149.9,56.0,+40.5,0,+10.7,0,0,release 1.4.1 at the release bars; SIGNOFF PASS (28 checks)
 r22,d0d87be,hpcd_top,2,release sign-off run,22714,3114.6,350.5 x 175.2,78.0,+65.0,0,+18.6,0,0,release 1.4.1 at the release bars; SIGNOFF FAIL on mutants alone (25 of 30 under a tool: row); hand-off flat +31.4 / +11.4 ps and port margin +2.9 ps; at 0.941 ns +102.8 / +11.4 / +6.4 ps
+r23,156aaa9,hpcd_slice,2,whole sign-off run,32677,4469.1,141.5 x 69.1,57.5,+28.2,0,+12.1,0,0,release 1.4.1 from a clean clone beside the project's checkout; release 1.4's inputs and layout; SIGNOFF PASS (28 checks); power 29.09 mW
+r23,156aaa9,hpcd_xbar,2,whole sign-off run,14729,2350.7,31.1 x 149.9,56.0,+40.5,0,+10.7,0,0,release 1.4's inputs and layout; SIGNOFF PASS (27 checks); power 3.22 mW
+r23,156aaa9,hpcd_top,2,whole sign-off run,22440,3108.6,350.5 x 175.2,78.0,+83.4,0,+18.9,0,0,tagged crossings; SIGNOFF PASS (29 checks; mutants 26 of 30); power 138.26 mW; IR 1.56% and 1.50%; own scan check failed on the specification's ring chain length (148 against 149), mended in 0e423b7
+r23,156aaa9,hpcd_slice,2,release sign-off run,32677,4469.1,141.5 x 69.1,57.5,+28.2,0,+12.1,0,0,release 1.4.1 at the release bars; SIGNOFF PASS (29 checks)
+r23,156aaa9,hpcd_xbar,2,release sign-off run,14729,2350.7,31.1 x 149.9,56.0,+40.5,0,+10.7,0,0,release 1.4.1 at the release bars; SIGNOFF PASS (28 checks)
+r23,156aaa9,hpcd_top,2,release sign-off run,22440,3108.6,350.5 x 175.2,78.0,+83.4,0,+18.9,0,0,release 1.4.1 at the release bars; SIGNOFF PASS (30 checks); hand-off flat +31.4 / +11.4 ps and port margin +6.2 ps; at 0.941 ns +102.8 / +11.4 / +8.1 ps
