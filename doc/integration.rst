@@ -741,12 +741,12 @@ the path, size and sha256 of every file.
 The constraints of a mode are the level's committed constraints behind lines
 that select the mode and set its variables, as the level's sign-off
 configuration names them, and propagate the clocks. In functional mode they
-set ``CORE_PERIOD`` to 869.6 unless the environment already holds it. They source the sign-off command's SDC helpers for
-the mean clock arrival, so reading them needs that command installed. The
-timing views were written from each partition's routed layout and
-parasitics, one corner in each session, with the functional constraints less
-their driving cells, because the parent level drives the pins with its own
-cells.
+set ``CORE_PERIOD`` to 869.6 unless the environment already holds it. They
+source the sign-off command's SDC helpers for the mean clock arrival, so
+reading them needs that command installed. The timing views were written from
+each partition's routed layout and parasitics, one corner in each session,
+with the functional constraints less their driving cells, because the parent
+level drives the pins with its own cells.
 
 ``make handoff-flat`` runs flat timing on such a folder alone, with the
 platform's cell libraries, in both modes at SS and FF, and passes only when

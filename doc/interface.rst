@@ -624,9 +624,10 @@ for the copy after a core reset), or one edge later when the first
 synchronizer stage resolves late.
 
 REVISION and STATUS exist from release 1.1. REVISION reads 0x11 in release
-1.1, 0x12 in release 1.2, 0x13 in release 1.3 and 0x14 in release 1.4. In
-release 1.0 both addresses read 0, as unlisted registers do. Writes to either are ignored and leave FLAGGED as it
-is.
+1.1, 0x12 in release 1.2, 0x13 in release 1.3 and 0x14 in release 1.4, and
+release 1.4.1 keeps 0x14, since the register has no field for a third number.
+In release 1.0 both addresses read 0, as unlisted registers do. Writes to
+either are ignored and leave FLAGGED as it is.
 
 FLAGGED is set at the edge that loads a copy whose UNCORRECTABLE count differs
 from the count that the copy held and is not zero, so it changes at the same
